@@ -1,0 +1,30 @@
+// ============================================================================
+// wcb_sync.sv
+// Two-stage synchronizer with asynchronous reset
+// ============================================================================
+
+module wcb_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic sync_stage1;
+  logic sync_stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_stage1 <= RESET_VALUE;
+      sync_stage2 <= RESET_VALUE;
+    end else begin
+      sync_stage1 <= data_in;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign data_out = sync_stage2;
+
+endmodule

@@ -1,0 +1,29 @@
+# Sablefish-WCB bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 120000                   # ceiling: twice the planned 60,000 synthesized cells
+
+[limits]
+ir_drop_pct = 0.8                # the bank's share of the 3% VDD budget; the top holds 2.2
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5         # data and nibble-valid arrays, 1R1W
+fakeram_32x46 = 0.5              # tag arrays, single port
+
+# Core clock, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]
