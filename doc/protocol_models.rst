@@ -127,10 +127,10 @@ Deadlock       The message model reports a state without an enabled rule
 =============  ===============================================================
 
 The message model has no cycle of states apart from its final idle rule,
-because every other rule moves a request or message forward, so a state without an enabled rule is the only way in
-which pending requests can fail to complete. The bank pipeline model flips a
-bit in its finished state so that the finished state is not reported as a
-deadlock.
+because every other rule moves a request or message forward, so a state without
+an enabled rule is the only way in which pending requests can fail to complete.
+The bank pipeline model flips a bit in its finished state so that the finished
+state is not reported as a deadlock.
 
 5. Results
 ==========
