@@ -78,6 +78,7 @@ package wcb_pkg;
   localparam logic [2:0] RQ_ATOMIC      = 3'd4;
   localparam logic [2:0] RQ_FLUSH       = 3'd5;
   localparam logic [2:0] RQ_FILL        = 3'd6;
+  localparam logic [2:0] RQ_FILL_POISON = 3'd7;  // fill whose memory line came back poisoned
 
   localparam logic [1:0] UP_LINE_WRITE  = 2'd0;
   localparam logic [1:0] UP_FILL_READ   = 2'd1;
