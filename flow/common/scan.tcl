@@ -1,0 +1,207 @@
+# ============================================================================
+# scan.tcl
+# Scan flop replacement and chain stitching by location
+# ============================================================================
+
+# The kit's scan flops (SDFHx1 to SDFHx4) have QN only, like the DFFHQN
+# flops that synthesis maps to, so every chain link inverts. A flop whose
+# name matches one of the skip patterns, such as a synchronizer, keeps its
+# plain master.
+
+proc replace_scan_flops {enable_port skip_patterns} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set enable_net [port_net $enable_port]
+  set replaced 0
+
+  foreach instance [$block getInsts] {
+    set master_name [[$instance getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} continue
+    set name [$instance getName]
+    set skip 0
+    foreach pattern $skip_patterns {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {$skip} continue
+
+    # The masters differ in pin count, so the instance is made again under
+    # its own name with the same nets.
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$instance findITerm $pin] getNet]
+    }
+    set location [$instance getLocation]
+    set orient   [$instance getOrient]
+    set status   [$instance getPlacementStatus]
+    odb::dbInst_destroy $instance
+
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable_net
+    if {$status ne "NONE"} {
+      $scan_flop setOrient $orient
+      $scan_flop setLocation {*}$location
+      $scan_flop setPlacementStatus $status
+    }
+    incr replaced
+  }
+  puts "scan: $replaced flops replaced by scan flops"
+  return $replaced
+}
+
+proc port_net {port_name} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $port_name]
+  set net   [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {instance pin} {
+  set term [$instance findITerm $pin]
+  set net  [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$instance getName]_scan_$pin"]
+    $term connect $net
+  }
+  return $net
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+# Chains are cut from the placed scan flops in horizontal bands of equal
+# count, chain 0 at the top. Each band is walked in an even number of
+# sub-rows, west to east and back, so that a chain starts and ends at the
+# west edge, where the scan ports are. The scan output is freed from the
+# constant that the netlist gives it.
+
+proc stitch_scan_chains {chain_count in_format out_format {row_height 5.0}} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  set flops {}
+  foreach instance [$block getInsts] {
+    if {![string match SDFH* [[$instance getMaster] getName]]} continue
+    lassign [$instance getLocation] x y
+    lappend flops [list $instance $x $y]
+  }
+  set flops [lsort -integer -decreasing -index 2 $flops]
+  set total [llength $flops]
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {($chain * $total) / $chain_count}]
+    set last  [expr {(($chain + 1) * $total) / $chain_count - 1}]
+    set band  [lrange $flops $first $last]
+
+    set top    [lindex $band 0 2]
+    set bottom [lindex $band end 2]
+    set rows   [expr {max(2, 2 * int(round(($top - $bottom) / ($row_height * $dbu) / 2.0)))}]
+    set step   [expr {max(1.0, double($top - $bottom + 1) / $rows)}]
+    set order {}
+    for {set row 0} {$row < $rows} {incr row} {
+      set members {}
+      foreach flop $band {
+        set index [expr {min($rows - 1, int(($top - [lindex $flop 2]) / $step))}]
+        if {$index == $row} { lappend members $flop }
+      }
+      if {$row % 2 == 0} {
+        lappend order {*}[lsort -integer -increasing -index 1 $members]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 1 $members]
+      }
+    }
+
+    set previous_net [port_net [format $in_format $chain]]
+    foreach flop $order {
+      set instance [lindex $flop 0]
+      [$instance findITerm SI] connect $previous_net
+      set previous_net [output_net $instance QN]
+    }
+    connect_scan_output [format $out_format $chain] $previous_net
+    puts "scan: chain $chain has [llength $order] flops"
+  }
+}
+
+proc connect_scan_output {port_name net} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$old_net ne "NULL"} {
+    remove_dead_drivers $old_net
+  }
+}
+
+# The buffer or tie cell that held a scan output at 0 is removed once its
+# net feeds nothing.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} { incr loads } elseif {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$loads > 0} return
+    set next NULL
+    if {$driver ne "NULL"} {
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} { set next [$term getNet] }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# Lengths of the chains, followed through the buffers and inverters that
+# repair puts on a link.
+proc report_scan_chains {in_format chain_count report} {
+  set channel [open $report w]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set net [[[ord::get_db_block] findBTerm [format $in_format $chain]] getNet]
+    set length 0
+    while {[set flop [next_scan_flop $net]] ne "NULL"} {
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    }
+    puts $channel "chain $chain length $length"
+  }
+  close $channel
+}
+
+proc next_scan_flop {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set instance [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        return $instance
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]} {
+        foreach output [$instance getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return NULL
+}

@@ -1,0 +1,49 @@
+# ============================================================================
+# route.tcl
+# Bank global routing and repair on routed wires
+# ============================================================================
+
+set stage_input clock
+source [file dirname [info script]]/setup.tcl
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# M2 and M3 carry the cell pins and the followpin vias, so less of their
+# capacity is offered; M6 also holds the supply straps and the up bus.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.25
+
+global_route -congestion_report_file $build/reports/congestion.rpt
+
+# ============================================================================
+# Timing on routed wires
+# ============================================================================
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(BANK_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair rewires only the nets that it changes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Save
+# ============================================================================
+
+save_stage $build route
+report_stage $build route

@@ -1,0 +1,97 @@
+# ============================================================================
+# setup.tcl
+# Bank libraries, design, layers and constraints
+# ============================================================================
+
+set platform     $::env(PLATFORM_DIR)
+set build        $::env(BANK_BUILD)
+set library_dir  $platform/lib/NLDM
+set lef_dir      $platform/lef
+set array_masters {fakeregfile_128x64 fakeram_32x46}
+
+source [file dirname [info script]]/../common/flow.tcl
+
+# ============================================================================
+# Timing views
+# ============================================================================
+
+# The slow corner (SS, 0.63 V, 100 C) sets setup and the fast corner (FF,
+# 0.77 V, 25 C) hold. A stage that writes one corner's view names it alone.
+set corners [flow_setting BANK_CORNERS {slow fast}]
+set corner_code {slow SS typical TT fast FF}
+
+define_corners {*}$corners
+foreach corner $corners {
+  set code [dict get $corner_code $corner]
+  foreach vt {R L SL} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      foreach file [glob $library_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_*.lib*] {
+        if {[string match *_250407.lib* $file]} continue
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  foreach master $array_masters {
+    read_liberty -corner $corner $library_dir/$master.lib
+  }
+}
+
+suppress_message STA 1212
+
+# ============================================================================
+# Physical views and design
+# ============================================================================
+
+# A stage starts from the database of the stage before it, which holds the
+# physical views, or else from the synthesized netlist.
+if {$stage_input eq "synth"} {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $array_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  read_verilog $build/synth.v
+  link_design wcb_bank
+} else {
+  load_stage $build $stage_input
+}
+
+# ============================================================================
+# Cell choice
+# ============================================================================
+
+# Tiny drives crowd the pins and DFFHQx4 has no scan twin. The delay cells
+# HB*xp67 are freed only for hold repair (hold_cells), since repair would
+# otherwise take them as small buffers on late paths.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+if {"SL" ni [flow_setting BANK_VT {R L}]} {
+  lappend dont_use_cells *_ASAP7_75t_SL
+}
+set_dont_use $dont_use_cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ============================================================================
+# Layers and parasitics
+# ============================================================================
+
+# The bank routes on M1 to M6 and its clock on M4 to M6. The layers need
+# tracks, so the floorplan stage sets them once it has made the tracks.
+set signal_layers M2-M6
+set clock_layers  M4-M6
+if {$stage_input ne "synth"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# The kit's correlated layer and wire values are read where they lie. The
+# clock routes on M4 to M6, so its wires are estimated as M5 (19 ohm/um)
+# rather than by the kit's clock average (51 ohm/um).
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+read_sdc $::env(BANK_SDC)

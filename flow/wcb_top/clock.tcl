@@ -1,0 +1,58 @@
+# ============================================================================
+# clock.tcl
+# Top clock trees, port budgets behind them and hold repair
+# ============================================================================
+
+set stage_input place
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# The bank views give the banks' own clock trees as insertion delays, so the
+# tree builder drives the bank clock pins early by that much and the bank
+# registers see the clock with the spine's. The sensor clock is built behind
+# its clock gate and mux as a branch of clk. Buffers only, so that a tap on
+# any tree net has the clock's polarity.
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_R \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$clock_tree_options
+detailed_placement
+
+# ============================================================================
+# Constraints behind the tree
+# ============================================================================
+
+# Port budgets follow the tree: with the tree built the SDC counts the port
+# delays from the registers' mean clock arrival.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Save
+# ============================================================================
+
+save_stage $build clock
+report_stage $build clock
+report_clock_skew > $build/reports/clock_skew.rpt
+report_clock_latency > $build/reports/clock_latency.rpt

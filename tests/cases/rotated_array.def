@@ -1,0 +1,29 @@
+# check_floorplan must reject this layout: an array turned on its side
+# expect: orientation R90
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN wcb_bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 120366 142560 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 2209 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 N DO 2209 BY 1 STEP 54 0 ;
+COMPONENTS 2 ;
+    - u_data0.u_array fakeregfile_128x64 + PLACED ( 40000 60000 ) W ;
+    - u_data1.u_array fakeregfile_128x64 + PLACED ( 80000 60000 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - rq_in_valid + NET rq_in_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 70140 ) N ;
+    - rq_out_valid + NET rq_out_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 120324 70140 ) N ;
+END PINS
+NETS 2 ;
+    - rq_in_valid ( PIN rq_in_valid ) + USE SIGNAL ;
+    - rq_out_valid ( PIN rq_out_valid ) + USE SIGNAL ;
+END NETS
+END DESIGN
