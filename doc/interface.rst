@@ -332,9 +332,11 @@ receives them, and it may return responses to different lines in any order. The
 data of a load or atomic response is returned on the L2 response port
 unchanged.
 
-The status of a fill response is not used. The returned data is merged under
-the inverse of the nibble mask and checked by the line's own words only
-(section 7).
+The returned data of a fill is merged under the inverse of the nibble mask.
+A fill response with a status other than 0 marks its line poisoned, so the
+line write that completes the line has ``mc_req_type`` 1 and is counted as
+section 7 describes. A fill with status 0 is checked by the line's own words
+only.
 
 6. Ordering
 ===========

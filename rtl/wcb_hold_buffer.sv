@@ -16,7 +16,7 @@ module wcb_hold_buffer
   input  logic [63:0]  write_mask,
   input  logic [511:0] write_data,
 
-  input  logic [TOKENS-1:0] request_select,
+  input  logic [TOKENS-1:0] request_select [WORDS+2],
   output logic [3:0]   request_type,
   output logic [39:0]  request_addr,
   output logic [63:0]  request_mask,
@@ -65,16 +65,20 @@ module wcb_hold_buffer
   // Reads by token
   // ==========================================================================
 
+  // Each 64-bit slice of the data has its own copy of the row select, and
+  // two more copies read the type and address, and the mask.
   always_comb begin
     request_type = '0;
     request_addr = '0;
     request_mask = '0;
     request_data = '0;
     for (int t = 0; t < TOKENS; t++) begin
-      request_type = request_type | (held_type[t] & {4{request_select[t]}});
-      request_addr = request_addr | (held_addr[t] & {40{request_select[t]}});
-      request_mask = request_mask | (held_mask[t] & {64{request_select[t]}});
-      request_data = request_data | (held_data[t] & {512{request_select[t]}});
+      request_type = request_type | (held_type[t] & {4{request_select[WORDS][t]}});
+      request_addr = request_addr | (held_addr[t] & {40{request_select[WORDS][t]}});
+      request_mask = request_mask | (held_mask[t] & {64{request_select[WORDS+1][t]}});
+      for (int k = 0; k < WORDS; k++) begin
+        request_data[64*k +: 64] = request_data[64*k +: 64] | (held_data[t][64*k +: 64] & {64{request_select[k][t]}});
+      end
     end
   end
 

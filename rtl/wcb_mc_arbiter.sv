@@ -18,7 +18,7 @@ module wcb_mc_arbiter
   input  logic         up_error [2],
   output logic [1:0]   up_credit_return [2],
 
-  output logic [TOKENS-1:0] request_select,
+  output logic [TOKENS-1:0] request_select [WORDS+2],
   input  logic [3:0]   request_type,
   input  logic [39:0]  request_addr,
   input  logic [63:0]  request_mask,
@@ -27,9 +27,9 @@ module wcb_mc_arbiter
   input  logic         flush_check       [2],
 
   output logic [TOKENS-1:0] flush_release,
-  output logic         fill_record,
-  output logic [3:0]   fill_record_index,
-  output logic [31:0]  fill_record_line,
+  output logic         fill_record       [2],
+  output logic [2:0]   fill_record_index [2],
+  output logic [31:0]  fill_record_line  [2],
 
   output logic         line_write_sent,
   output logic         poison_sent,
@@ -44,7 +44,11 @@ module wcb_mc_arbiter
 );
 
   localparam int QUEUE_DEPTH = 2 * UP_CREDITS;
+  localparam int SLICES      = WORDS + 2;
+  localparam int FIELDS      = WORDS;
+  localparam int MASK        = WORDS + 1;
 
+  // Queue storage
   logic         queue_hop   [2][QUEUE_DEPTH];
   logic [1:0]   queue_op    [2][QUEUE_DEPTH];
   logic [31:0]  queue_line  [2][QUEUE_DEPTH];
@@ -52,120 +56,143 @@ module wcb_mc_arbiter
   logic [511:0] queue_data  [2][QUEUE_DEPTH];
   logic         queue_error [2][QUEUE_DEPTH];
 
+  // Queue state
   logic [2:0]   read_pointer  [2];
   logic [2:0]   write_pointer [2];
   logic [3:0]   count         [2];
-  logic [3:0]   count_next    [2];
-
   logic         empty         [2];
-  logic         head_valid    [2];
-  logic         head_hop      [2];
-  logic [1:0]   head_op       [2];
-  logic [31:0]  head_line     [2];
-  logic [3:0]   head_token    [2];
-  logic [511:0] head_data     [2];
-  logic         head_error    [2];
-  logic         head_flush    [2];
-  logic [TOKENS-1:0] head_select [2];
-  logic         pop           [2];
-  logic [2:0]   next_read     [2];
-  logic         next_from_bus [2];
-
   logic         first_hop     [2];
   logic [1:0]   first_op      [2];
   logic [3:0]   first_token   [2];
   logic         first_error   [2];
-
+  logic [QUEUE_DEPTH-1:0] head_entry [2];
   logic         prefer_east;
-  logic         choose_east;
-  logic         chosen_hop;
-  logic [1:0]   chosen_op;
-  logic [31:0]  chosen_line;
-  logic [3:0]   chosen_token;
-  logic [511:0] chosen_data;
-  logic         chosen_error;
-  logic [1:0]   chosen_bank;
-  logic         chosen_needs_request;
-  logic         request_free;
-  logic         request_load;
+
+  // Select copies, one per 64-bit slice of mc_req_data, one for type, id
+  // and address, and one for the mask
+  logic              empty_copy   [2][SLICES];
+  logic              prefer_copy  [SLICES];
+  logic [TOKENS-1:0] release_row  [2][SLICES];
+  logic [QUEUE_DEPTH-1:0] data_entry [2][WORDS];
+
+  // Next queue state for pop = 0 and pop = 1. The candidates are kept as
+  // nets, so that the late pop only selects between them at the registers
+  // and is not folded back into the pointer arithmetic and the queue read.
+  (* keep *) logic [2:0]   next_read     [2][2];
+  (* keep *) logic [3:0]   next_count    [2][2];
+  (* keep *) logic         next_empty    [2][2];
+  logic                    next_from_bus [2][2];
+  (* keep *) logic         next_hop      [2][2];
+  (* keep *) logic [1:0]   next_op       [2][2];
+  (* keep *) logic [3:0]   next_token    [2][2];
+  (* keep *) logic         next_error    [2][2];
+  (* keep *) logic [QUEUE_DEPTH-1:0] next_head_entry  [2][2];
+  (* keep *) logic [QUEUE_DEPTH-1:0] next_data_entry  [2][2];
+  (* keep *) logic [TOKENS-1:0]      next_release_row [2][2];
+
+  // Heads and choice
+  logic              bus_release  [2];
+  logic [TOKENS-1:0] bus_row      [2];
+  logic              head_release [2];
+  logic              head_hop     [2];
+  logic [3:0]        head_token   [2];
+  logic              head_flush   [2];
+  logic              first_line   [2];
+  logic              first_fill   [2];
+  logic [31:0]       side_line    [2];
+  logic [1:0]        side_bank    [2];
+
+  logic              candidate    [2][SLICES];
+  logic              take_west    [SLICES];
+  logic              take_east    [SLICES];
+  logic              control_east;
+  logic              control_west;
+  logic              needs_request;
+  logic              request_free;
+  (* keep *) logic   pop_ready    [2];
+  (* keep *) logic   pop_stall    [2];
+  logic              pop          [2];
+
+  logic [63:0]       queued_data  [2][WORDS];
+  logic [3:0]        side_type    [2];
+  logic [9:0]        side_id      [2];
+  logic [39:0]       side_addr    [2];
+  logic [63:0]       side_mask    [2];
+  logic [3:0]        type_next;
+  logic [9:0]        id_next;
+  logic [39:0]       addr_next;
+  logic [63:0]       mask_next;
+  logic [511:0]      data_next;
 
   // ==========================================================================
   // Queue heads
   // ==========================================================================
 
-  // An empty queue passes its side's up bus straight to the head, so that a
-  // release that arrives at an idle arbiter reaches mc_req at the next edge.
-  // The narrow fields of a queued head come from the first registers rather
-  // than through the read multiplexer, and the empty flag is a register of
-  // its own, because the token starts the hold buffer read.
+  // Only a release may pass an empty queue straight from the up bus to
+  // mc_req, so that it reaches mc_req at the next edge. Line writes and fill
+  // reads always go through the queue, which keeps up_data and up_line off
+  // the path into the request register.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      head_valid[s] = ~empty[s] | up_valid[s];
-      if (empty[s]) begin
-        head_hop[s]   = up_hop[s];
-        head_op[s]    = up_op[s];
-        head_token[s] = up_token[s][3:0];
-        head_error[s] = up_error[s];
-        head_line[s]  = up_line[s];
-        head_data[s]  = up_data[s];
-      end else begin
-        head_hop[s]   = first_hop[s];
-        head_op[s]    = first_op[s];
-        head_token[s] = first_token[s];
-        head_error[s] = first_error[s];
-        head_line[s]  = queue_line[s][read_pointer[s]];
-        head_data[s]  = queue_data[s][read_pointer[s]];
-      end
+      bus_release[s]  = up_valid[s] & (up_op[s] == UP_RELEASE);
+      bus_row[s]      = TOKENS'(1) << up_token[s][3:0];
+      head_release[s] = empty[s] ? bus_release[s] : (first_op[s] == UP_RELEASE);
+      head_hop[s]     = empty[s] ? up_hop[s] : first_hop[s];
+      head_token[s]   = empty[s] ? up_token[s][3:0] : first_token[s];
+      head_flush[s]   = head_release[s] & flush_check[s];
+      first_line[s]   = ~empty[s] & (first_op[s] == UP_LINE_WRITE);
+      first_fill[s]   = ~empty[s] & (first_op[s] == UP_FILL_READ);
     end
   end
 
   assign flush_check_token = head_token;
 
-  // The hold buffer row is selected one-hot, decoded on each side before the
-  // side choice, to keep the decoder off the path into the wide read.
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      head_select[s] = empty[s] ? (TOKENS'(1) << up_token[s][3:0]) : (TOKENS'(1) << first_token[s]);
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      head_flush[s] = head_valid[s] & (head_op[s] == UP_RELEASE) & flush_check[s];
-    end
-  end
-
   // ==========================================================================
   // Side choice
   // ==========================================================================
 
+  // Each slice decides the side again from its own copies of the queue
+  // flags, so the choice fans out to 64 bits at a time.
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        candidate[s][k] = ~empty_copy[s][k] | bus_release[s];
+      end
+      take_east[k] = candidate[1][k] & (~candidate[0][k] | prefer_copy[k]);
+      take_west[k] = candidate[0][k] & ~take_east[k];
+    end
+  end
+
+  assign control_east = (~empty[1] | bus_release[1]) & (empty[0] & ~bus_release[0] | prefer_east);
+  assign control_west = (~empty[0] | bus_release[0]) & ~control_east;
+
   // A flush release leaves its queue at once whether or not its side is
-  // chosen, and costs the chosen side's slot when it is the chosen head.
-  assign choose_east = head_valid[1] & (~head_valid[0] | prefer_east);
-
-  assign chosen_hop   = choose_east ? head_hop[1]   : head_hop[0];
-  assign chosen_op    = choose_east ? head_op[1]    : head_op[0];
-  assign chosen_line  = choose_east ? head_line[1]  : head_line[0];
-  assign chosen_token = choose_east ? head_token[1] : head_token[0];
-  assign chosen_data  = choose_east ? head_data[1]  : head_data[0];
-  assign chosen_error = choose_east ? head_error[1] : head_error[0];
-  assign chosen_bank  = {choose_east, chosen_hop ^ ~choose_east};
-
-  assign chosen_needs_request = choose_east ? (head_valid[1] & ~head_flush[1])
-                                            : (head_valid[0] & ~head_flush[0]);
-
-  assign request_select = choose_east ? head_select[1] : head_select[0];
+  // chosen, and costs the slot when it is the chosen head.
+  assign needs_request = (control_west & ~head_flush[0]) | (control_east & ~head_flush[1]);
   assign request_free  = ~mc_req_valid | mc_req_ready;
-  assign request_load  = chosen_needs_request & request_free;
 
-  assign pop[0] = head_flush[0] | (request_load & ~choose_east);
-  assign pop[1] = head_flush[1] | (request_load & choose_east);
+  // The pop is formed for both values of mc_req_ready, which arrives late,
+  // and chosen last.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      pop_ready[s] = head_flush[s] | (s == 0 ? control_west : control_east);
+      pop_stall[s] = head_flush[s] | ((s == 0 ? control_west : control_east) & ~mc_req_valid);
+      pop[s]       = mc_req_ready ? pop_ready[s] : pop_stall[s];
+      up_credit_return[s] = {pop[s] & head_hop[s], pop[s] & ~head_hop[s]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_east <= 1'b0;
+      for (int k = 0; k < SLICES; k++) begin
+        prefer_copy[k] <= 1'b0;
+      end
     end else if (pop[0] || pop[1]) begin
-      prefer_east <= ~choose_east;
+      prefer_east <= ~control_east;
+      for (int k = 0; k < SLICES; k++) begin
+        prefer_copy[k] <= ~control_east;
+      end
     end
   end
 
@@ -173,37 +200,8 @@ module wcb_mc_arbiter
   // Queues
   // ==========================================================================
 
-  // Every up message is written, also one that leaves at once from an empty
-  // queue, which then moves both pointers. The write enable so stays clear of
-  // the controller ready and the hold buffer lookup.
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      next_read[s]        = read_pointer[s] + {2'b00, pop[s]};
-      count_next[s]       = count[s] + {3'b000, up_valid[s]} - {3'b000, pop[s]};
-      next_from_bus[s]    = up_valid[s] & (write_pointer[s] == next_read[s]);
-      up_credit_return[s] = {pop[s] & head_hop[s], pop[s] & ~head_hop[s]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer  <= '{3'd0, 3'd0};
-      write_pointer <= '{3'd0, 3'd0};
-      count         <= '{4'd0, 4'd0};
-      empty         <= '{1'b1, 1'b1};
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (up_valid[s]) begin
-          write_pointer[s] <= write_pointer[s] + 3'd1;
-        end
-        read_pointer[s] <= next_read[s];
-        count[s]        <= count_next[s];
-        empty[s]        <= count_next[s] == 4'd0;
-      end
-    end
-  end
-
+  // Every up message is written, also a release that leaves at once from an
+  // empty queue, which then moves both pointers.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -219,24 +217,158 @@ module wcb_mc_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Next head for both outcomes of the pop
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
-      if (next_from_bus[s]) begin
-        first_hop[s]   <= up_hop[s];
-        first_op[s]    <= up_op[s];
-        first_token[s] <= up_token[s][3:0];
-        first_error[s] <= up_error[s];
-      end else begin
-        first_hop[s]   <= queue_hop[s][next_read[s]];
-        first_op[s]    <= queue_op[s][next_read[s]];
-        first_token[s] <= queue_token[s][next_read[s]];
-        first_error[s] <= queue_error[s][next_read[s]];
+      for (int p = 0; p < 2; p++) begin
+        next_read[s][p]     = read_pointer[s] + 3'(p);
+        next_count[s][p]    = count[s] + {3'b000, up_valid[s]} - 4'(p);
+        next_empty[s][p]    = next_count[s][p] == 4'd0;
+        next_from_bus[s][p] = up_valid[s] & (write_pointer[s] == next_read[s][p]);
+        if (next_from_bus[s][p]) begin
+          next_hop[s][p]   = up_hop[s];
+          next_op[s][p]    = up_op[s];
+          next_token[s][p] = up_token[s][3:0];
+          next_error[s][p] = up_error[s];
+        end else begin
+          next_hop[s][p]   = queue_hop[s][next_read[s][p]];
+          next_op[s][p]    = queue_op[s][next_read[s][p]];
+          next_token[s][p] = queue_token[s][next_read[s][p]];
+          next_error[s][p] = queue_error[s][next_read[s][p]];
+        end
+        next_head_entry[s][p]  = next_empty[s][p] ? '0 : (QUEUE_DEPTH'(1) << next_read[s][p]);
+        next_data_entry[s][p]  = (next_op[s][p] == UP_LINE_WRITE) ? next_head_entry[s][p] : '0;
+        next_release_row[s][p] = (!next_empty[s][p] && next_op[s][p] == UP_RELEASE)
+                               ? (TOKENS'(1) << next_token[s][p]) : '0;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '{3'd0, 3'd0};
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (up_valid[s]) begin
+          write_pointer[s] <= write_pointer[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        read_pointer[s] <= '0;
+        count[s]        <= '0;
+        empty[s]        <= 1'b1;
+        head_entry[s]   <= '0;
+        for (int k = 0; k < SLICES; k++) begin
+          empty_copy[s][k]  <= 1'b1;
+          release_row[s][k] <= '0;
+        end
+        for (int k = 0; k < WORDS; k++) begin
+          data_entry[s][k] <= '0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        read_pointer[s] <= next_read[s][pop[s]];
+        count[s]        <= next_count[s][pop[s]];
+        empty[s]        <= next_empty[s][pop[s]];
+        head_entry[s]   <= next_head_entry[s][pop[s]];
+        for (int k = 0; k < SLICES; k++) begin
+          empty_copy[s][k]  <= next_empty[s][pop[s]];
+          release_row[s][k] <= next_release_row[s][pop[s]];
+        end
+        for (int k = 0; k < WORDS; k++) begin
+          data_entry[s][k] <= next_data_entry[s][pop[s]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      first_hop[s]   <= next_hop[s][pop[s]];
+      first_op[s]    <= next_op[s][pop[s]];
+      first_token[s] <= next_token[s][pop[s]];
+      first_error[s] <= next_error[s][pop[s]];
+    end
+  end
+
   // ==========================================================================
-  // Flush releases and fill reads
+  // Hold buffer rows
+  // ==========================================================================
+
+  // The row of the chosen release, or none. A queued release comes from the
+  // registered row, a passing one from the decoded bus token. The bus row is
+  // not qualified by the op, because an empty side is taken only for a
+  // passing release, and the op stays off the token's path.
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      request_select[k] = ({TOKENS{take_west[k]}} & (release_row[0][k] | ({TOKENS{empty_copy[0][k]}} & bus_row[0])))
+                        | ({TOKENS{take_east[k]}} & (release_row[1][k] | ({TOKENS{empty_copy[1][k]}} & bus_row[1])));
+    end
+  end
+
+  // ==========================================================================
+  // Line writes and fill reads
+  // ==========================================================================
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_line[s] = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        side_line[s] = side_line[s] | (queue_line[s][e] & {32{head_entry[s][e]}});
+      end
+      side_bank[s] = {s[0], first_hop[s] ^ ~s[0]};
+      for (int k = 0; k < WORDS; k++) begin
+        queued_data[s][k] = '0;
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          queued_data[s][k] = queued_data[s][k] | (queue_data[s][e][64*k +: 64] & {64{data_entry[s][k][e]}});
+        end
+      end
+    end
+  end
+
+  // Fields of each side's head, zero for a release, whose fields come from
+  // the hold buffer, apart from its id.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      side_type[s] = '0;
+      side_id[s]   = '0;
+      side_addr[s] = '0;
+      side_mask[s] = '0;
+      if (head_release[s]) begin
+        side_id[s] = {6'b000000, head_token[s]};
+      end else if (first_fill[s]) begin
+        side_type[s] = MC_FILL_READ;
+        side_id[s]   = {1'b1, 5'b00000, side_bank[s], first_token[s][1:0]};
+        side_addr[s] = {side_line[s], side_bank[s], 6'b000000};
+        side_mask[s] = '1;
+      end else if (first_line[s]) begin
+        side_type[s] = first_error[s] ? MC_LINE_POISON : MC_LINE_WRITE;
+        side_addr[s] = {side_line[s], side_bank[s], 6'b000000};
+        side_mask[s] = '1;
+      end
+    end
+  end
+
+  // The fill line is recorded while the fill read waits at its queue head,
+  // whether or not it is sent in this cycle. The bank reserves a fill entry
+  // only after the entry's previous fill has arrived, so no older line is
+  // overwritten.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      fill_record[s]       = first_fill[s];
+      fill_record_index[s] = {side_bank[s][0], first_token[s][1:0]};
+      fill_record_line[s]  = side_line[s];
+    end
+  end
+
+  // ==========================================================================
+  // Flush releases
   // ==========================================================================
 
   always_comb begin
@@ -248,47 +380,46 @@ module wcb_mc_arbiter
     end
   end
 
-  assign fill_record       = request_load & (chosen_op == UP_FILL_READ);
-  assign fill_record_index = {chosen_bank, chosen_token[1:0]};
-  assign fill_record_line  = chosen_line;
-
   // ==========================================================================
   // Controller request register
   // ==========================================================================
+
+  always_comb begin
+    type_next = request_type
+              | (side_type[0] & {4{take_west[FIELDS]}})
+              | (side_type[1] & {4{take_east[FIELDS]}});
+    id_next   = (side_id[0] & {10{take_west[FIELDS]}})
+              | (side_id[1] & {10{take_east[FIELDS]}});
+    addr_next = request_addr
+              | (side_addr[0] & {40{take_west[FIELDS]}})
+              | (side_addr[1] & {40{take_east[FIELDS]}});
+    mask_next = request_mask
+              | (side_mask[0] & {64{take_west[MASK]}})
+              | (side_mask[1] & {64{take_east[MASK]}});
+    for (int k = 0; k < WORDS; k++) begin
+      data_next[64*k +: 64] = request_data[64*k +: 64]
+                            | (queued_data[0][k] & {64{take_west[k]}})
+                            | (queued_data[1][k] & {64{take_east[k]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mc_req_valid <= 1'b0;
     end else if (request_free) begin
-      mc_req_valid <= request_load;
+      mc_req_valid <= needs_request;
     end
   end
 
+  // The payload loads in every free cycle, also when nothing is sent, so
+  // its enable depends on the handshake alone.
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      case (chosen_op)
-        UP_RELEASE: begin
-          mc_req_type <= request_type;
-          mc_req_id   <= {6'b000000, chosen_token};
-          mc_req_addr <= request_addr;
-          mc_req_mask <= request_mask;
-          mc_req_data <= request_data;
-        end
-        UP_FILL_READ: begin
-          mc_req_type <= MC_FILL_READ;
-          mc_req_id   <= {1'b1, 5'b00000, chosen_bank, chosen_token[1:0]};
-          mc_req_addr <= {chosen_line, chosen_bank, 6'b000000};
-          mc_req_mask <= '1;
-          mc_req_data <= '0;
-        end
-        default: begin
-          mc_req_type <= chosen_error ? MC_LINE_POISON : MC_LINE_WRITE;
-          mc_req_id   <= '0;
-          mc_req_addr <= {chosen_line, chosen_bank, 6'b000000};
-          mc_req_mask <= '1;
-          mc_req_data <= chosen_data;
-        end
-      endcase
+    if (request_free) begin
+      mc_req_type <= type_next;
+      mc_req_id   <= id_next;
+      mc_req_addr <= addr_next;
+      mc_req_mask <= mask_next;
+      mc_req_data <= data_next;
     end
   end
 
@@ -296,8 +427,16 @@ module wcb_mc_arbiter
   // Events for the registers
   // ==========================================================================
 
-  assign line_write_sent = mc_req_valid & mc_req_ready & (mc_req_type[3:1] == 3'b000);
-  assign poison_sent     = line_write_sent & mc_req_type[0];
+  // Registered, so the counters see mc_req_ready a cycle after the transfer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_write_sent <= 1'b0;
+      poison_sent     <= 1'b0;
+    end else begin
+      line_write_sent <= mc_req_valid & mc_req_ready & (mc_req_type[3:1] == 3'b000);
+      poison_sent     <= mc_req_valid & mc_req_ready & (mc_req_type == MC_LINE_POISON);
+    end
+  end
 
   // ==========================================================================
   // Checks

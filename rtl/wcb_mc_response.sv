@@ -14,9 +14,9 @@ module wcb_mc_response
   input  logic [1:0]   mc_rsp_status,
   input  logic [511:0] mc_rsp_data,
 
-  input  logic         fill_record,
-  input  logic [3:0]   fill_record_index,
-  input  logic [31:0]  fill_record_line,
+  input  logic         fill_record       [2],
+  input  logic [2:0]   fill_record_index [2],
+  input  logic [31:0]  fill_record_line  [2],
   input  logic [TOKENS-1:0] flush_release,
 
   output logic [3:0]   response_token,
@@ -27,6 +27,7 @@ module wcb_mc_response
   output logic         fill_valid,
   output logic [1:0]   fill_bank,
   output logic [1:0]   fill_entry,
+  output logic         fill_poison,
   output logic [31:0]  fill_line,
   output logic [511:0] fill_data,
 
@@ -81,11 +82,12 @@ module wcb_mc_response
   // ==========================================================================
 
   // The controller returns only the fill id, so the line of each bank's fill
-  // entry is kept from its fill read.
+  // entry is kept from its fill read. The west side writes the entries of
+  // banks 0 and 1, the east side those of banks 2 and 3.
   always_ff @(posedge clk) begin
     for (int f = 0; f < TOKENS; f++) begin
-      if (fill_record && fill_record_index == 4'(f)) begin
-        fill_line_table[f] <= fill_record_line;
+      if (fill_record[f / 8] && fill_record_index[f / 8] == 3'(f)) begin
+        fill_line_table[f] <= fill_record_line[f / 8];
       end
     end
   end
@@ -93,6 +95,7 @@ module wcb_mc_response
   assign fill_valid = input_valid & input_fill;
   assign fill_bank  = input_index[3:2];
   assign fill_entry = input_index[1:0];
+  assign fill_poison = input_status != RSP_OK;
   assign fill_line  = fill_line_table[input_index];
   assign fill_data  = input_data;
 

@@ -22,6 +22,7 @@ module wcb_steer
   input  logic         fill_valid,
   input  logic [1:0]   fill_bank,
   input  logic [1:0]   fill_entry,
+  input  logic         fill_poison,
   input  logic [31:0]  fill_line,
   input  logic [511:0] fill_data,
 
@@ -227,7 +228,7 @@ module wcb_steer
     for (int s = 0; s < 2; s++) begin
       if (fill_here[s]) begin
         station_hop[s]   <= ~(fill_bank[1] ^ fill_bank[0]);
-        station_op[s]    <= RQ_FILL;
+        station_op[s]    <= fill_poison ? RQ_FILL_POISON : RQ_FILL;
         station_line[s]  <= fill_line;
         station_token[s] <= {4'b0000, fill_entry};
         station_data[s]  <= fill_data;

@@ -111,7 +111,7 @@ module wcb_top
   logic [511:0] side_data  [2];
   logic         side_error [2];
 
-  logic [TOKENS-1:0] request_select;
+  logic [TOKENS-1:0] request_select [WORDS+2];
   logic [3:0]   request_type;
   logic [39:0]  request_addr;
   logic [63:0]  request_mask;
@@ -124,12 +124,13 @@ module wcb_top
   logic [7:0]   flush_response_id;
 
   logic [TOKENS-1:0] flush_release;
-  logic         fill_record;
-  logic [3:0]   fill_record_index;
-  logic [31:0]  fill_record_line;
+  logic         fill_record       [2];
+  logic [2:0]   fill_record_index [2];
+  logic [31:0]  fill_record_line  [2];
   logic         fill_valid;
   logic [1:0]   fill_bank;
   logic [1:0]   fill_entry;
+  logic         fill_poison;
   logic [31:0]  fill_line;
   logic [511:0] fill_data;
   logic         token_release;
@@ -226,6 +227,7 @@ module wcb_top
     .fill_valid        (fill_valid),
     .fill_bank         (fill_bank),
     .fill_entry        (fill_entry),
+    .fill_poison       (fill_poison),
     .fill_line         (fill_line),
     .fill_data         (fill_data),
     .req_credit_return (req_credit_return),
@@ -368,6 +370,7 @@ module wcb_top
     .fill_valid           (fill_valid),
     .fill_bank            (fill_bank),
     .fill_entry           (fill_entry),
+    .fill_poison          (fill_poison),
     .fill_line            (fill_line),
     .fill_data            (fill_data),
     .token_release        (token_release),
