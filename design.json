@@ -4,6 +4,7 @@
     "rtl/wcb_pkg.sv",
     "rtl/wcb_sync.sv",
     "rtl/wcb_clock_gate.sv",
+    "rtl/wcb_reset_mux.sv",
     "rtl/wcb_secded_encode.sv",
     "rtl/wcb_secded_decode.sv",
     "rtl/wcb_sram_1r1w.sv",

@@ -333,10 +333,11 @@ data of a load or atomic response is returned on the L2 response port
 unchanged.
 
 The returned data of a fill is merged under the inverse of the nibble mask.
-A fill response with a status other than 0 marks its line poisoned, so the
-line write that completes the line has ``mc_req_type`` 1 and is counted as
-section 7 describes. A fill with status 0 is checked by the line's own words
-only.
+A fill response with a status other than 0 marks poisoned the words that the
+fill writes, so the line write that completes the line has ``mc_req_type`` 1
+and is counted as section 7 describes. If stores have made the line full
+before such a fill returns, the fill adds no data and the line write is not
+poisoned. A fill with status 0 is checked by the line's own words only.
 
 6. Ordering
 ===========
@@ -352,7 +353,7 @@ Case  Requests that meet                            Outcome
 2     Store, then a load or atomic to its line      The store is in a line write that is presented on ``mc_req`` before the load read or atomic.
 3     Load or atomic, then a store to its line      The store is not in any line write presented before the load read or atomic. The store waits until the line write and the release have been sent, then allocates a new line.
 4     Store, then a flush to its line               The flush response is sent no earlier than the first cycle in which the line write holding the store is presented on ``mc_req``. With no pending store to the line, the response is sent without controller traffic.
-5     Loads, atomics and flushes to one line        Order free among themselves. Each keeps its order with the stores to the line as in cases 2 to 4.
+5     Loads, atomics and flushes to one line        Load reads and atomics are presented on ``mc_req`` in acceptance order. Flush responses and the L2 responses of loads and atomics are in any order. Each keeps its order with the stores to the line as in cases 2 to 4.
 6     Requests to different lines                   Order free. Line writes, fill reads, load reads and atomics of different lines can be presented in any order.
 7     Stores to one set with all ways in use        When a store takes the last free way of its set, the fill of the set's least recently used (pseudo-LRU) partial line without an outstanding fill is started. If no fill entry is free at that moment, the next store that finds no free way starts it. A store that finds no free way waits in the bank's parking entry (one per bank), and later requests to other lines go on. Which line is evicted is free, and the memory image is the same.
 8     Store to a line whose fill read is            The store is merged into the line. The fill fills only nibbles that are

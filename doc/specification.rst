@@ -197,6 +197,7 @@ Code   ``rq`` op          Payload
 4      ATOMIC             line and token
 5      FLUSH              line and token
 6      FILL               line, fill entry in token[1:0], memory line as data
+7      FILL_POISON        as FILL, for a fill response with an error status; the line is written poisoned
 =====  =================  ====================================================
 
 =====  =================  ====================================================
@@ -210,7 +211,7 @@ Code   ``up`` op          Payload
 On ``rq``, hop 0 marks a request for the receiving bank and hop 1 one for the
 far bank, which the receiving bank registers into ``rq_out`` with hop 0. On
 ``up``, hop 1 marks a message that the inner bank relays from its far bank.
-Code 7 of ``rq`` and code 3 of ``up`` are not used. ``rq_out_hop`` and
+Code 3 of ``up`` is not used. The data field of ``up`` is defined only for LINE_WRITE. ``rq_out_hop`` and
 ``rq_out_up_credit[1]`` are constant 0, and ``up_in_hop`` and
 ``up_in_req_credit[1]`` are not used. The outer banks leave
 ``rq_out_*`` open, and their ``up_in_*`` ports are tied to zero by cells in the

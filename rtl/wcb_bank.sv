@@ -68,8 +68,14 @@ module wcb_bank
   );
 
   // In test mode the synchronizer is bypassed, so scan controls the reset
-  assign reset_n  = test_mode ? rst_n : sync_rst_n;
-  assign reset    = !reset_n;
+  wcb_reset_mux u_reset_mux (
+    .sync_rst_n (sync_rst_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (reset_n)
+  );
+
+  assign reset = !reset_n;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -166,8 +172,8 @@ module wcb_bank
   logic                      evict_request;
   logic [SET_BITS-1:0]       evict_set;
   logic                      evict_grant;
-  logic                      lookup_issue;
   logic [SET_BITS-1:0]       lookup_set;
+  logic                      tag_read;
   logic                      lookup_valid;
   logic                      lookup_evict;
   logic                      lookup_parked;
@@ -202,8 +208,8 @@ module wcb_bank
     .evict_request   (evict_request),
     .evict_set       (evict_set),
     .evict_grant     (evict_grant),
-    .lookup_issue    (lookup_issue),
     .lookup_set      (lookup_set),
+    .tag_read        (tag_read),
     .lookup_valid    (lookup_valid),
     .lookup_evict    (lookup_evict),
     .lookup_parked   (lookup_parked),
@@ -242,7 +248,7 @@ module wcb_bank
   wcb_tag u_tag (
     .clk              (clk),
     .reset            (reset),
-    .lookup_issue     (lookup_issue),
+    .tag_read         (tag_read),
     .lookup_set       (lookup_set),
     .tag_busy         (tag_busy),
     .compare_set      (lookup_set_held),
@@ -335,7 +341,10 @@ module wcb_bank
   logic [6:0]                update_index;
   logic                      writeback_done;
 
-  assign fill_valid = request_valid && (request_op == RQ_FILL);
+  logic fill_poison;
+
+  assign fill_valid  = request_valid && ((request_op == RQ_FILL) || (request_op == RQ_FILL_POISON));
+  assign fill_poison = request_op == RQ_FILL_POISON;
 
   wcb_tracker u_tracker (
     .clk                (clk),
@@ -467,6 +476,7 @@ module wcb_bank
     .fill_valid          (fill_valid),
     .fill_line           (request_line),
     .fill_data           (request_data),
+    .fill_poison         (fill_poison),
     .fill_entry          (request_token[1:0]),
     .fill_lookup_entry   (fill_lookup_entry),
     .fill_set            (fill_set),

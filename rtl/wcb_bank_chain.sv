@@ -161,13 +161,15 @@ module wcb_bank_chain
   logic [1:0]                relay_tail;
   logic [2:0]                relay_count;
   logic                      relay_ready;
+  logic                      relay_space;
   logic                      relay_send;
   logic                      relay_direct;
 
-  // up_in is always written at the tail; the tail only moves when the
-  // message did not go straight to up_out.
+  // up_in is written at the tail whenever there is room, valid or not; the
+  // tail only moves for a message that did not go straight to up_out. This
+  // keeps up_in_valid off the enables of the wide entries.
   always_ff @(posedge clk) begin
-    if (up_in_valid) begin
+    if (relay_space) begin
       relay_op[relay_tail]    <= up_in_op;
       relay_line[relay_tail]  <= up_in_line;
       relay_token[relay_tail] <= up_in_token;
@@ -189,6 +191,7 @@ module wcb_bank_chain
   end
 
   assign relay_ready = relay_count != '0;
+  assign relay_space = relay_count != 3'(UP_CREDITS);
 
   // ==========================================================================
   // Own message queue
@@ -325,13 +328,16 @@ module wcb_bank_chain
     up_out_token <= next_token;
   end
 
-  // Line data moves only with a line write or a relayed message
+  // Line data moves with a line write, and otherwise follows the relay
+  // path whenever no own message is sent. The wide select then depends on
+  // registered state only and not on up_in_valid, which arrives late; the
+  // data of a message without a line is not used.
   always_ff @(posedge clk) begin
     if (line_write_valid) begin
       up_out_data <= line_write_data;
-    end else if (relay_send) begin
+    end else if (relay_ready && !queued_send) begin
       up_out_data <= relay_data[relay_head];
-    end else if (relay_direct) begin
+    end else if (!queued_send) begin
       up_out_data <= up_in_data;
     end
   end

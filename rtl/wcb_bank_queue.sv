@@ -29,8 +29,8 @@ module wcb_bank_queue
   input  logic                      evict_request,
   input  logic [SET_BITS-1:0]       evict_set,
   output logic                      evict_grant,
-  output logic                      lookup_issue,
   output logic [SET_BITS-1:0]       lookup_set,
+  output logic                      tag_read,
 
   // Request at the lookup stage
   output logic                      lookup_valid,
@@ -75,7 +75,7 @@ module wcb_bank_queue
 
   // Every request for this bank is written at the tail; the tail only moves
   // when the fast path did not finish it.
-  assign enqueue_write = request_valid && (request_op != RQ_FILL);
+  assign enqueue_write = request_valid && (request_op != RQ_FILL) && (request_op != RQ_FILL_POISON);
 
   always_ff @(posedge clk) begin
     if (enqueue_write) begin
@@ -188,6 +188,7 @@ module wcb_bank_queue
   logic       issue_evict;
   logic       issue_queue;
   logic       issue_input;
+  logic       lookup_issue;
   source_t    issue_source;
 
   // While the head is at the lookup stage the next entry is issued on the
@@ -204,10 +205,15 @@ module wcb_bank_queue
   // request in the register that was not looked up and is being queued.
   assign issue_input  = !tag_busy && !issue_park && !evict_request && (queue_count == '0) &&
                         !(enqueue_write && !from_input) &&
-                        rq_in_valid && !rq_in_hop && (rq_in_op != RQ_FILL);
+                        rq_in_valid && !rq_in_hop && (rq_in_op != RQ_FILL) && (rq_in_op != RQ_FILL_POISON);
 
   assign evict_grant  = issue_evict;
   assign lookup_issue = issue_park || issue_evict || issue_queue || issue_input;
+
+  // The tag arrays are read whenever a lookup may be issued. The input's
+  // operation and the priority above stay off the array enable, because
+  // rq_in arrives late; a read that no lookup uses is harmless.
+  assign tag_read     = rq_in_valid || park_valid || evict_request || (queue_count != '0);
 
   logic [2:0]                issue_op;
   logic [LINE_ADDR_BITS-1:0] issue_line;

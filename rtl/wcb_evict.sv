@@ -108,6 +108,9 @@ module wcb_evict
   // ==========================================================================
 
   logic [6:0] pending_index;
+  logic       pending_found;
+  logic [6:0] chosen_index;
+  logic       chosen_valid;
   logic       busy;
   logic [1:0] held_way;
 
@@ -120,8 +123,25 @@ module wcb_evict
     end
   end
 
-  assign evict_request = (|write_pending) && !busy && writeback_allowed;
-  assign evict_set     = pending_index[SET_BITS-1:0];
+  assign pending_found = |write_pending;
+
+  // The choice is registered, so the 128-line search stays off the tag
+  // address. It can be a cycle old: a line written in the meantime is found
+  // clean at the lookup and the request is dropped.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= pending_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen_index <= pending_index;
+  end
+
+  assign evict_request = chosen_valid && !busy && writeback_allowed;
+  assign evict_set     = chosen_index[SET_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,7 +153,7 @@ module wcb_evict
 
   always_ff @(posedge clk) begin
     if (evict_grant) begin
-      held_way <= pending_index[6:5];
+      held_way <= chosen_index[6:5];
     end
   end
 

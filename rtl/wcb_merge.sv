@@ -27,6 +27,7 @@ module wcb_merge
   input  logic                      fill_valid,
   input  logic [LINE_ADDR_BITS-1:0] fill_line,
   input  logic [LINE_BITS-1:0]      fill_data,
+  input  logic                      fill_poison,
   input  logic [1:0]                fill_entry,
   output logic [1:0]                fill_lookup_entry,
   input  logic [SET_BITS-1:0]       fill_set,
@@ -114,6 +115,7 @@ module wcb_merge
 
     logic                      read_valid;
     logic                      read_fill;
+    logic                      read_poison;
     logic                      read_writeback;
     logic                      read_new_line;
     logic [1:0]                read_flip;
@@ -149,9 +151,10 @@ module wcb_merge
 
     always_ff @(posedge clk) begin
       read_fill      <= fill_valid;
+      read_poison    <= fill_valid && fill_poison;
       read_writeback <= !fill_valid && merge_writeback;
       read_new_line  <= !fill_valid && merge_new_line;
-      read_flip      <= fill_valid ? 2'b00 : merge_op[1:0];
+      read_flip      <= (fill_valid || merge_writeback) ? 2'b00 : merge_op[1:0];
       read_index     <= enter_index;
       read_line      <= fill_valid ? fill_line : merge_line;
       read_data      <= fill_valid ? fill_data : merge_data;
@@ -186,7 +189,6 @@ module wcb_merge
     logic [NIBBLES-1:0]        final_mask;
     logic [NIBBLES-1:0]        final_keep;
     logic [WORDS*CHECK_BITS-1:0] final_syndrome;
-    logic [WORDS*CHECK_BITS-1:0] final_check;
     logic [WORDS-1:0]          final_poison;
     logic [WORDS-1:0]          final_written;
     logic [WORDS-1:0]          final_first;
@@ -281,22 +283,13 @@ module wcb_merge
       end
     end
 
-    // Check bits of the merged line as read; the next stage adds the change
-    // made by a correction, which touches one bit of a word at most.
-    logic [WORDS*CHECK_BITS-1:0] merged_check;
-
-    for (genvar word = 0; word < WORDS; word++) begin : g_merged_check
-      wcb_secded_encode u_encode (
-        .data  (merged_data[64*word +: 64]),
-        .check (merged_check[CHECK_BITS*word +: CHECK_BITS])
-      );
-    end
-
-    // Lowest written word, target of the error injection
+    // Lowest written word, target of the error injection. Only stores take
+    // an injection, and a store writes its own mask, so the search starts
+    // from the registered mask and not from the mask array's read data.
     always_comb begin
       first = '0;
       for (int word = WORDS - 1; word >= 0; word--) begin
-        if (written[word]) begin
+        if (|read_mask[WORD_NIBBLES*word +: WORD_NIBBLES]) begin
           first = WORDS'(1) << word;
         end
       end
@@ -321,8 +314,7 @@ module wcb_merge
       final_mask        <= old_mask | select;
       final_keep        <= old_mask & ~select & (from_final ? final_keep : '1);
       final_syndrome    <= inherited_syndrome;
-      final_check       <= merged_check;
-      final_poison      <= old_poison;
+      final_poison      <= old_poison | (read_poison ? written : '0);
       final_written     <= written;
       final_first       <= first;
     end
@@ -342,11 +334,21 @@ module wcb_merge
       end
     end
 
+    // The merged line is encoded as merged, beside the decode, and the
+    // correction adds its change, which touches one bit of a word at most.
+    // The encode sits here and not in the merge stage, because the mask
+    // array's read data already selects the merge there.
     for (genvar word = 0; word < WORDS; word++) begin : g_correct
       logic [CHECK_BITS-1:0] word_syndrome;
+      logic [CHECK_BITS-1:0] merged_check;
       logic                  applied;
 
       assign word_syndrome = final_syndrome[CHECK_BITS*word +: CHECK_BITS];
+
+      wcb_secded_encode u_encode (
+        .data  (final_data[64*word +: 64]),
+        .check (merged_check)
+      );
 
       wcb_secded_decode u_decode (
         .syndrome      (word_syndrome),
@@ -360,7 +362,7 @@ module wcb_merge
       // A corrected data bit changes the Hamming bits by its position and the
       // parity bit by one plus the parity of that position.
       assign applied                    = |(error[64*word +: 64] & keep_bits[64*word +: 64]);
-      assign check[CHECK_BITS*word +: CHECK_BITS] = final_check[CHECK_BITS*word +: CHECK_BITS] ^
+      assign check[CHECK_BITS*word +: CHECK_BITS] = merged_check ^
                                                     {CHECK_BITS{poison[word]}} ^
                                                     (applied ? {!(^word_syndrome[6:0]), word_syndrome[6:0]} : '0);
       assign flip_pattern[64*word +: 64] = {62'b0, final_flip[1] && final_first[word], (|final_flip) && final_first[word]};
@@ -422,6 +424,7 @@ module wcb_merge
     logic [LINE_ADDR_BITS-1:0] queued_line  [FILL_ENTRIES];
     logic [LINE_BITS-1:0]      queued_data  [FILL_ENTRIES];
     logic [1:0]                queued_entry [FILL_ENTRIES];
+    logic                      queued_poison [FILL_ENTRIES];
     logic [1:0]                queue_head;
     logic [1:0]                queue_tail;
     logic [2:0]                queue_count;
@@ -429,9 +432,10 @@ module wcb_merge
 
     always_ff @(posedge clk) begin
       if (fill_valid) begin
-        queued_line[queue_tail]  <= fill_line;
-        queued_data[queue_tail]  <= fill_data;
-        queued_entry[queue_tail] <= fill_entry;
+        queued_line[queue_tail]   <= fill_line;
+        queued_data[queue_tail]   <= fill_data;
+        queued_entry[queue_tail]  <= fill_entry;
+        queued_poison[queue_tail] <= fill_poison;
       end
     end
 
@@ -457,6 +461,7 @@ module wcb_merge
     logic [PASS_BITS-1:0] read_pass;
     logic                      read_last;
     logic                      read_fill;
+    logic                      read_poison;
     logic                      read_writeback;
     logic                      read_new_line;
     logic                      read_previous;
@@ -492,11 +497,12 @@ module wcb_merge
     always_ff @(posedge clk) begin
       if (stage_free) begin
         read_fill      <= enter_fill;
+        read_poison    <= enter_fill && queued_poison[queue_head];
         read_writeback <= !enter_fill && merge_writeback;
         read_new_line  <= !enter_fill && merge_new_line;
         read_previous  <= (read_valid && (read_index == enter_index)) ||
                           (final_valid && (final_address == enter_index));
-        read_flip      <= enter_fill ? 2'b00 : merge_op[1:0];
+        read_flip      <= (enter_fill || merge_writeback) ? 2'b00 : merge_op[1:0];
         read_index     <= enter_index;
         read_line      <= enter_fill ? queued_line[queue_head] : merge_line;
         read_data      <= enter_fill ? queued_data[queue_head] : merge_data;
@@ -522,7 +528,6 @@ module wcb_merge
     logic [SLICE_NIBBLES-1:0] select_slice;
     logic [SLICE_BITS-1:0]  merged_slice;
     logic [SLICE_CHECK-1:0] syndrome;
-    logic [SLICE_CHECK-1:0] merged_check;
 
     // The old mask is found in the first pass and held for the others,
     // because the first pass of this line already updates view_mask.
@@ -556,7 +561,7 @@ module wcb_merge
       end
       first = '0;
       for (int word = WORDS - 1; word >= 0; word--) begin
-        if (written[word]) begin
+        if (|read_mask[WORD_NIBBLES*word +: WORD_NIBBLES]) begin
           first = WORDS'(1) << word;
         end
       end
@@ -591,11 +596,6 @@ module wcb_merge
         .check (recomputed)
       );
 
-      wcb_secded_encode u_encode (
-        .data  (merged_slice[64*word +: 64]),
-        .check (merged_check[CHECK_BITS*word +: CHECK_BITS])
-      );
-
       // A syndrome counts only for words of the array with a valid nibble
       assign counted = !read_new_line && !read_previous && (|old_mask_slice[WORD_NIBBLES*word +: WORD_NIBBLES]);
       assign syndrome[CHECK_BITS*word +: CHECK_BITS] = counted ? (recomputed ^ check_slice[CHECK_BITS*word +: CHECK_BITS]) : '0;
@@ -612,7 +612,6 @@ module wcb_merge
     logic [NIBBLES-1:0]        final_mask;
     logic [SLICE_NIBBLES-1:0]  final_keep;
     logic [SLICE_CHECK-1:0]    final_syndrome;
-    logic [SLICE_CHECK-1:0]    final_check;
     logic [SLICE_WORDS-1:0]    final_poison;
     logic [SLICE_WORDS-1:0]    final_written;
     logic [SLICE_WORDS-1:0]    final_first;
@@ -638,8 +637,7 @@ module wcb_merge
       final_mask      <= old_mask | select;
       final_keep      <= old_mask_slice & ~select_slice;
       final_syndrome  <= syndrome;
-      final_check     <= merged_check;
-      final_poison    <= old_poison;
+      final_poison    <= old_poison | (read_poison ? written[SLICE_WORDS*read_pass +: SLICE_WORDS] : '0);
       final_written   <= written[SLICE_WORDS*read_pass +: SLICE_WORDS];
       final_first     <= first[SLICE_WORDS*read_pass +: SLICE_WORDS];
     end
@@ -656,12 +654,18 @@ module wcb_merge
 
     for (genvar word = 0; word < SLICE_WORDS; word++) begin : g_correct
       logic [CHECK_BITS-1:0] word_syndrome;
+      logic [CHECK_BITS-1:0] merged_check;
       logic [63:0]           error;
       logic [63:0]           keep_bits;
       logic                  uncorrectable;
       logic                  applied;
 
       assign word_syndrome = final_syndrome[CHECK_BITS*word +: CHECK_BITS];
+
+      wcb_secded_encode u_encode (
+        .data  (final_data[64*word +: 64]),
+        .check (merged_check)
+      );
 
       wcb_secded_decode u_decode (
         .syndrome      (word_syndrome),
@@ -676,7 +680,7 @@ module wcb_merge
       assign poison[word]             = final_poison[word] || uncorrectable;
       assign corrected[64*word +: 64] = final_data[64*word +: 64] ^ (error & keep_bits);
       assign applied                  = |(error & keep_bits);
-      assign check[CHECK_BITS*word +: CHECK_BITS] = final_check[CHECK_BITS*word +: CHECK_BITS] ^
+      assign check[CHECK_BITS*word +: CHECK_BITS] = merged_check ^
                                                     {CHECK_BITS{poison[word]}} ^
                                                     (applied ? {!(^word_syndrome[6:0]), word_syndrome[6:0]} : '0);
       assign flip_pattern[64*word +: 64] = {62'b0, final_flip[1] && final_first[word], (|final_flip) && final_first[word]};

@@ -10,7 +10,7 @@ module wcb_tag
   input  logic                      reset,
 
   // Lookup issue
-  input  logic                      lookup_issue,
+  input  logic                      tag_read,
   input  logic [SET_BITS-1:0]       lookup_set,
   output logic                      tag_busy,
 
@@ -70,7 +70,7 @@ module wcb_tag
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      tag_enable[way] = buffer_valid ? (buffer_way == 2'(way)) : lookup_issue;
+      tag_enable[way] = buffer_valid ? (buffer_way == 2'(way)) : tag_read;
     end
   end
 

@@ -278,11 +278,17 @@ module wcb_tracker
   logic [TOKENS-1:0] token_held;
   logic [6:0]        token_line [TOKENS];
   logic [TOKENS-1:0] release_pending;
+  logic [TOKENS-1:0] held_before [TOKENS];
+  logic [TOKENS-1:0] release_ready;
 
+  // Only the tokens of one line wait for release at a time, because a line
+  // write is not sent while a release waits. They leave in the order their
+  // requests were held: a token goes once no token held before it waits.
   always_comb begin
     release_token = '0;
     for (int token = TOKENS - 1; token >= 0; token--) begin
-      if (release_pending[token]) begin
+      release_ready[token] = release_pending[token] && !(|(held_before[token] & release_pending));
+      if (release_ready[token]) begin
         release_token = 4'(token);
       end
     end
@@ -316,6 +322,18 @@ module wcb_tracker
         end else if (release_taken && (release_token == 4'(token))) begin
           release_pending[token] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Each token records the tokens held when it is taken. A released token
+  // leaves every record, because it can be held again later.
+  always_ff @(posedge clk) begin
+    for (int token = 0; token < TOKENS; token++) begin
+      if (load_hold && (lookup_token == 4'(token))) begin
+        held_before[token] <= token_held;
+      end else if (release_taken) begin
+        held_before[token][release_token] <= 1'b0;
       end
     end
   end
