@@ -61,24 +61,24 @@ module wcb_reset (
   // ==========================================================================
 
   wcb_reset_mux u_core_reset_mux (
-    .test_mode (test_mode),
-    .bypass_n  (rst_n),
-    .sync_n    (core_sync_n),
-    .reset_n   (core_rst_n)
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .sync_rst_n (core_sync_n),
+    .reset_n    (core_rst_n)
   );
 
   wcb_reset_mux u_reg_reset_mux (
-    .test_mode (test_mode),
-    .bypass_n  (reg_rst_n),
-    .sync_n    (reg_sync),
-    .reset_n   (reg_side_rst_n)
+    .test_mode  (test_mode),
+    .test_rst_n (reg_rst_n),
+    .sync_rst_n (reg_sync),
+    .reset_n    (reg_side_rst_n)
   );
 
   wcb_reset_mux u_core_alive_mux (
-    .test_mode (test_mode),
-    .bypass_n  (rst_n),
-    .sync_n    (core_alive_sync),
-    .reset_n   (reg_side_core_alive)
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .sync_rst_n (core_alive_sync),
+    .reset_n    (reg_side_core_alive)
   );
 
 endmodule
