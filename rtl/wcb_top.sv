@@ -455,6 +455,8 @@ module wcb_top
   // West banks
   // ==========================================================================
 
+  // An outer bank has no far bank, so its hop and far credit inputs are tied
+  // here rather than wired to the inner bank's constant outputs.
   wcb_bank u_bank0 (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -463,13 +465,13 @@ module wcb_top
     .scan_in           (scan_in[7:0]),
     .scan_out          (scan_out[7:0]),
     .rq_in_valid       (rq_valid[0]),
-    .rq_in_hop         (rq_hop[0]),
+    .rq_in_hop         (1'b0),
     .rq_in_op          (rq_op[0]),
     .rq_in_line        (rq_line[0]),
     .rq_in_token       (rq_token[0]),
     .rq_in_data        (rq_data[0]),
     .rq_in_mask        (rq_mask[0]),
-    .rq_in_up_credit   (rq_up_credit[0]),
+    .rq_in_up_credit   ({1'b0, rq_up_credit[0][0]}),
     .rq_out_valid      (),
     .rq_out_hop        (),
     .rq_out_op         (),
@@ -512,7 +514,7 @@ module wcb_top
     .rq_in_mask        (rq_mask[1]),
     .rq_in_up_credit   (rq_up_credit[1]),
     .rq_out_valid      (rq_valid[0]),
-    .rq_out_hop        (rq_hop[0]),
+    .rq_out_hop        (),
     .rq_out_op         (rq_op[0]),
     .rq_out_line       (rq_line[0]),
     .rq_out_token      (rq_token[0]),
@@ -557,7 +559,7 @@ module wcb_top
     .rq_in_mask        (rq_mask[2]),
     .rq_in_up_credit   (rq_up_credit[2]),
     .rq_out_valid      (rq_valid[3]),
-    .rq_out_hop        (rq_hop[3]),
+    .rq_out_hop        (),
     .rq_out_op         (rq_op[3]),
     .rq_out_line       (rq_line[3]),
     .rq_out_token      (rq_token[3]),
@@ -590,13 +592,13 @@ module wcb_top
     .scan_in           (scan_in[31:24]),
     .scan_out          (scan_out[31:24]),
     .rq_in_valid       (rq_valid[3]),
-    .rq_in_hop         (rq_hop[3]),
+    .rq_in_hop         (1'b0),
     .rq_in_op          (rq_op[3]),
     .rq_in_line        (rq_line[3]),
     .rq_in_token       (rq_token[3]),
     .rq_in_data        (rq_data[3]),
     .rq_in_mask        (rq_mask[3]),
-    .rq_in_up_credit   (rq_up_credit[3]),
+    .rq_in_up_credit   ({1'b0, rq_up_credit[3][0]}),
     .rq_out_valid      (),
     .rq_out_hop        (),
     .rq_out_op         (),

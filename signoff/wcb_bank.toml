@@ -25,6 +25,40 @@ name = "scan_shift"
 sdc  = ["constraints/wcb_bank.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every bank port is registered at the boundary. The sender's register and
+# the bank crossing get 60% of the cycle ahead of a pin, the receiver's input
+# path 40% after it, so the shares hold for the inner, outer and mirrored
+# placements. scan_en comes from the top port through repeaters.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.02, 0.1852]
+
+[[timing.port]]
+name      = ["rq_in_*", "up_in_*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.4444]
+
+[[timing.port]]
+name      = ["rq_out_*", "up_out_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.2963]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["scan_shift"]
+input_ns  = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ============================================================================
 # Macros
 # ============================================================================
 
@@ -55,3 +89,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "partition reset, asserted asynchronously and released through the bank's own two-stage synchronizer"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["rq_out_hop", "rq_out_up_credit[1]"]
+reason = "a repeated request always reaches its own bank, and the far bank of an outer bank has no far bank to credit"
