@@ -135,11 +135,18 @@ set_input_delay  {*}$register_outside -min 0.0              $register_inputs
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0.0              $register_outputs
 
-# Scan chains, west edge
-set test_inputs  [get_ports scan_in*]
-set test_outputs [get_ports scan_out*]
+# Scan chains, west edge. Chain 39 holds the register port's flops and
+# shifts on reg_clk, every other chain shifts on clk.
+set core_chain_inputs  {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_chain_inputs  "scan_in\[$chain\]"
+  lappend core_chain_outputs "scan_out\[$chain\]"
+}
+set test_inputs      [get_ports $core_chain_inputs]
+set test_outputs     [get_ports $core_chain_outputs]
 if {$mode eq "scan_shift"} {
-  set test_inputs [get_ports {scan_in* scan_en test_mode rst_n}]
+  set test_inputs [get_ports [concat $core_chain_inputs scan_en test_mode rst_n]]
 }
 
 set_input_delay  {*}$core_outside -max $test_budget $test_inputs
@@ -147,13 +154,18 @@ set_input_delay  {*}$core_outside -min 0.0          $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0.0          $test_outputs
 
+set_input_delay  {*}$register_outside -max $test_budget [get_ports {scan_in[39]}]
+set_input_delay  {*}$register_outside -min 0.0          [get_ports {scan_in[39]}]
+set_output_delay {*}$register_outside -max $test_budget [get_ports {scan_out[39]}]
+set_output_delay {*}$register_outside -min 0.0          [get_ports {scan_out[39]}]
+
 # With scan_en held low the chains carry no data: scan_in reaches only the
 # unselected scan inputs of the flops and the banks, and scan_out only shows
 # the last flop of a chain. The chain ports of the banks lie up to 400 um
 # from the west edge, so these paths are not timed in func.
 if {$mode eq "func"} {
-  set_false_path -from $test_inputs
-  set_false_path -to   $test_outputs
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to   [get_ports scan_out*]
 }
 
 # ============================================================================

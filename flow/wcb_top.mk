@@ -6,7 +6,7 @@
 TOP            := build/top
 TOP_LOGS       := $(TOP)/logs
 
-TOP_UNITS      := wcb_pkg wcb_sync wcb_clock_gate wcb_clock_mux wcb_reset \
+TOP_UNITS      := wcb_pkg wcb_sync wcb_clock_gate wcb_clock_mux wcb_reset_mux wcb_reset \
                   wcb_l2_port wcb_format wcb_steer wcb_hold_buffer wcb_mc_arbiter \
                   wcb_mc_response wcb_regs wcb_reg_port wcb_sensor_if wcb_top
 TOP_RTL        := $(wildcard $(TOP_UNITS:%=rtl/%.sv))
@@ -20,6 +20,8 @@ TOP_SENSOR_FILES := $(TOP_SENSOR_VIEWS)/thermal_sensor.lef \
                     $(foreach corner,ss tt ff,$(TOP_SENSOR_VIEWS)/thermal_sensor_$(corner).lib)
 TOP_MACRO_VIEWS  := $(TOP_BANK_VIEWS)/wcb_bank.lef $(TOP_BANK_LIBS) $(TOP_SENSOR_FILES)
 
+# Synthesis maps to RVT and LVT; layout repair may also take SLVT cells.
+TOP_VT            ?= R L SL
 TOP_PLACE_DENSITY ?= 0.60
 TOP_COMMON     := $(wildcard flow/common/*.tcl) flow/wcb_top/setup.tcl
 
@@ -28,6 +30,7 @@ export TOP_SDC          := $(TOP_SDC)
 export TOP_NETLIST      := $(TOP)/synth.v
 export TOP_BANK_VIEWS
 export TOP_SENSOR_VIEWS
+export TOP_VT
 export TOP_PLACE_DENSITY
 
 .PHONY: top top-synth top-floorplan top-place top-clock top-picture top-early
@@ -68,7 +71,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 top-place: $(TOP)/place.odb
 
 $(TOP)/place.stamp: FORCE $(TOP)/floorplan.odb
-	$(call content_stamp,$(TOP)/floorplan.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/place.tcl,$(TOP_PLACE_DENSITY))
+	$(call content_stamp,$(TOP)/floorplan.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/place.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_PLACE_DENSITY))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,flow/wcb_top/place.tcl,$(TOP_LOGS)/place.log)
@@ -80,7 +83,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 top-clock: $(TOP)/clock.odb
 
 $(TOP)/clock.stamp: FORCE $(TOP)/place.odb
-	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl tools/layout_hooks.tcl,)
+	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl tools/layout_hooks.tcl,$(TOP_VT))
 
 $(TOP)/clock.odb: $(TOP)/clock.stamp
 	$(call run_layout,flow/wcb_top/clock.tcl,$(TOP_LOGS)/clock.log)

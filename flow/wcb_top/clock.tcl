@@ -52,6 +52,10 @@ check_placement -verbose
 # Save
 # ============================================================================
 
+# New buffers, ties and tree cells take their supply pins from the rules of
+# the floorplan.
+global_connect
+
 save_stage $build clock
 report_stage $build clock
 report_clock_skew > $build/reports/clock_skew.rpt

@@ -244,6 +244,26 @@ tapcell \
 replace_scan_flops scan_en {*u_sync*}
 
 # ============================================================================
+# Spine region
+# ============================================================================
+
+# The spine's logic stays between the inner banks. Left free, the placer
+# pulls the register port and the reset synchronizers into the 8 um channel at
+# the west edge, 270 um from the core they serve, and the synchronized core
+# reset then misses its cycle. Port buffers, tie cells and repair buffers,
+# which come later, are not bound to the region.
+set spine_box [list [[[$block findInst u_bank1] getBBox] xMax] [[$block getCoreArea] yMin] \
+                    [[[$block findInst u_bank2] getBBox] xMin] [[$block getCoreArea] yMax]]
+set spine_region [odb::dbRegion_create $block spine]
+$spine_region setRegionType INCLUSIVE
+odb::dbBox_create $spine_region {*}$spine_box
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  $spine_region addInst $instance
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 

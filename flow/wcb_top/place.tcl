@@ -133,6 +133,10 @@ foreach {bank side} {u_bank0 west u_bank3 east} {
 # Save
 # ============================================================================
 
+# New buffers, ties and tree cells take their supply pins from the rules of
+# the floorplan.
+global_connect
+
 save_stage $build place
 report_stage $build place
 
