@@ -81,9 +81,11 @@ module wcb_top
   logic [7:0]   port_type;
   logic [7:0]   port_id;
   logic [39:0]  port_addr;
-  logic [63:0]  held_mask;
-  logic [511:0] held_data;
+  logic [63:0]  port_mask;
+  logic [511:0] port_data;
   logic [3:0]   port_token;
+  logic [5:0]   format_type   [WORDS];
+  logic [5:0]   format_offset [WORDS];
   logic         port_advance;
   logic [3:0]   entry_busy_next;
 
@@ -187,11 +189,17 @@ module wcb_top
     .l2_req_type         (l2_req_type),
     .l2_req_id           (l2_req_id),
     .l2_req_addr         (l2_req_addr),
+    .l2_req_mask         (l2_req_mask),
+    .l2_req_data         (l2_req_data),
     .port_valid          (port_valid),
     .port_type           (port_type),
     .port_id             (port_id),
     .port_addr           (port_addr),
+    .port_mask           (port_mask),
+    .port_data           (port_data),
     .port_token          (port_token),
+    .format_type         (format_type),
+    .format_offset       (format_offset),
     .port_advance        (port_advance),
     .entry_busy_next     (entry_busy_next),
     .token_release       (token_release),
@@ -199,15 +207,11 @@ module wcb_top
   );
 
   wcb_format u_format (
-    .clk             (clk),
-    .load            (l2_req_valid & l2_req_ready),
-    .l2_type         (l2_req_type),
-    .l2_offset       (l2_req_addr[5:0]),
-    .l2_mask         (l2_req_mask),
-    .l2_data         (l2_req_data),
+    .format_type     (format_type),
+    .format_offset   (format_offset),
+    .port_mask       (port_mask),
+    .port_data       (port_data),
     .format_reserved (format_reserved),
-    .held_mask       (held_mask),
-    .held_data       (held_data),
     .line_data       (line_data),
     .line_mask       (line_mask)
   );
@@ -277,8 +281,8 @@ module wcb_top
     .write_type           (port_type),
     .write_id             (port_id),
     .write_addr           (port_addr),
-    .write_mask           (held_mask),
-    .write_data           (held_data),
+    .write_mask           (port_mask),
+    .write_data           (port_data),
     .request_select       (request_select),
     .request_type         (request_type),
     .request_addr         (request_addr),
