@@ -205,7 +205,7 @@ set m3_width  [microns [[$tech findLayer M3] getWidth]]
 block_layer M3 $halo_x0 $halo_y0 $halo_x1 $sensor_top
 set pin_x {}
 foreach iterm [$sensor getITerms] {
-  if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
   foreach shape [$iterm getGeometries] {
     lassign $shape layer_shape box
     if {[$layer_shape getName] eq "M3"} {
