@@ -53,10 +53,9 @@ Ports               Clock        Input delay   Output delay  ``scan_shift``
 ``reg_*``           ``reg_clk``  2.0 ns        2.0 ns        4.0 ns
 ==================  ===========  ============  ============  ===============
 
-Inside the block, the bank ports are budgeted as fixed shares of the cycle.
-On the request bus a sending partition has 60% of the cycle up to its output
-pin and a receiving partition 40% from its input pin. On the up bus the shares
-are 25% and 75%. The derivation and the placements it covers are given in
+Inside the block, the bank ports are budgeted so that a sending partition has
+60% of the cycle up to its output pin and a receiving partition 40% from its
+input pin. The derivation and the placements it covers are given in
 *Sablefish-WCB Specification*, section 8.
 
 4. Supplies

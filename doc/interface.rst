@@ -593,8 +593,8 @@ Figure                          Limit       Conditions
 ==============================  ==========  ==================================
 
 The load pass-through is counted from the L2 handshake edge (edge 0) to the
-edge at which the controller takes the load read. Without contention it is 7
-cycles for the outer banks (0 and 3) and 5 cycles for the inner banks (1 and
+edge at which the controller takes the load read. Without contention it is 8
+cycles for the outer banks (0 and 3) and 6 cycles for the inner banks (1 and
 2).
 
 A single bank allocates at most one new line every two cycles, because a tag

@@ -341,13 +341,18 @@ Edge   Register loaded
 3      outer bank tag arrays and ``rq`` register
 4      outer bank ``up_out`` register (RELEASE), after tag compare and tracker lookup
 5      inner bank ``up_out`` register (relayed)
-6      controller request register, after the hold buffer lookup by token
-7      sampled by the controller
+6      head of the spine's up queue for the west or east side
+7      controller request register, after the hold buffer lookup by token
+8      sampled by the controller
 =====  ===================================================================
 
-The outer bank takes 7 cycles and the inner bank 5 (edges 2 and 3 of the inner
-bank correspond to edges 3 and 4 above, and the relay is skipped), against the
-limit of 8.
+The outer bank takes 8 cycles and the inner bank 6 (edges 2 and 3 of the inner
+bank correspond to edges 3 and 4 above, and the relay is skipped), which meets
+the limit of 8 with no cycle to spare. The queue stage at edge 6 is there for
+timing. A bank's ``up_out`` pins change late in the cycle, because their
+budget gives the sender 60% of it, and a path from them through the hold
+buffer lookup into the controller request register missed the clock by 62 ps
+after placement (run 02).
 
 4.8 Throughput
 --------------
@@ -568,34 +573,29 @@ inner ``up_out`` to spine                one 8 um channel
 =======================================  =====================================
 
 Because the outside wire is the same in all placements, the bank budgets are
-fixed shares of the cycle, counted from the mean clock arrival. On ``rq`` the
-sending half of a crossing, from the clock to the output pin, gets 60% of the
-period, because the repeat register of the inner bank drives its ``rq_out``
-pins across the whole bank. The receiving half, from the input pin to its
-register or tag array pin with setup, gets 40%. On ``up`` the ``up_out``
-registers sit at the spine-side edge, so the sender needs only 25%, and the
-receiver gets 75%: the spine's arbiter selects among the two sides and the hold
-buffer behind the pin, and the inner bank's relay path crosses the bank. The
-bank's constraints express this as delays outside the bank, listed in the
-following table. ``scan_en`` comes from the top-level port through repeaters
-and has its own input share of 25%.
+fixed shares of the cycle, counted from the mean clock arrival. The sending
+half of a crossing, from the clock to the output pin, gets 60% of the period,
+because the longest sender crosses a whole bank. The receiving half, from the
+input pin to its register or SRAM pin with setup, gets 40%. The bank's
+constraints express this as delays outside the bank, listed in the following
+table. ``scan_en`` comes from the top-level port through repeaters and has its
+own input share of 25%.
 
 ==========================  ================  ==========  =====================
 Ports                       Delay outside     Minimum     Left inside after
                                                           22 ps uncertainty
 ==========================  ================  ==========  =====================
-``rq_in_*``                 444.4 ps (60%)    20 ps       274.3 ps
-``rq_out_*``                296.3 ps (40%)    -20 ps      422.4 ps
-``up_in_*``                 185.2 ps (25%)    20 ps       533.5 ps
-``up_out_*``                555.5 ps (75%)    -20 ps      163.2 ps
+``rq_in_*``, ``up_in_*``    444.4 ps (60%)    20 ps       274.3 ps
+``rq_out_*``, ``up_out_*``  296.3 ps (40%)    -20 ps      422.4 ps
 ``scan_en``                 185.2 ps (25%)    20 ps       533.5 ps
 ==========================  ================  ==========  =====================
 
-A joined ``rq`` path takes at most 422.4 + 3 + 274.3 = 699.7 ps, and a joined
-``up`` path 163.2 + 3 + 533.5 = 699.7 ps, with about 3 ps for the 8 um channel,
-against the 740.7 - 22 = 718.7 ps that the period allows. The shares hold for
-the inner, outer and both mirrored placements because the outside wire is one
-channel in each.
+A joined path takes at most 422.4 + 3 + 274.3 = 699.7 ps, with about 3 ps for
+the 8 um channel, against the 740.7 - 22 = 718.7 ps that the period allows.
+The shares hold for the inner, outer and both mirrored placements because the
+outside wire is one channel in each. Because a bank's ``up_out`` pins change
+late in the cycle, the spine registers every up message in its side's queue
+before it selects it for the controller (section 4.7).
 
 The longest crossing starts at the inner bank's repeat register, which sits at
 its spine-side edge, runs across the inner bank to its ``rq_out`` pins, over

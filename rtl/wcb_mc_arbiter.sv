@@ -91,8 +91,6 @@ module wcb_mc_arbiter
   (* keep *) logic [TOKENS-1:0]      next_release_row [2][2];
 
   // Heads and choice
-  logic              bus_release  [2];
-  logic [TOKENS-1:0] bus_row      [2];
   logic              head_release [2];
   logic              head_hop     [2];
   logic [3:0]        head_token   [2];
@@ -128,17 +126,14 @@ module wcb_mc_arbiter
   // Queue heads
   // ==========================================================================
 
-  // Only a release may pass an empty queue straight from the up bus to
-  // mc_req, so that it reaches mc_req at the next edge. Line writes and fill
-  // reads always go through the queue, which keeps up_data and up_line off
-  // the path into the request register.
+  // Every up message waits in its side's queue for at least one edge. The
+  // bank's up_out pins arrive late in the cycle, so no path runs from them
+  // through the hold buffer into mc_req.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      bus_release[s]  = up_valid[s] & (up_op[s] == UP_RELEASE);
-      bus_row[s]      = TOKENS'(1) << up_token[s][3:0];
-      head_release[s] = empty[s] ? bus_release[s] : (first_op[s] == UP_RELEASE);
-      head_hop[s]     = empty[s] ? up_hop[s] : first_hop[s];
-      head_token[s]   = empty[s] ? up_token[s][3:0] : first_token[s];
+      head_release[s] = ~empty[s] & (first_op[s] == UP_RELEASE);
+      head_hop[s]     = first_hop[s];
+      head_token[s]   = first_token[s];
       head_flush[s]   = head_release[s] & flush_check[s];
       first_line[s]   = ~empty[s] & (first_op[s] == UP_LINE_WRITE);
       first_fill[s]   = ~empty[s] & (first_op[s] == UP_FILL_READ);
@@ -156,15 +151,15 @@ module wcb_mc_arbiter
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
       for (int s = 0; s < 2; s++) begin
-        candidate[s][k] = ~empty_copy[s][k] | bus_release[s];
+        candidate[s][k] = ~empty_copy[s][k];
       end
       take_east[k] = candidate[1][k] & (~candidate[0][k] | prefer_copy[k]);
       take_west[k] = candidate[0][k] & ~take_east[k];
     end
   end
 
-  assign control_east = (~empty[1] | bus_release[1]) & (empty[0] & ~bus_release[0] | prefer_east);
-  assign control_west = (~empty[0] | bus_release[0]) & ~control_east;
+  assign control_east = ~empty[1] & (empty[0] | prefer_east);
+  assign control_west = ~empty[0] & ~control_east;
 
   // A flush release leaves its queue at once whether or not its side is
   // chosen, and costs the slot when it is the chosen head.
@@ -200,8 +195,7 @@ module wcb_mc_arbiter
   // Queues
   // ==========================================================================
 
-  // Every up message is written, also a release that leaves at once from an
-  // empty queue, which then moves both pointers.
+  // Every up message is written
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -301,14 +295,11 @@ module wcb_mc_arbiter
   // Hold buffer rows
   // ==========================================================================
 
-  // The row of the chosen release, or none. A queued release comes from the
-  // registered row, a passing one from the decoded bus token. The bus row is
-  // not qualified by the op, because an empty side is taken only for a
-  // passing release, and the op stays off the token's path.
+  // The row of the chosen release, or none, from the registered rows
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      request_select[k] = ({TOKENS{take_west[k]}} & (release_row[0][k] | ({TOKENS{empty_copy[0][k]}} & bus_row[0])))
-                        | ({TOKENS{take_east[k]}} & (release_row[1][k] | ({TOKENS{empty_copy[1][k]}} & bus_row[1])));
+      request_select[k] = ({TOKENS{take_west[k]}} & release_row[0][k])
+                        | ({TOKENS{take_east[k]}} & release_row[1][k]);
     end
   end
 

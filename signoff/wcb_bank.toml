@@ -28,34 +28,22 @@ sdc  = ["constraints/wcb_bank.sdc"]
 # Port budgets
 # ============================================================================
 
-# Every bank port is registered at the boundary, and the shares hold for the
-# inner, outer and mirrored placements. On rq the sender's register and the
-# bank crossing get 60% of the cycle ahead of a pin and the receiver 40%
-# after it. The up_out registers sit at the spine-side edge, so up gives the
-# receiver (the spine's arbiter, or the relay FIFO across the inner bank) 75%.
-# scan_en comes from the top port through repeaters.
+# Every bank port is registered at the boundary. The sender's register and
+# the bank crossing get 60% of the cycle ahead of a pin, the receiver's input
+# path 40% after it, so the shares hold for the inner, outer and mirrored
+# placements. scan_en comes from the top port through repeaters.
 [[timing.port]]
 name      = ["scan_en"]
 modes     = ["func"]
 input_ns  = [0.02, 0.1852]
 
 [[timing.port]]
-name      = ["up_in_*"]
-modes     = ["func"]
-input_ns  = [0.02, 0.1852]
-
-[[timing.port]]
-name      = ["up_out_*"]
-modes     = ["func"]
-output_ns = [0.0, 0.5555]
-
-[[timing.port]]
-name      = ["rq_in_*", "scan_in*"]
+name      = ["rq_in_*", "up_in_*", "scan_in*"]
 modes     = ["func"]
 input_ns  = [0.02, 0.4444]
 
 [[timing.port]]
-name      = ["rq_out_*", "scan_out*"]
+name      = ["rq_out_*", "up_out_*", "scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.2963]
 
