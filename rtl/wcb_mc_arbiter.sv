@@ -106,10 +106,17 @@ module wcb_mc_arbiter
   logic              control_east;
   logic              control_west;
   logic              needs_request;
+  logic              request_fire;
   logic              request_free;
-  (* keep *) logic   pop_ready    [2];
-  (* keep *) logic   pop_stall    [2];
   logic              pop          [2];
+
+  // Skid entry behind the request register
+  logic              skid_valid;
+  logic [3:0]        skid_type;
+  logic [9:0]        skid_id;
+  logic [39:0]       skid_addr;
+  logic [63:0]       skid_mask;
+  logic [511:0]      skid_data;
 
   logic [63:0]       queued_data  [2][WORDS];
   logic [3:0]        side_type    [2];
@@ -163,16 +170,16 @@ module wcb_mc_arbiter
 
   // A flush release leaves its queue at once whether or not its side is
   // chosen, and costs the slot when it is the chosen head.
+  // The queues see only the registered skid state, never mc_req_ready,
+  // which arrives 333 ps into the cycle. A request that the controller does
+  // not take at once waits in the skid entry.
   assign needs_request = (control_west & ~head_flush[0]) | (control_east & ~head_flush[1]);
+  assign request_fire  = needs_request & ~skid_valid;
   assign request_free  = ~mc_req_valid | mc_req_ready;
 
-  // The pop is formed for both values of mc_req_ready, which arrives late,
-  // and chosen last.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      pop_ready[s] = head_flush[s] | (s == 0 ? control_west : control_east);
-      pop_stall[s] = head_flush[s] | ((s == 0 ? control_west : control_east) & ~mc_req_valid);
-      pop[s]       = mc_req_ready ? pop_ready[s] : pop_stall[s];
+      pop[s] = head_flush[s] | ((s == 0 ? control_west : control_east) & ~skid_valid);
       up_credit_return[s] = {pop[s] & head_hop[s], pop[s] & ~head_hop[s]};
     end
   end
@@ -397,8 +404,12 @@ module wcb_mc_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mc_req_valid <= 1'b0;
+      skid_valid   <= 1'b0;
     end else if (request_free) begin
-      mc_req_valid <= needs_request;
+      mc_req_valid <= skid_valid | request_fire;
+      skid_valid   <= 1'b0;
+    end else if (request_fire) begin
+      skid_valid   <= 1'b1;
     end
   end
 
@@ -406,11 +417,21 @@ module wcb_mc_arbiter
   // its enable depends on the handshake alone.
   always_ff @(posedge clk) begin
     if (request_free) begin
-      mc_req_type <= type_next;
-      mc_req_id   <= id_next;
-      mc_req_addr <= addr_next;
-      mc_req_mask <= mask_next;
-      mc_req_data <= data_next;
+      mc_req_type <= skid_valid ? skid_type : type_next;
+      mc_req_id   <= skid_valid ? skid_id   : id_next;
+      mc_req_addr <= skid_valid ? skid_addr : addr_next;
+      mc_req_mask <= skid_valid ? skid_mask : mask_next;
+      mc_req_data <= skid_valid ? skid_data : data_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_type <= type_next;
+      skid_id   <= id_next;
+      skid_addr <= addr_next;
+      skid_mask <= mask_next;
+      skid_data <= data_next;
     end
   end
 
