@@ -1,0 +1,106 @@
+# ============================================================================
+# equiv.mk
+# Equivalence of the placed netlists and the RTL
+# ============================================================================
+
+EQUIV          := build/equiv
+EQUIV_WALL_S   ?= 600
+EQUIV_SCAN_OUT := scan_out
+
+# Kit libraries, slow corner
+EQUIV_NLDM     := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_KIT_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+                    $(wildcard $(EQUIV_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+
+.PHONY: equiv equiv-bank equiv-top equiv-bad-case
+
+# The levels run one after the other, to keep make -j within TOOL_THREADS.
+.NOTPARALLEL: equiv
+equiv: equiv-bank equiv-top
+
+# ============================================================================
+# Recipes
+# ============================================================================
+
+# $(call copy_equiv_inputs,FOLDER,NETLIST,HINTS)
+# The checker refuses inputs in its working folder, so they go one folder
+# below. The scan output port becomes a wire in the netlist copy, as the
+# reference is written without it.
+define copy_equiv_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp -r $(3) $(1)/inputs/hints
+	sed -z -e 's/\n *$(EQUIV_SCAN_OUT),\n/\n/' -e 's/,\n *$(EQUIV_SCAN_OUT));/);/' \
+	  -e 's/\n\( *\)output \(\[[0-9:]*\] \)\?$(EQUIV_SCAN_OUT);/\n\1wire \2$(EQUIV_SCAN_OUT);/' \
+	  $(2) > $(1)/inputs/net.v
+endef
+
+# $(call write_equiv_reference,FOLDER,TOP,LIBRARIES,SOURCES)
+define write_equiv_reference
+	$(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(3)) --remove-port $(EQUIV_SCAN_OUT) \
+	  --findings $(1)/inputs/ref.findings -o $(1)/inputs/ref.v $(4) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+# $(call write_equiv_job,FOLDER,TEMPLATE,LIBRARIES)
+# The checker also refuses a path through a symbolic link, so every library
+# is named by its real path.
+define write_equiv_job
+	{ cat $(2); echo; echo 'liberty_files:'; \
+	  for library in $(3); do echo "  - '$$(readlink -f $$library)'"; done; \
+	  echo 'threads:       $(TOOL_THREADS)'; \
+	  echo 'budget_wall_s: $(EQUIV_WALL_S)'; } > $(1)/job.yaml
+endef
+
+# $(call run_equiv,FOLDER,NAME,EXPECTED_EXIT)
+# Only exit 0 is a proof; exit 2 (no answer within the budget) fails too.
+define run_equiv
+	cd $$(readlink -f $(1)) && SECONDS=0 && status=0 && \
+	  { $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 || status=$$?; } && \
+	  sed -n 's/.*Verdict: //p' equiv.log | cut -c1-120 && \
+	  echo "equiv: $(2) exit $$status in $$SECONDS s" && \
+	  test $$status -eq $(or $(3),0)
+endef
+
+# ============================================================================
+# Bank partition
+# ============================================================================
+
+EQUIV_BANK_NETLIST  = $(BANK)/place.v
+EQUIV_BANK_HINTS    = $(BANK)/synth_hints
+EQUIV_BANK_RTL      = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+                         designs/wcb_bank.json)
+EQUIV_BANK_LIBS     = $(EQUIV_KIT_LIBS) $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeram_32x46.lib
+
+equiv-bank: bank-place
+	$(call copy_equiv_inputs,$(EQUIV)/bank,$(EQUIV_BANK_NETLIST),$(EQUIV_BANK_HINTS))
+	$(call write_equiv_reference,$(EQUIV)/bank,wcb_bank,$(EQUIV_BANK_LIBS),$(EQUIV_BANK_RTL))
+	$(call write_equiv_job,$(EQUIV)/bank,tools/equiv/wcb_bank.yaml,$(EQUIV_BANK_LIBS))
+	$(call run_equiv,$(EQUIV)/bank,wcb_bank)
+
+# One AND2 of the bank netlist becomes an OR2, and the check must find the
+# difference (exit 1).
+equiv-bad-case: equiv-bank
+	rm -rf $(EQUIV)/bank_bad
+	cp -r $(EQUIV)/bank $(EQUIV)/bank_bad
+	tests/cases/change_one_gate.sh $(EQUIV)/bank/inputs/net.v $(EQUIV)/bank_bad/inputs/net.v
+	$(call run_equiv,$(EQUIV)/bank_bad,wcb_bank with one gate changed,1)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+EQUIV_TOP_NETLIST   = $(TOP)/place.v
+EQUIV_TOP_HINTS     = $(TOP)/synth_hints
+EQUIV_TOP_RTL       = $(TOP_RTL)
+
+# Banks and sensor by the views of the top's synthesis
+EQUIV_TOP_VIEWS     = $(TOP_BANK_VIEWS)/wcb_bank_slow.lib $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
+EQUIV_TOP_LIBS      = $(EQUIV_KIT_LIBS) $(addprefix $(EQUIV)/top/inputs/,$(notdir $(EQUIV_TOP_VIEWS)))
+
+equiv-top: top-place
+	$(call copy_equiv_inputs,$(EQUIV)/top,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_HINTS))
+	cp $(EQUIV_TOP_VIEWS) $(EQUIV)/top/inputs/
+	$(call write_equiv_reference,$(EQUIV)/top,wcb_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_RTL))
+	$(call write_equiv_job,$(EQUIV)/top,tools/equiv/wcb_top.yaml,$(EQUIV_TOP_LIBS))
+	$(call run_equiv,$(EQUIV)/top,wcb_top)
