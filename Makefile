@@ -11,8 +11,11 @@ PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 export PLATFORM_DIR
 
 include tools/tools.mk
--include flow/wcb_top.mk
--include model/model.mk
+include flow/wcb_top.mk
+include model/model.mk
+include flow/wcb_top_check.mk
+include tools/equiv.mk
+include signoff/signoff.mk
 
 .PHONY: FORCE
 FORCE:
@@ -59,10 +62,15 @@ export BANK_BUILD := $(BANK)
 export BANK_SDC   := $(BANK_SDC)
 export BANK_PLACED_GROWTH BANK_PLACE_DENSITY
 
-.PHONY: bank bank-synth bank-floorplan bank-place bank-clock bank-route \
-        bank-finish bank-abstract bank-picture bank-check bank-check-cases
+# Threshold flavors that layout repair may use; SLVT only where a path needs
+# it (the specification allows up to 32% of the cells).
+BANK_VT        ?= R L SL
+export BANK_VT
 
-bank: bank-place bank-check bank-picture
+.PHONY: bank bank-synth bank-floorplan bank-place bank-clock bank-route \
+        bank-finish bank-gds bank-abstract bank-picture bank-check bank-check-cases
+
+bank: bank-finish bank-gds bank-abstract bank-check bank-picture
 
 # Each stage's stamp waits for the stage before it (order only) and then
 # hashes that stage's DEF, so an unchanged rerun upstream redoes nothing.
@@ -80,7 +88,7 @@ $(BANK)/synth.v: $(BANK)/synth.stamp
 bank-floorplan: $(BANK)/floorplan.odb
 
 $(BANK)/floorplan.stamp: FORCE | $(BANK)/synth.v
-	$(call content_stamp,$(BANK)/synth.v $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/floorplan.tcl,$(BANK_PLACED_GROWTH))
+	$(call content_stamp,$(BANK)/synth.v $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/floorplan.tcl,$(BANK_PLACED_GROWTH) $(BANK_VT))
 
 $(BANK)/floorplan.odb: $(BANK)/floorplan.stamp
 	$(call run_layout,flow/wcb_bank/floorplan.tcl,$(BANK_LOGS)/floorplan.log)
@@ -89,7 +97,7 @@ $(BANK)/floorplan.odb: $(BANK)/floorplan.stamp
 bank-place: $(BANK)/place.odb
 
 $(BANK)/place.stamp: FORCE | $(BANK)/floorplan.odb
-	$(call content_stamp,$(BANK)/floorplan.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/place.tcl,$(BANK_PLACE_DENSITY))
+	$(call content_stamp,$(BANK)/floorplan.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/place.tcl,$(BANK_PLACE_DENSITY) $(BANK_VT))
 
 $(BANK)/place.odb: $(BANK)/place.stamp
 	$(call run_layout,flow/wcb_bank/place.tcl,$(BANK_LOGS)/place.log)
@@ -98,7 +106,7 @@ $(BANK)/place.odb: $(BANK)/place.stamp
 bank-clock: $(BANK)/clock.odb
 
 $(BANK)/clock.stamp: FORCE | $(BANK)/place.odb
-	$(call content_stamp,$(BANK)/place.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/clock.tcl tools/layout_hooks.tcl,)
+	$(call content_stamp,$(BANK)/place.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/clock.tcl tools/layout_hooks.tcl,$(BANK_VT))
 
 $(BANK)/clock.odb: $(BANK)/clock.stamp
 	$(call run_layout,flow/wcb_bank/clock.tcl,$(BANK_LOGS)/clock.log)
@@ -107,14 +115,14 @@ $(BANK)/clock.odb: $(BANK)/clock.stamp
 bank-route: $(BANK)/route.odb
 
 $(BANK)/route.stamp: FORCE | $(BANK)/clock.odb
-	$(call content_stamp,$(BANK)/clock.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/route.tcl,)
+	$(call content_stamp,$(BANK)/clock.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/route.tcl,$(BANK_VT))
 
 $(BANK)/route.odb: $(BANK)/route.stamp
 	$(call run_layout,flow/wcb_bank/route.tcl,$(BANK_LOGS)/route.log)
 
 # Abstract and timing views for the top, one session a corner; the slow
 # session also writes the LEF abstract
-BANK_ABSTRACT_STAGE ?= clock
+BANK_ABSTRACT_STAGE ?= final
 
 bank-abstract: $(BANK)/wcb_bank_slow.lib $(BANK)/wcb_bank_typical.lib $(BANK)/wcb_bank_fast.lib
 
@@ -139,7 +147,7 @@ bank-check: $(BANK)/place.odb
 # its "expect" comment names.
 bank-check-cases:
 	mkdir -p $(BANK_LOGS)
-	for layout in tests/cases/*.def; do \
+	for layout in $(filter-out tests/cases/top_%,$(wildcard tests/cases/*.def)); do \
 	  log=$(BANK_LOGS)/check_$$(basename $$layout .def).log; \
 	  expected=$$(sed -n 's/^# expect: //p' $$layout); \
 	  if scripts/check_floorplan.tcl $$layout > $$log; then \
@@ -153,7 +161,26 @@ bank-check-cases:
 bank-finish: $(BANK)/final.odb
 
 $(BANK)/final.stamp: FORCE | $(BANK)/route.odb
-	$(call content_stamp,$(BANK)/route.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/finish.tcl,)
+	$(call content_stamp,$(BANK)/route.def $(BANK_SDC) $(BANK_COMMON) flow/wcb_bank/finish.tcl tools/layout_hooks.tcl,$(BANK_VT))
 
 $(BANK)/final.odb: $(BANK)/final.stamp
 	$(call run_layout,flow/wcb_bank/finish.tcl,$(BANK_LOGS)/finish.log)
+
+# GDS of the routed bank. KLayout reads the DEF with a run-time copy of the
+# kit's technology file whose LEF paths are made absolute; the arrays have
+# no layout of their own.
+FLOW_HOME      ?= /opt/orfs/flow
+BANK_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+BANK_CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+bank-gds: $(BANK)/final.gds
+
+$(BANK)/final.gds: $(BANK)/final.odb
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(BANK_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(BANK)/asap7.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=wcb_bank -rd in_def=$(BANK)/final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BANK)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BANK_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(BANK_LOGS)/gds.log; exit 1; }

@@ -77,6 +77,8 @@ ci:
 	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check)
 	$(call ci_step,floorplan_top_cases,$(MAKE) --no-print-directory top-check-cases)
 	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early build/top/place.def --out $(CI_OUT)/early_top)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,equivalence_bad_case,$(MAKE) --no-print-directory equiv-bad-case)
 	@$(MAKE) --no-print-directory ci-summary
 
 # The layout result check must reject a report with negative slack and a
