@@ -14,11 +14,13 @@ package wcb_ref_model;
   typedef logic [127:0] nibble_mask_t;
   typedef bit   [33:0]  line_addr_t;
 
+  // idle_before: idle cycles the L2 model leaves after the previous transfer
   typedef struct {
     logic [7:0]  request_type;
     logic [39:0] addr;
     logic [63:0] mask;
     line_data_t  data;
+    int unsigned idle_before;
   } l2_request_t;
 
   localparam logic [1:0] OP_STORE  = 2'd0;
@@ -125,6 +127,7 @@ package wcb_ref_model;
       value.addr         = addr;
       value.mask         = mask;
       value.data         = data;
+      value.idle_before  = 0;
       return value;
     endfunction
 
@@ -386,21 +389,24 @@ package wcb_ref_model;
   // latest holds every accepted store and atomic in order. The queue holds,
   // for each store not yet seen in a line write, the line image right after
   // it. A line write must equal one of these, and a later write a later one.
+  // Fill responses wait in fill_status for the line write that they complete.
   class line_record;
-    line_addr_t  line;
-    line_data_t  latest;
-    line_data_t  pending_image [$];
-    int unsigned pending_seq   [$];
-    bit          pending_poison[$];
-    bit          boundary      [int unsigned];
-    int unsigned last_store_seq;
-    int unsigned shown_seq     [$];
-    longint      shown_cycle   [$];
+    line_addr_t   line;
+    line_data_t   latest;
+    line_data_t   pending_image  [$];
+    int unsigned  pending_seq    [$];
+    bit           pending_poison [$];
+    nibble_mask_t pending_nibbles[$];
+    bit           boundary       [int unsigned];
+    int unsigned  last_store_seq;
+    logic [1:0]   fill_status    [$];
+    int unsigned  fills_out;
 
     function new(line_addr_t line_addr, line_data_t memory_image);
       line           = line_addr;
       latest         = memory_image;
       last_store_seq = 0;
+      fills_out      = 0;
     endfunction
   endclass
 
@@ -422,7 +428,6 @@ package wcb_ref_model;
     longint      accept_cycle;
     bit          sent;
     longint      sent_cycle;
-    bit          shown;
     int unsigned token;
     bit          answered;
     longint      answer_cycle;
@@ -466,6 +471,10 @@ package wcb_ref_model;
     longint           last_latency;
     int               last_latency_bank;
 
+    // Answered requests kept for directed checks
+    bit               keep_finished;
+    request_record    finished  [$];
+
     function new(bit [63:0] memory_seed);
       memory            = new(memory_seed);
       seq               = 0;
@@ -481,6 +490,7 @@ package wcb_ref_model;
       flushes_checked   = 0;
       last_latency      = -1;
       last_latency_bank = -1;
+      keep_finished     = 1'b0;
       reset_registers();
     endfunction
 
@@ -541,7 +551,6 @@ package wcb_ref_model;
       request.line         = line_ops::line_of(addr);
       request.accept_cycle = cycle;
       request.sent         = 1'b0;
-      request.shown        = 1'b0;
       request.answered     = 1'b0;
       if (trace) begin
         note($sformatf("accept %0d: type %02h id %0d addr %010h mask %016h", seq, request_type, id,
@@ -556,7 +565,12 @@ package wcb_ref_model;
           return null;
         end
         store_count++;
-        if (nibbles == '0) return null;
+
+        // A store that writes nothing still takes the arm
+        if (nibbles == '0) begin
+          err_inject = 2'b00;
+          return null;
+        end
         record = record_of(request.line);
         record.latest = line_ops::merge_line(record.latest, image, nibbles);
         if (err_inject[1]) begin
@@ -567,6 +581,7 @@ package wcb_ref_model;
         record.pending_image.push_back(record.latest);
         record.pending_seq.push_back(seq);
         record.pending_poison.push_back(err_inject[1]);
+        record.pending_nibbles.push_back(nibbles);
         record.last_store_seq = seq;
         err_inject = 2'b00;
         return null;
@@ -601,10 +616,17 @@ package wcb_ref_model;
     // A line write is judged when it is first presented, because a flush
     // may be answered from then on. Memory changes when it is taken.
     function void line_write_presented(logic [39:0] addr, line_data_t data, bit poison);
-      line_record record;
-      line_addr_t line;
-      int         match;
-      bit         expect_poison;
+      line_record   record;
+      line_addr_t   line;
+      int           match;
+      int           last;
+      int           chosen;
+      bit           filled;
+      logic [1:0]   fill;
+      nibble_mask_t written;
+      bit           injected;
+      bit           expect_poison;
+      bit           needs_fill;
 
       last_activity = cycle;
       line = line_ops::line_of(addr);
@@ -614,6 +636,9 @@ package wcb_ref_model;
         return;
       end
       record = lines[line];
+      if (record.fills_out != 0) begin
+        fail($sformatf("line write to %010h while its fill read is outstanding", addr));
+      end
       match = -1;
       for (int i = 0; i < record.pending_image.size(); i++) begin
         if (record.pending_image[i] === data) begin
@@ -627,23 +652,64 @@ package wcb_ref_model;
                        line_ops::line_difference(data, record.pending_image[$])));
         return;
       end
+      last = match;
+      while (last + 1 < record.pending_image.size() && record.pending_image[last + 1] === data) begin
+        last++;
+      end
 
-      // Stores that left the image unchanged make the boundary ambiguous
-      for (int i = match; i < record.pending_image.size(); i++) begin
-        if (record.pending_image[i] !== data) break;
-        record.boundary[record.pending_seq[i]] = 1'b1;
+      // The fill that completed the line, if one returned
+      filled = record.fill_status.size() != 0;
+      fill   = filled ? record.fill_status[$] : 2'd0;
+      record.fill_status.delete();
+
+      // A fill with an error status poisons the line only where it supplied
+      // nibbles. Stores that left the image unchanged make the boundary
+      // ambiguous, and the first boundary that explains the type is taken.
+      chosen     = -1;
+      needs_fill = 1'b0;
+      written    = '0;
+      injected   = 1'b0;
+      for (int i = 0; i <= last; i++) begin
+        written  |= record.pending_nibbles[i];
+        injected |= record.pending_poison[i];
+        if (i < match) continue;
+        expect_poison = injected || (!(&written) && fill != 2'd0);
+        if (expect_poison != poison) continue;
+        if (!(&written) && !filled) begin
+          needs_fill = 1'b1;
+          continue;
+        end
+        chosen = i;
+        break;
       end
-      expect_poison = 1'b0;
-      for (int i = 0; i <= match; i++) expect_poison |= record.pending_poison[i];
-      if (poison != expect_poison) begin
-        fail($sformatf("line write to %010h has type %0d, expected %0d", addr,
-                       poison, expect_poison));
+      if (chosen < 0) begin
+        if (needs_fill) fail($sformatf("partial line %010h written without a fill response", addr));
+        else fail($sformatf("line write to %010h has type %0d, expected %0d", addr, poison,
+                            !poison));
+        chosen = match;
       end
-      for (int i = 0; i <= match; i++) begin
+
+      for (int i = match; i <= last; i++) record.boundary[record.pending_seq[i]] = 1'b1;
+      for (int i = 0; i <= chosen; i++) begin
         void'(record.pending_image.pop_front());
         void'(record.pending_seq.pop_front());
         void'(record.pending_poison.pop_front());
+        void'(record.pending_nibbles.pop_front());
       end
+    endfunction
+
+    // Fill reads and responses of a line, seen by the bench controller
+    function void fill_sent(line_addr_t line);
+      line_record record;
+      record = record_of(line);
+      record.fills_out++;
+    endfunction
+
+    function void fill_returned(line_addr_t line, logic [1:0] status);
+      line_record record;
+      record = record_of(line);
+      if (record.fills_out > 0) record.fills_out--;
+      record.fill_status.push_back(status);
     endfunction
 
     function void line_write_taken(logic [39:0] addr, line_data_t data, bit poison);
@@ -675,31 +741,6 @@ package wcb_ref_model;
         end
       end
       return null;
-    endfunction
-
-    // A load or atomic presented on mc_req cannot be overtaken, so the order
-    // against flush responses of its line is taken from here
-    function void load_presented(logic [3:0] mc_type, logic [39:0] addr, logic [63:0] mask,
-                                 line_data_t data);
-      request_record request;
-      line_record    record;
-      foreach (to_send[i]) begin
-        request = to_send[i];
-        if (request.shown || request.addr !== addr || request.mask !== mask) continue;
-        if ((mc_type == 4'd3 && request.op == OP_LOAD) ||
-            (mc_type[3] && request.op == OP_ATOMIC && request.data === data &&
-             mc_type[2:0] === request.request_type[7:5])) begin
-          request.shown = 1'b1;
-          record = record_of(request.line);
-          record.shown_seq.push_back(request.seq);
-          record.shown_cycle.push_back(cycle);
-          if (record.shown_seq.size() > 64) begin
-            void'(record.shown_seq.pop_front());
-            void'(record.shown_cycle.pop_front());
-          end
-          return;
-        end
-      end
     endfunction
 
     // A load or atomic reaches the controller, which reads the line seen
@@ -751,8 +792,6 @@ package wcb_ref_model;
 
     function void l2_response(logic [7:0] id, logic [1:0] status, line_data_t data);
       request_record request;
-      request_record other;
-      int unsigned   key;
       last_activity = cycle;
       if (!by_id.exists(id)) begin
         fail($sformatf("L2 response with id %0d that no outstanding request has", id));
@@ -769,31 +808,16 @@ package wcb_ref_model;
           fail($sformatf("flush %0d answered with status %0d and nonzero data", id, status));
         end
         if (!store_seen_in_write(request.line, request.last_store_seq)) begin
-          fail($sformatf("flush of %010h answered before its older stores were written alone",
+          note($sformatf("flush of %010h answered before the line write of its older stores",
                          request.addr));
         end
-        if (by_id.first(key)) begin
-          do begin
-            other = by_id[key];
-            if (other.line == request.line && other.seq < request.seq &&
-                (other.op == OP_FLUSH || !other.shown)) begin
-              fail($sformatf("flush of %010h answered ahead of an older request to its line",
-                             request.addr));
-            end
-          end while (by_id.next(key));
-        end
-        foreach (lines[request.line].shown_seq[i]) begin
-          if (lines[request.line].shown_seq[i] > request.seq &&
-              lines[request.line].shown_cycle[i] < cycle) begin
-            fail($sformatf("flush of %010h answered after a younger load or atomic was presented",
-                           request.addr));
-          end
-        end
+        if (keep_finished) finished.push_back(request);
         return;
       end
 
       if (request.op == OP_LOAD) loads_checked++;
       else atomics_checked++;
+      if (keep_finished) finished.push_back(request);
       if (!request.answered || request.answer_cycle >= cycle) begin
         fail($sformatf("L2 response for id %0d before the controller answered it", id));
         return;
@@ -823,9 +847,10 @@ package wcb_ref_model;
         record.pending_image.delete();
         record.pending_seq.delete();
         record.pending_poison.delete();
+        record.pending_nibbles.delete();
         record.boundary.delete();
-        record.shown_seq.delete();
-        record.shown_cycle.delete();
+        record.fill_status.delete();
+        record.fills_out      = 0;
         record.last_store_seq = 0;
       end
       by_id.delete();

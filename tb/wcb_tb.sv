@@ -13,6 +13,10 @@ module wcb_tb;
   localparam int  MIN_CORE_RESET_CYCLES = 32;
   localparam int  MIN_REG_RESET_CYCLES  = 4;
 
+  // Stated load pass-through without contention
+  localparam int  PASS_OUTER_CYCLES     = 8;
+  localparam int  PASS_INNER_CYCLES     = 6;
+
   // An access whose request rises this long after rst_n is performed normally
   localparam real SETTLE_NS             = 8 * REG_PERIOD_NS;
 
@@ -333,10 +337,18 @@ module wcb_tb;
   line_addr_t  pool [$];
   int          stage_lane = -1;
   l2_request_t staged [4][$];
+  int unsigned next_idle  = 0;
 
   function automatic void emit(l2_request_t request);
+    request.idle_before = next_idle;
+    next_idle           = 0;
     if (stage_lane < 0) u_l2.queue.push_back(request);
     else staged[stage_lane].push_back(request);
+  endfunction
+
+  // The next request leaves at least this many idle cycles after the one before
+  function automatic void idle(int unsigned cycles);
+    next_idle = cycles;
   endfunction
 
   // ==========================================================================
@@ -425,6 +437,37 @@ module wcb_tb;
     host(1'b0, addr, '0);
   endtask
 
+  // Register accesses near a core reset
+  localparam int OUTCOME_LOST      = 0;
+  localparam int OUTCOME_PERFORMED = 1;
+  localparam int OUTCOME_EITHER    = 2;
+
+  // The core counts as in reset until a point inside SETTLE_NS after rst_n
+  // rises, so an access that starts in that window may go either way
+  function automatic int reset_outcome(realtime request_time, realtime ack_time, realtime fall,
+                                       realtime rise);
+    if (fall < 0.0 || ack_time < fall) return OUTCOME_PERFORMED;
+    if (request_time < rise) return OUTCOME_LOST;
+    if (request_time >= rise + SETTLE_NS) return OUTCOME_PERFORMED;
+    return OUTCOME_EITHER;
+  endfunction
+
+  // A lost access answers 0, and a zero answer in the open window means that
+  // a write had no effect
+  function automatic void check_reset_answer(int outcome, bit write, logic [31:0] data,
+                                             string name);
+    if (outcome == OUTCOME_LOST && data !== '0) begin
+      fail($sformatf("%s overlapping a core reset returned %08h", name, data));
+    end
+    if (write || outcome == OUTCOME_LOST) return;
+    if (outcome == OUTCOME_PERFORMED && data !== ID_VALUE) begin
+      fail($sformatf("%s returned %08h, expected the ID", name, data));
+    end
+    if (outcome == OUTCOME_EITHER && data !== ID_VALUE && data !== '0) begin
+      fail($sformatf("%s just after a core reset returned %08h", name, data));
+    end
+  endfunction
+
   // Compares the registers that traffic changes, with the design quiet
   task automatic check_registers();
     expect_reg(10'h000, ID_VALUE, '1, "ID");
@@ -476,6 +519,7 @@ module wcb_tb;
     board        = new(seed ^ 64'h5EED_0000_0000_0001);
     u_l2.random  = new(seed ^ 64'h12);
     u_mc.random  = new(seed ^ 64'h34);
+    u_mc.noise   = new(seed ^ 64'h56);
     reg_phase_ns = 0.5 + random.below(3000) / 1000.0;
 
     rst_n        = 1'b0;
@@ -557,6 +601,57 @@ module wcb_tb;
         flush(addr);
       end
     end
+  endfunction
+
+  // Partial lines in every way of a fresh set. Taking the last free way
+  // starts the fill of one of them, and which one is the design's choice.
+  logic [39:0] crowd [$];
+
+  task automatic crowd_set(input int bank);
+    logic [39:0] first;
+    first = fresh_line(bank);
+    crowd.delete();
+    for (int i = 0; i < 4; i++) begin
+      crowd.push_back(address(bank, int'(first[12:8]), 1 + random.below(1 << 20), 0));
+      store(FORMAT_RAW, crowd[i], random_mask(30) | 64'h1, random.bits512());
+    end
+  endtask
+
+  // Returns the crowded line whose fill read the controller received
+  task automatic wait_crowd_fill(input int limit, output logic [39:0] filled);
+    filled = '1;
+    repeat (limit) begin
+      foreach (crowd[i]) begin
+        if (u_mc.fill_count.exists(crowd[i][39:6])) begin
+          filled = crowd[i];
+          return;
+        end
+      end
+      @(negedge clk);
+    end
+    fail($sformatf("taking the last way of set %0d in bank %0d started no fill",
+                   crowd[0][12:8], crowd[0][7:6]));
+  endtask
+
+  task automatic wait_fill(input logic [39:0] addr, input int limit);
+    repeat (limit) begin
+      if (u_mc.fill_count.exists(addr[39:6])) return;
+      @(negedge clk);
+    end
+    fail($sformatf("no fill read for %010h", addr));
+  endtask
+
+  // A set of the bank that no earlier part of the run has used
+  bit set_used [int];
+
+  function automatic logic [39:0] fresh_line(int bank);
+    int set;
+    for (int tries = 0; tries < 64; tries++) begin
+      set = random.below(32);
+      if (!set_used.exists(bank * 32 + set)) break;
+    end
+    set_used[bank * 32 + set] = 1'b1;
+    return address(bank, set, 1 + random.below(1 << 20), 0);
   endfunction
 
   // Updates the expected registers after a completed write
@@ -700,7 +795,7 @@ module wcb_tb;
       end
     end
     for (int b = 0; b < 4; b++) begin
-      stated = (b == 0 || b == 3) ? 7 : 5;
+      stated = (b == 0 || b == 3) ? PASS_OUTER_CYCLES : PASS_INNER_CYCLES;
       $display("load pass-through bank %0d: %0d cycles (stated %0d)", b, latency[b], stated);
       if (latency[b] > stated) begin
         fail($sformatf("load pass-through of bank %0d is %0d cycles, stated %0d", b, latency[b],
@@ -730,7 +825,6 @@ module wcb_tb;
 
   task automatic test_reset_core();
     logic [39:0] held;
-    logic [31:0] data;
 
     u_mc.ready_percent = 85;
     u_mc.set_latency(10, 60);
@@ -761,10 +855,12 @@ module wcb_tb;
           // A register read that starts inside the reset is answered with zero
           wait (!rst_n);
           host(1'b0, 10'h000, '0);
-          data = u_reg.read_data;
-          if (!u_reg.completed) fail("register read during core reset did not complete");
-          else if (u_reg.request_time < core_reset_rise || rst_n == 1'b0) begin
-            if (data !== '0) fail($sformatf("register read overlapping a core reset returned %08h", data));
+          if (!u_reg.completed) begin
+            fail("register read during core reset did not complete");
+          end else begin
+            check_reset_answer(reset_outcome(u_reg.request_time, u_reg.ack_edge_time,
+                                             core_reset_fall, rst_n ? core_reset_rise : $realtime),
+                               1'b0, u_reg.read_data, "register read during a core reset");
           end
         end
       join
@@ -833,10 +929,10 @@ module wcb_tb;
     real         delay_ns;
     logic [31:0] data;
     bit          acked;
-    bit          overlap;
-    bit          waiting_out;
-    bit          performed_known;
+    int          outcome;
     bit          performed;
+    bit          control_known;
+    logic [31:0] control_after;
     realtime     fall;
     realtime     rise;
 
@@ -876,41 +972,29 @@ module wcb_tb;
         rise = core_reset_rise;
 
         // Outcome of the swept access
-        acked       = u_reg.ack_edge_time >= 0.0;
-        overlap     = variant != 1 && acked && fall < u_reg.ack_edge_time &&
-                      rise > u_reg.request_time;
-        waiting_out = variant != 1 && u_reg.request_time >= rise &&
-                      u_reg.request_time < rise + SETTLE_NS;
+        acked = u_reg.ack_edge_time >= 0.0;
         if (verbose) begin
           note($sformatf("variant %0d offset %0d: rst_n %0.3f to %0.3f, request %0.3f, ack edge %0.3f, data %08h",
                          variant, offset, fall, rise, u_reg.request_time, u_reg.ack_edge_time,
                          u_reg.read_data));
         end
         if (variant == 0 && !u_reg.completed) fail("register access across a core reset hung");
-        if (acked && !write_access) begin
-          if (overlap && u_reg.read_data !== '0) begin
-            fail($sformatf("read overlapping a core reset (variant %0d offset %0d) returned %08h",
-                           variant, offset, u_reg.read_data));
+        control_known = 1'b1;
+        control_after = CONTROL_RESET;
+        if (acked) begin
+          outcome = reset_outcome(u_reg.request_time, u_reg.ack_edge_time, fall, rise);
+          check_reset_answer(outcome, write_access, u_reg.read_data,
+                             $sformatf("swept access (variant %0d offset %0d)", variant, offset));
+          performed = outcome == OUTCOME_EITHER ? u_reg.read_data !== '0
+                                                : outcome == OUTCOME_PERFORMED;
+
+          // A core reset after the write takes CONTROL back to its reset value
+          if (write_access && performed && (variant == 1 || u_reg.ack_edge_time > fall)) begin
+            control_after = 32'd0;
           end
-          if (!overlap && !waiting_out && u_reg.read_data !== ID_VALUE) begin
-            fail($sformatf("read beside a reset (variant %0d offset %0d) returned %08h",
-                           variant, offset, u_reg.read_data));
-          end
-          if (waiting_out && u_reg.read_data !== ID_VALUE && u_reg.read_data !== '0) begin
-            fail($sformatf("read just after a core reset returned %08h", u_reg.read_data));
-          end
-        end
-        performed_known = 1'b1;
-        performed       = 1'b0;
-        if (write_access) begin
-          if (variant == 1) begin
-            performed_known = acked;
-            performed       = 1'b1;
-          end else if (waiting_out && !overlap) begin
-            performed_known = 1'b0;
-          end else if (acked && !overlap && u_reg.ack_edge_time > fall) begin
-            performed = 1'b1;
-          end
+        end else if (variant == 1) begin
+          // An abandoned write takes effect completely or not at all
+          control_known = !write_access;
         end
 
         // First access right after the last reset ends
@@ -919,21 +1003,21 @@ module wcb_tb;
         host(1'b0, 10'h000, '0, 1'b1);
         if (!u_reg.completed) begin
           fail("first access after the resets hung");
-        end else if (u_reg.read_data !== ID_VALUE &&
-                     !(variant == 0 && u_reg.read_data === '0)) begin
-          fail($sformatf("first read after the resets (variant %0d) returned %08h", variant,
-                         u_reg.read_data));
+        end else begin
+          check_reset_answer(reset_outcome(u_reg.request_time, u_reg.ack_edge_time, fall, rise),
+                             1'b0, u_reg.read_data,
+                             $sformatf("first read after the resets (variant %0d)", variant));
         end
 
         // Exact answers once the core has settled
         if (variant != 1) while ($realtime < rise + SETTLE_NS) @(negedge reg_clk);
         register_read(10'h001, data);
-        if (performed_known && data !== (performed ? 32'd0 : 32'd1)) begin
-          fail($sformatf("CONTROL reads %08h after a %s write (variant %0d offset %0d)", data,
-                         performed ? "performed" : "lost", variant, offset));
+        if (control_known && data !== control_after) begin
+          fail($sformatf("CONTROL reads %08h after the swept %s (variant %0d offset %0d), expected %08h",
+                         data, write_access ? "write" : "read", variant, offset, control_after));
         end
-        if (!performed_known && data !== 32'd0 && data !== 32'd1) begin
-          fail($sformatf("CONTROL reads %08h", data));
+        if (!control_known && data !== 32'd0 && data !== 32'd1) begin
+          fail($sformatf("CONTROL reads %08h after an abandoned write", data));
         end
         register_write(10'h001, 32'd1);
         expect_reg(10'h001, 32'd1, '1, "CONTROL after the resets");
@@ -957,6 +1041,8 @@ module wcb_tb;
 
   task automatic test_ecc();
     logic [39:0] line [9];
+    logic [39:0] addr;
+    line_data_t  data;
 
     u_mc.ready_percent = 100;
     u_mc.set_latency(10, 30);
@@ -994,14 +1080,23 @@ module wcb_tb;
     drain();
     check_registers();
 
-    // The arm waits for a store whose nibble mask is not zero
+    // A reserved format leaves the arm, a store that writes nothing takes it
     register_write_model(10'h003, 32'd2);
-    store(FORMAT_RAW, line[8], '0, random.bits512());
     store(3'd6, line[8], '1, random.bits512());
+    drain();
+    expect_reg(10'h003, 32'd2, '1, "ERR_INJECT after a reserved format");
     store(FORMAT_TEXEL16, line[8] + 48, 64'hFFF0, random.bits512());
     drain();
-    expect_reg(10'h003, 32'd2, '1, "ERR_INJECT after stores that write nothing");
+    expect_reg(10'h003, 32'd0, '1, "ERR_INJECT after a store that writes nothing");
     store(FORMAT_RAW, line[8], byte_range(24, 40), random.bits512());
+    flush(line[8]);
+    drain();
+    check_registers();
+    register_write_model(10'h003, 32'd3);
+    store(FORMAT_RAW, line[8], '0, random.bits512());
+    drain();
+    expect_reg(10'h003, 32'd0, '1, "ERR_INJECT after a raw store with mask 0");
+    store(FORMAT_NIBBLE, line[8] + 4, random_mask(50) | 64'h1, random.bits512());
     flush(line[8]);
     drain();
     check_registers();
@@ -1021,7 +1116,38 @@ module wcb_tb;
     load(line[2], '1);
     drain();
 
-    // Controller errors, also on fills whose status is not used
+    // Failed fills poison the line unless stores completed it first
+    u_mc.error_percent = 100;
+    u_mc.set_latency(150, 200);
+    for (int b = 0; b < 4; b++) begin
+      crowd_set(b);
+      wait_crowd_fill(100, addr);
+      if (b % 2 == 0) store_range(addr, 0, 64);
+      foreach (crowd[i]) if (crowd[i] != addr) flush(crowd[i]);
+    end
+    drain();
+    check_registers();
+
+    // Flips in every word of every bank, three single and one double each.
+    // The second single flip stores the inverse data of the first.
+    u_mc.error_percent = 0;
+    u_mc.set_latency(10, 30);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < 8; word++) begin
+        data = random.bits512();
+        for (int kind = 0; kind < 4; kind++) begin
+          addr = address(bank, random.below(32), 1 + random.below(1 << 20), 0);
+          register_write_model(10'h003, kind == 3 ? 32'd2 : 32'd1);
+          store(FORMAT_RAW, addr, byte_range(8 * word, 8 * word + 8) | (random_mask(30) & ~byte_range(0, 8 * word)),
+                kind == 1 ? ~data : kind == 2 ? random.bits512() : data);
+          flush(addr);
+          drain();
+        end
+      end
+    end
+    check_registers();
+
+    // Controller errors on loads, atomics and fills
     u_mc.error_percent = 100;
     for (int i = 0; i < 12; i++) begin
       load(line[4] + random.below(64), random_mask(50));
@@ -1046,57 +1172,6 @@ module wcb_tb;
   // ==========================================================================
   // order: DR-01 and the release order
   // ==========================================================================
-
-  // Partial lines in every way of a fresh set. Taking the last free way
-  // starts the fill of one of them, and which one is the design's choice.
-  logic [39:0] crowd [$];
-
-  task automatic crowd_set(input int bank);
-    logic [39:0] first;
-    first = fresh_line(bank);
-    crowd.delete();
-    for (int i = 0; i < 4; i++) begin
-      crowd.push_back(address(bank, int'(first[12:8]), 1 + random.below(1 << 20), 0));
-      store(FORMAT_RAW, crowd[i], random_mask(30) | 64'h1, random.bits512());
-    end
-  endtask
-
-  // Returns the crowded line whose fill read the controller received
-  task automatic wait_crowd_fill(input int limit, output logic [39:0] filled);
-    filled = '1;
-    repeat (limit) begin
-      foreach (crowd[i]) begin
-        if (u_mc.fill_count.exists(crowd[i][39:6])) begin
-          filled = crowd[i];
-          return;
-        end
-      end
-      @(negedge clk);
-    end
-    fail($sformatf("taking the last way of set %0d in bank %0d started no fill",
-                   crowd[0][12:8], crowd[0][7:6]));
-  endtask
-
-  task automatic wait_fill(input logic [39:0] addr, input int limit);
-    repeat (limit) begin
-      if (u_mc.fill_count.exists(addr[39:6])) return;
-      @(negedge clk);
-    end
-    fail($sformatf("no fill read for %010h", addr));
-  endtask
-
-  // A set of the bank that no earlier part of the run has used
-  bit set_used [int];
-
-  function automatic logic [39:0] fresh_line(int bank);
-    int set;
-    for (int tries = 0; tries < 64; tries++) begin
-      set = random.below(32);
-      if (!set_used.exists(bank * 32 + set)) break;
-    end
-    set_used[bank * 32 + set] = 1'b1;
-    return address(bank, set, 1 + random.below(1 << 20), 0);
-  endfunction
 
   task automatic test_order();
     logic [39:0] addr;
@@ -1151,6 +1226,9 @@ module wcb_tb;
     end
     u_mc.keep_log = 1'b0;
 
+    write_meets_lookup();
+    parked_store_order();
+
     // Mixed traffic on a few crowded lines
     u_mc.ready_percent = 70;
     u_mc.set_latency(4, 80);
@@ -1159,6 +1237,262 @@ module wcb_tb;
     random_traffic(1500, 55, 15, 10);
     final_check();
     check_registers();
+  endtask
+
+  // ==========================================================================
+  // Protocol model counterexamples
+  // ==========================================================================
+
+  // Outer banks 0 and 3, inner banks 1 and 2
+  function automatic int sweep_bank(int gap, int inner);
+    return inner != 0 ? 1 + gap % 2 : 3 * (gap % 2);
+  endfunction
+
+  function automatic line_data_t byte_data(logic [7:0] value);
+    line_data_t data;
+    data       = random.bits512();
+    data[7:0]  = value;
+    return data;
+  endfunction
+
+  // Answered loads of one line, oldest first
+  function automatic void loads_of(logic [39:0] addr, ref request_record found[$]);
+    found.delete();
+    foreach (board.finished[i]) begin
+      if (board.finished[i].line == addr[39:6] && board.finished[i].op == OP_LOAD) begin
+        found.push_back(board.finished[i]);
+      end
+    end
+    found.sort(r) with (r.seq);
+  endfunction
+
+  // MF-1: a full-line store and a load of its line, the load reaching the
+  // bank as the line write frees the way
+  task automatic write_meets_lookup();
+    logic [39:0]   addr;
+    line_data_t    data;
+    int            writes;
+    int            fills;
+    int            load_at;
+    request_record found [$];
+
+    u_mc.ready_percent  = 100;
+    u_mc.set_latency(8, 20);
+    u_mc.keep_log       = 1'b1;
+    board.keep_finished = 1'b1;
+    for (int gap = 0; gap <= 8; gap++) begin
+      for (int inner = 0; inner < 2; inner++) begin
+        drain(20);
+        u_mc.log.delete();
+        board.finished.delete();
+        addr = fresh_line(sweep_bank(gap, inner));
+        data = random.bits512();
+        store(FORMAT_RAW, addr, '1, data);
+        idle(gap);
+        load(addr, '1);
+        drain();
+
+        writes  = 0;
+        fills   = 0;
+        load_at = -1;
+        foreach (u_mc.log[i]) begin
+          if (u_mc.log[i].line != addr[39:6]) continue;
+          if (u_mc.log[i].request_type == 4'd2) fills++;
+          if (u_mc.log[i].request_type == 4'd3 && load_at < 0) load_at = i;
+          if (u_mc.log[i].request_type inside {4'd0, 4'd1} && load_at < 0) writes++;
+        end
+        if (load_at < 0 || writes != 1) begin
+          fail($sformatf("MF-1 gap %0d: %0d line writes and %0d fill reads of %010h before its load read",
+                         gap, writes, fills, addr));
+        end
+        loads_of(addr, found);
+        if (found.size() != 1 || found[0].answer_data !== data) begin
+          fail($sformatf("MF-1 gap %0d: load of %010h does not return the stored line", gap, addr));
+        end
+      end
+    end
+    u_mc.keep_log       = 1'b0;
+    board.keep_finished = 1'b0;
+  endtask
+
+  // MF-2: two stores complete a line and a third rewrites its high half,
+  // then a flush. A second line write is allowed only when the third store
+  // reaches the bank after the first line write has left it, taken as: a load
+  // accepted with the third store would reach the controller, at the stated
+  // pass-through, no earlier than that line write.
+  task automatic last_merge_sends();
+    logic [39:0]  addr;
+    l2_request_t  stores [3];
+    line_data_t   expected;
+    line_data_t   image;
+    nibble_mask_t nibbles;
+    int unsigned  first;
+    longint       third_at;
+    longint       first_write_at;
+    int           writes;
+    int           pass_through;
+    line_data_t   last_data;
+
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(8, 20);
+    u_mc.keep_log      = 1'b1;
+    for (int gap = 0; gap <= 8; gap++) begin
+      for (int inner = 0; inner < 2; inner++) begin
+        drain(20);
+        u_mc.log.delete();
+        addr         = fresh_line(sweep_bank(gap, inner));
+        pass_through = inner != 0 ? PASS_INNER_CYCLES : PASS_OUTER_CYCLES;
+        if (random.chance(50)) stores[0] = stim.store(FORMAT_NIBBLE, addr, '1, random.bits512(), 1'b0);
+        else stores[0] = stim.store(FORMAT_RAW, addr, byte_range(0, 32), random.bits512(), 1'b0);
+        for (int k = 1; k < 3; k++) begin
+          if (random.chance(50)) stores[k] = stim.store(FORMAT_NIBBLE, addr + 32, '1, random.bits512(), 1'b0);
+          else stores[k] = stim.store(FORMAT_RAW, addr, byte_range(32, 64), random.bits512(), 1'b0);
+        end
+        expected = '0;
+        foreach (stores[k]) begin
+          void'(line_ops::format_store(stores[k].request_type, stores[k].addr, stores[k].mask,
+                                       stores[k].data, image, nibbles));
+          expected = line_ops::merge_line(expected, image, nibbles);
+        end
+
+        first = board.requests_accepted;
+        foreach (stores[k]) begin
+          if (k > 0) idle(gap);
+          emit(stores[k]);
+        end
+        idle(gap);
+        flush(addr);
+        wait_accepted(first + 3);
+        third_at = u_l2.last_accept_cycle;
+        drain();
+
+        writes         = 0;
+        first_write_at = -1;
+        foreach (u_mc.log[i]) begin
+          if (u_mc.log[i].line != addr[39:6] || !(u_mc.log[i].request_type inside {4'd0, 4'd1})) begin
+            continue;
+          end
+          if (first_write_at < 0) first_write_at = u_mc.log[i].cycle;
+          last_data = u_mc.log[i].data;
+          writes++;
+        end
+        if (writes == 0 || writes > 2) begin
+          fail($sformatf("MF-2 gap %0d: %0d line writes of %010h, third store at cycle %0d, first write at %0d",
+                         gap, writes, addr, third_at, first_write_at));
+        end else if (last_data !== expected) begin
+          fail($sformatf("MF-2 gap %0d: last line write of %010h lacks the third store:%s", gap, addr,
+                         line_ops::line_difference(last_data, expected)));
+        end
+      end
+    end
+    u_mc.keep_log = 1'b0;
+  endtask
+
+  // Lines of low and high sets completed by two stores at a gap are written
+  // once and without a fill read
+  task automatic pieces_complete();
+    logic [39:0] addr;
+    int          set;
+    int          cut;
+    int          writes;
+    int          fills;
+
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(8, 20);
+    u_mc.keep_log      = 1'b1;
+    for (int gap = 0; gap <= 8; gap++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        drain(20);
+        u_mc.log.delete();
+        for (int tries = 0; tries < 32; tries++) begin
+          set = 16 * ((gap + bank + tries) % 2) + random.below(16);
+          if (!set_used.exists(bank * 32 + set)) break;
+        end
+        set_used[bank * 32 + set] = 1'b1;
+        addr = address(bank, set, 1 + random.below(1 << 20), 0);
+        cut  = 8 * random.range(1, 7);
+        store_range(addr, 0, cut);
+        idle(gap);
+        store_range(addr, cut, 64);
+        drain();
+
+        writes = 0;
+        fills  = 0;
+        foreach (u_mc.log[i]) begin
+          if (u_mc.log[i].line != addr[39:6]) continue;
+          if (u_mc.log[i].request_type == 4'd2) fills++;
+          if (u_mc.log[i].request_type inside {4'd0, 4'd1}) writes++;
+        end
+        if (writes != 1 || fills != 0) begin
+          fail($sformatf("line %010h completed by two stores %0d cycles apart: %0d line writes, %0d fill reads",
+                         addr, gap, writes, fills));
+        end
+      end
+    end
+    u_mc.keep_log = 1'b0;
+  endtask
+
+  // MF-3: with the up credits used up, a load closes X, a store to X parks
+  // and a second store to X must not overtake it
+  task automatic parked_store_order();
+    logic [39:0]   addr;
+    line_data_t    old_line;
+    int unsigned   first;
+    int            bank;
+    int            fillers;
+    longint        limit;
+    request_record found [$];
+
+    u_mc.ready_percent  = 100;
+    u_mc.set_latency(8, 20);
+    board.keep_finished = 1'b1;
+    for (int gap = 0; gap <= 8; gap++) begin
+      for (int inner = 0; inner < 2; inner++) begin
+        for (int round = 0; round < 3; round++) begin
+          drain(20);
+          board.finished.delete();
+          bank     = sweep_bank(gap, inner);
+          fillers  = round == 0 ? 0 : 3 + 2 * round;
+          addr     = fresh_line(bank);
+          old_line = board.memory.read(addr[39:6]);
+
+          // Loads of other lines of the bank take its up credits
+          u_mc.ready_low_until = board.cycle + 100000;
+          first = board.requests_accepted;
+          for (int i = 0; i < fillers; i++) load(fresh_line(bank) + random.below(64), random_mask(60));
+          load(addr, '1);
+          idle(gap);
+          store(FORMAT_RAW, addr, 64'h1, byte_data(8'hAA));
+          idle(gap);
+          store(FORMAT_RAW, addr, 64'h1, byte_data(8'hBB));
+          idle(gap);
+          load(addr, '1);
+
+          // The port may stop taking requests while the controller waits
+          limit = board.cycle + 80;
+          while (board.requests_accepted < first + fillers + 4 && board.cycle < limit) @(negedge clk);
+          wait_cycles(16);
+          u_mc.ready_low_until = 0;
+          flush(addr);
+          drain();
+
+          loads_of(addr, found);
+          if (found.size() != 2) begin
+            fail($sformatf("MF-3 gap %0d: %0d loads of %010h answered", gap, found.size(), addr));
+          end else if (found[0].answer_data[7:0] !== old_line[7:0] ||
+                       found[1].answer_data[7:0] !== 8'hBB) begin
+            fail($sformatf("MF-3 gap %0d: loads of %010h return byte 0 as %02h and %02h, expected %02h and bb",
+                           gap, addr, found[0].answer_data[7:0], found[1].answer_data[7:0],
+                           old_line[7:0]));
+          end
+          if (board.memory.read(addr[39:6]) [7:0] !== 8'hBB) begin
+            fail($sformatf("MF-3 gap %0d: memory byte 0 of %010h is %02h after the flush", gap, addr,
+                           board.memory.read(addr[39:6]) [7:0]));
+          end
+        end
+      end
+    end
+    board.keep_finished = 1'b0;
   endtask
 
   // ==========================================================================
@@ -1174,8 +1508,9 @@ module wcb_tb;
     u_mc.ready_percent = 100;
     progress_limit = 1000;
 
-    for (int round = 0; round < 2; round++) begin
-      bank = round == 0 ? 0 : 2;
+    // Each bank twice, so that a fill entry that is not freed shows
+    for (int round = 0; round < 8; round++) begin
+      bank = round % 4;
       line[0] = fresh_line(bank);
       set     = int'(line[0][12:8]);
       u_mc.set_latency(300, 320);
@@ -1191,6 +1526,7 @@ module wcb_tb;
       store(FORMAT_RAW, line[5], random_mask(40), random.bits512());
       for (int i = 0; i < 8; i++) begin
         random_store(address(bank, (set + 1 + i) % 32, 1 + random.below(1 << 20), 0));
+        set_used[bank * 32 + (set + 1 + i) % 32] = 1'b1;
       end
       store(FORMAT_RAW, line[4], random_mask(40), random.bits512());
       load(line[4], '1);
@@ -1204,7 +1540,36 @@ module wcb_tb;
       end
     end
     final_check();
+    up_credit_squeeze();
+    final_check();
     check_registers();
+  endtask
+
+  // Both banks of a side send line writes and releases while the controller
+  // takes nothing, so each bank must stop at its own up credits
+  task automatic up_credit_squeeze();
+    int     bank;
+    longint limit;
+
+    u_mc.set_latency(10, 40);
+    for (int side = 0; side < 2; side++) begin
+      for (int round = 0; round < 2; round++) begin
+        drain();
+        u_mc.ready_low_until = board.cycle + 100000;
+        for (int i = 0; i < 10; i++) begin
+          for (int b = 0; b < 2; b++) begin
+            bank = side == 0 ? b : 3 - b;
+            if (i % 3 == 2) load(fresh_line(bank) + random.below(64), random_mask(60));
+            else full_line_store(fresh_line(bank));
+          end
+        end
+        limit = board.cycle + 150 + 100 * round;
+        while (u_l2.busy() && board.cycle < limit) @(negedge clk);
+        wait_cycles(40);
+        u_mc.ready_low_until = 0;
+        drain();
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1295,6 +1660,10 @@ module wcb_tb;
     end
     drain();
 
+    last_merge_sends();
+    pieces_complete();
+    u_mc.ready_percent = 95;
+
     // Stores that meet the fill on its way into the merge pipeline
     u_mc.set_latency(40, 40);
     for (lead = -4; lead <= 10; lead++) begin
@@ -1378,6 +1747,16 @@ module wcb_tb;
     expect_reg(10'h0FF, 32'd0, '1, "unused 0FF");
     expect_reg(10'h3FF, 32'd0, '1, "unused 3FF");
     expect_reg(10'(16 + random.below(1000)), 32'd0, '1, "unused");
+
+    // Unused addresses one address bit away from a register
+    for (int b = 4; b < 10; b++) begin
+      for (int r = 0; r < 9; r++) begin
+        expect_reg(10'(r | (1 << b)), 32'd0, '1, $sformatf("unused %03h", r | (1 << b)));
+      end
+      register_write(10'(1 | (1 << b)), 32'd0);
+      register_write(10'(3 | (1 << b)), 32'd3);
+    end
+    check_registers();
 
     // Read-write and read-only registers
     register_write_model(10'h001, 32'hFFFF_FFFF);

@@ -37,6 +37,7 @@ module wcb_tb_l2
   bit            armed;
   int unsigned   gap_percent;
   logic [7:0]    next_id;
+  int unsigned   idle_run;
   int unsigned   reset_edges;
   int            release_edges;
 
@@ -56,6 +57,7 @@ module wcb_tb_l2
     armed              = 1'b0;
     gap_percent        = 0;
     next_id            = 8'd0;
+    idle_run           = 0;
     reset_edges        = 0;
     release_edges      = -1;
     measuring          = 1'b0;
@@ -80,6 +82,7 @@ module wcb_tb_l2
     request.addr         = addr;
     request.mask         = mask;
     request.data         = data;
+    request.idle_before  = 0;
     queue.push_back(request);
   endfunction
 
@@ -168,8 +171,11 @@ module wcb_tb_l2
     if (accepted) begin
       presenting = 1'b0;
       accepted   = 1'b0;
+      idle_run   = 0;
     end
-    if (!presenting && queue.size() != 0 && !random.chance(gap_percent)) begin
+    if (!presenting && queue.size() != 0 && idle_run < queue[0].idle_before) begin
+      idle_run++;
+    end else if (!presenting && queue.size() != 0 && !random.chance(gap_percent)) begin
       current    = queue.pop_front();
       presenting = 1'b1;
       l2_req_type = current.request_type;

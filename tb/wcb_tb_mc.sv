@@ -40,6 +40,7 @@ module wcb_tb_mc
     longint      cycle;
     logic [3:0]  request_type;
     line_addr_t  line;
+    line_data_t  data;
   } transfer_t;
 
   // ==========================================================================
@@ -77,11 +78,23 @@ module wcb_tb_mc
   logic [63:0]  held_mask;
   line_data_t   held_data;
 
+  // Responses are ignored while the core is in reset, which lasts until its
+  // synchronizer releases two edges after rst_n rises. The bench drives
+  // random responses over that time.
+  random_source noise;
+  bit           noise_on;
+  bit           noise_valid;
+  int unsigned  release_edges;
+
   assign mc_req_ready = ready_q & rst_n;
-  assign mc_rsp_valid = response_q & rst_n;
+  assign mc_rsp_valid = noise_on ? noise_valid : response_q & rst_n;
 
   initial begin
     random           = new(64'd2);
+    noise            = new(64'd3);
+    noise_on         = 1'b0;
+    noise_valid      = 1'b0;
+    release_edges    = 0;
     armed            = 1'b0;
     ready_percent    = 100;
     ready_low_until  = 0;
@@ -150,11 +163,16 @@ module wcb_tb_mc
     int unsigned   fill_key;
 
     line = line_ops::line_of(mc_req_addr);
+    if (trace) begin
+      note($sformatf("controller takes type %0d id %03h addr %010h", mc_req_type, mc_req_id,
+                     mc_req_addr));
+    end
     if (keep_log) begin
       transfer_t entry;
       entry.cycle        = board.cycle;
       entry.request_type = mc_req_type;
       entry.line         = line;
+      entry.data         = mc_req_data;
       log.push_back(entry);
     end
 
@@ -184,9 +202,12 @@ module wcb_tb_mc
           fail($sformatf("fill read id %03h reused while its fill is outstanding", mc_req_id));
         end
         fill_busy[fill_key] = 1'b1;
+        board.fill_sent(line);
         if (fill_count.exists(line)) fill_count[line]++;
         else fill_count[line] = 1;
-        status = random.chance(error_percent) ? 2'(random.range(1, 3)) : 2'd0;
+        status = 2'd0;
+        if (board.memory.is_poisoned(line)) status = 2'd1;
+        else if (random.chance(error_percent)) status = 2'(random.range(1, 3));
         schedule(mc_req_id, line, 1'b1, status, board.memory.read(line), 0);
       end
 
@@ -223,6 +244,17 @@ module wcb_tb_mc
   // ==========================================================================
 
   function automatic void sample();
+    if (!rst_n) release_edges = 0;
+    else if (release_edges < 3) release_edges++;
+    noise_on = !rst_n || release_edges < 3;
+    if (noise_on) begin
+      noise_valid   = noise.chance(50);
+      mc_rsp_id     = noise.next32();
+      mc_rsp_status = noise.next32();
+      mc_rsp_data   = noise.bits512();
+    end else begin
+      noise_valid = 1'b0;
+    end
     if (!armed) return;
 
     if (!rst_n) begin
@@ -247,9 +279,6 @@ module wcb_tb_mc
     if (mc_req_valid && !stalled && mc_req_type inside {4'd0, 4'd1}) begin
       board.line_write_presented(mc_req_addr, mc_req_data, mc_req_type[0]);
     end
-    if (mc_req_valid && !stalled && (mc_req_type == 4'd3 || mc_req_type[3])) begin
-      board.load_presented(mc_req_type, mc_req_addr, mc_req_mask, mc_req_data);
-    end
     if (mc_req_valid && mc_req_ready) take_request();
     stalled   = mc_req_valid && !mc_req_ready;
     held_type = mc_req_type;
@@ -261,8 +290,15 @@ module wcb_tb_mc
     // Response taken at the coming edge, pins change on the falling edge
     if (response_q && !delivered) begin
       delivered = 1'b1;
-      if (on_bus.fill) fill_busy.delete(int'(on_bus.id));
-      else board.controller_answered(on_bus.token, on_bus.status, on_bus.data);
+      if (trace) begin
+        note($sformatf("controller answers id %03h status %0d", on_bus.id, on_bus.status));
+      end
+      if (on_bus.fill) begin
+        fill_busy.delete(int'(on_bus.id));
+        board.fill_returned(on_bus.line, on_bus.status);
+      end else begin
+        board.controller_answered(on_bus.token, on_bus.status, on_bus.data);
+      end
       if (on_bus.fill && fill_due.exists(on_bus.line)) fill_due.delete(on_bus.line);
     end
   endfunction
