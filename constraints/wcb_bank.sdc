@@ -93,36 +93,42 @@ set_load 5.0 [all_outputs]
 # two shares add up to one period, which leaves the 22 ps uncertainty of the
 # joined path for the channel wire (about 3 ps for 8 um).
 #
-# For hold a bank input arrives no earlier than 20 ps after the mean clock,
-# the fast-corner clk-to-Q of a boundary register (32 ps) less derate and
-# margin. Each output keeps at least that much behind its own register.
+# For hold a bank input arrives no earlier than 30 ps after the mean clock:
+# the fast-corner clk-to-Q of the sending boundary register (32 ps) and its
+# port buffer (8 ps), less the 5% derate and margin. Each output keeps at
+# least that much behind its own register.
+#
+# scan_en does not come from a register in another partition but from the
+# top's port through repeaters, and it fans out to every scan flop, so in
+# func it spends 25% of the cycle outside (185.2 ps) and keeps the rest for
+# its buffer tree.
 #
 # Scan shift gives every port 4.0 ns of the 10 ns shift period.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_names {rq_in_* up_in_* scan_in*}
-if {$mode eq "func"} {
-  lappend input_names scan_en
-}
-set data_inputs  [get_ports $input_names]
+set data_inputs  [get_ports {rq_in_* up_in_* scan_in*}]
 set data_outputs [get_ports {rq_out_* up_out_* scan_out*}]
 
 if {$mode eq "func"} {
   set input_max  444.4
-  set input_min  20.0
+  set input_min  30.0
   set output_max 296.3
-  set output_min -20.0
+  set output_min -30.0
 } else {
   set input_max  4000.0
-  set input_min  20.0
+  set input_min  30.0
   set output_max 4000.0
-  set output_min -20.0
+  set output_min -30.0
 }
 
 set_input_delay  {*}$outside -max $input_max  $data_inputs
 set_input_delay  {*}$outside -min $input_min  $data_inputs
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 185.2 [get_ports scan_en]
+  set_input_delay {*}$outside -min 30.0  [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $output_max $data_outputs
 set_output_delay {*}$outside -min $output_min $data_outputs
 

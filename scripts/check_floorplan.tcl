@@ -32,6 +32,10 @@ if {[info commands ord::get_db] eq ""} {
 set platform       [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set setup_script   [file dirname [file normalize [info script]]]/../flow/wcb_bank/setup.tcl
 
+# Utilization is counted as the sign-off counts it (cells, taps and arrays
+# over the core) and may lie 2 points either side of the 62% target, the
+# spread that repair and a changed netlist give between runs. A pin channel
+# may differ from 10 um by the 0.1 um that the arrays' pin grid takes.
 set utilization_low   60.0
 set utilization_high  64.0
 set pin_channel       10.0

@@ -28,6 +28,17 @@ proc load_stage {directory stage} {
 }
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Extracted wires reach the timer through a SPEF file, as in sign-off.
+proc annotate_extraction {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 

@@ -54,6 +54,19 @@ proc replace_scan_flops {enable_port skip_patterns} {
   return $replaced
 }
 
+# The net that a port reaches inside, behind its port buffer if it has one.
+proc port_inside_net {port_name} {
+  set net [port_net $port_name]
+  set terms [$net getITerms]
+  if {[llength $terms] == 1} {
+    set cell [[lindex $terms 0] getInst]
+    if {[string match BUF* [[$cell getMaster] getName]]} {
+      return [output_net $cell Y]
+    }
+  }
+  return $net
+}
+
 proc port_net {port_name} {
   set block [ord::get_db_block]
   set port  [$block findBTerm $port_name]
@@ -85,13 +98,18 @@ proc output_net {instance pin} {
 # west edge, where the scan ports are. The scan output is freed from the
 # constant that the netlist gives it.
 
-proc stitch_scan_chains {chain_count in_format out_format {row_height 5.0}} {
+proc stitch_scan_chains {chain_count in_format out_format {row_height 5.0} {first_chain 0} {flop_names {}}} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+  set wanted {}
+  foreach name $flop_names {
+    dict set wanted $name 1
+  }
   set flops {}
   foreach instance [$block getInsts] {
     if {![string match SDFH* [[$instance getMaster] getName]]} continue
+    if {[dict size $wanted] && ![dict exists $wanted [$instance getName]]} continue
     lassign [$instance getLocation] x y
     lappend flops [list $instance $x $y]
   }
@@ -121,22 +139,37 @@ proc stitch_scan_chains {chain_count in_format out_format {row_height 5.0}} {
       }
     }
 
-    set previous_net [port_net [format $in_format $chain]]
+    set previous_net [port_inside_net [format $in_format [expr {$first_chain + $chain}]]]
     foreach flop $order {
       set instance [lindex $flop 0]
       [$instance findITerm SI] connect $previous_net
       set previous_net [output_net $instance QN]
     }
-    connect_scan_output [format $out_format $chain] $previous_net
+    connect_scan_output [format $out_format [expr {$first_chain + $chain}]] $previous_net
     puts "scan: chain $chain has [llength $order] flops"
   }
 }
 
+# The last flop drives the scan output's port buffer, or the port itself
+# where it has none.
 proc connect_scan_output {port_name net} {
   set port [[ord::get_db_block] findBTerm $port_name]
-  set old_net [$port getNet]
-  $port disconnect
-  $port connect $net
+  set port_net [$port getNet]
+  set buffer NULL
+  if {$port_net ne "NULL" && [llength [$port_net getITerms]] == 1} {
+    set cell [[lindex [$port_net getITerms] 0] getInst]
+    if {[string match BUF* [[$cell getMaster] getName]]} { set buffer $cell }
+  }
+  if {$buffer ne "NULL"} {
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set old_net $port_net
+    $port disconnect
+    $port connect $net
+  }
   if {$old_net ne "NULL"} {
     remove_dead_drivers $old_net
   }
@@ -170,10 +203,10 @@ proc remove_dead_drivers {net} {
 
 # Lengths of the chains, followed through the buffers and inverters that
 # repair puts on a link.
-proc report_scan_chains {in_format chain_count report} {
+proc report_scan_chains {in_format chain_count report {first_chain 0}} {
   set channel [open $report w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[[ord::get_db_block] findBTerm [format $in_format $chain]] getNet]
+    set net [[[ord::get_db_block] findBTerm [format $in_format [expr {$first_chain + $chain}]]] getNet]
     set length 0
     while {[set flop [next_scan_flop $net]] ne "NULL"} {
       incr length

@@ -7,7 +7,7 @@
 # loaded, the fast view takes the slow clock-to-output and hides hold at the
 # top. BANK_CORNERS names the one corner of this session.
 source [file dirname [info script]]/../common/flow.tcl
-set stage_input [flow_setting BANK_ABSTRACT_STAGE clock]
+set stage_input [flow_setting BANK_ABSTRACT_STAGE final]
 set ::env(SDC_TIMING_VIEW) 1
 source [file dirname [info script]]/setup.tcl
 
@@ -17,11 +17,18 @@ set corner [lindex $corners 0]
 # Timing
 # ============================================================================
 
+# A routed bank is timed on extracted wires, an earlier stage on placement
+# estimates. The SDC is read again afterwards, so the port budgets count
+# from the clock arrivals of those wires.
+if {$stage_input eq "final"} {
+  annotate_extraction $platform/rcx_patterns.rules $build/wcb_bank_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 write_timing_model -corner $corner -library_name wcb_bank_$corner -cell_name wcb_bank \
   $build/wcb_bank_$corner.lib

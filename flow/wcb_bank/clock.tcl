@@ -34,9 +34,9 @@ set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$clock_tree_options
 
-# Each array gets a BUFx12f next to its clock pins (two 25 fF pins), fed from the input of the
-# nearest leaf buffer on the ungated clock, so it sees about the latency of
-# the registers around it.
+# Each array gets a BUFx12f beside its clock pins (two of 25 fF on the
+# 1R1W arrays), fed from the input of the nearest leaf buffer on the
+# ungated clock, so it sees about the latency of the registers around it.
 hang_macro_clock_pins $array_clock_pins BUFx12f_ASAP7_75t_R
 detailed_placement
 
@@ -56,10 +56,11 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+repair_design
 detailed_placement
 check_placement -verbose
 

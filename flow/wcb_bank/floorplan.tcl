@@ -33,7 +33,6 @@ set core_margin    1.080
 set utilization    0.62
 set placed_growth  [flow_setting BANK_PLACED_GROWTH 1.23]
 set tap_share      0.01
-set array_halo     1.0
 
 set cell_area  0.0
 set array_area 0.0
@@ -57,6 +56,11 @@ set tagram  [[ord::get_db] findMaster fakeram_32x46]
 set least_width [expr {15.12 + [microns [$tagram getWidth]] + 10.0 \
   + 3 * (2 * [microns [$regfile getWidth]] + 10.0)}]
 set core_sites [expr {max($core_sites, int(ceil($least_width / $site_width)))}]
+
+# The east core edge lands on the 144 nm pin grid of the arrays (a site
+# count of 4 modulo 8 from the 1.08 um margin), so the east arrays stand
+# flush with it.
+set core_sites [expr {$core_sites + (12 - $core_sites % 8) % 8}]
 set core_width [expr {$core_sites * $site_width}]
 puts [format "floorplan: cells %.0f um2, arrays %.0f um2, core %.2f x %.2f um" \
   $cell_area $array_area $core_width $core_height]
@@ -78,16 +82,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every pin of both array kinds lies on the west edge of the unturned macro
 # (M4), so an array stands upright and a pair is an MY array beside an R0
-# array with their pin edges facing across a 10 um logic channel. Pairs sit
-# back to back, flush with the core's north and east edges (north row) and
-# south and east edges (south row), so no short row is left between them.
-# The south row's single array faces west onto the open band.
+# array with their pin edges facing across a logic channel of about 10 um.
+# Pairs sit back to back, flush with the core's north and east edges (north
+# row) and south and east edges (south row), so no short row is left
+# between them. The south row's single array faces west onto the open band.
 #
-# The lower-left corners are kept on the 48 nm M4 track pitch, so the array
-# pins lie on tracks, and on the site grid.
+# Array pins must meet the M3 and M5 tracks, which repeat together every
+# 144 nm, in the same way on every column: with some offsets the router's
+# vias on a pin column met the array's own M4 supply bars and 300 to 1,100
+# spacing faults stayed on that column. An MY array's pin edge therefore
+# ends 8 nm past a 144 nm step and an R0 array's back edge on one, which
+# gave clean columns and channels of 10.064 um. Vertically the arrays keep
+# to the 48 nm M4 pitch, so their pins lie on M4 tracks.
 
-set pin_channel  10.0
-set track_step   0.048
+set pin_channel     10.0
+set track_step      0.048
+set pin_grid        0.144
+set pin_edge_offset 0.008
 
 proc array_instance {name} {
   set instance [[ord::get_db_block] findInst $name]
@@ -112,7 +123,6 @@ proc place_array {name x y orientation} {
 
 set data_width  [microns [[[array_instance u_data0.u_array] getMaster] getWidth]]
 set data_height [microns [[[array_instance u_data0.u_array] getMaster] getHeight]]
-set pair_width  [expr {2 * $data_width + $pin_channel}]
 
 set north_y [snap_down [expr {$core_top - $data_height}] $track_step]
 set south_y [snap_up $core_bottom $track_step]
@@ -130,19 +140,24 @@ set south_pairs {
   {u_check.u_array u_mask0.u_array}
 }
 
-proc place_array_row {pairs y} {
-  set right [snap_down [expr {$::core_right - $::data_width}] $::site_width]
-  foreach pair $pairs {
-    lassign $pair west_array east_array
-    place_array $east_array $right $y R0
-    set left [expr {$right - $::pin_channel - $::data_width}]
-    place_array $west_array [snap_down $left $::site_width] $y MY
-    set right [expr {[snap_down $left $::site_width] - $::data_width}]
-  }
-  return [expr {$right + $::data_width}]
+# Largest x at or below the given one that suits an MY array's pin edge
+proc clear_pin_edge {x} {
+  expr {[snap_down [expr {$x - $::pin_edge_offset}] $::pin_grid] + $::pin_edge_offset}
 }
 
-set north_west_edge [place_array_row $north_pairs $north_y]
+proc place_array_row {pairs y} {
+  set back [snap_down $::core_right $::pin_grid]
+  foreach pair $pairs {
+    lassign $pair west_array east_array
+    place_array $east_array [expr {$back - $::data_width}] $y R0
+    set pin_edge [clear_pin_edge [expr {$back - $::data_width - $::pin_channel}]]
+    set back [expr {$pin_edge - $::data_width}]
+    place_array $west_array $back $y MY
+  }
+  return $back
+}
+
+place_array_row $north_pairs $north_y
 set south_west_edge [place_array_row $south_pairs $south_y]
 place_array u_mask1.u_array [expr {$south_west_edge - $data_width}] $south_y R0
 
@@ -151,20 +166,27 @@ place_array u_mask1.u_array [expr {$south_west_edge - $data_width}] $south_y R0
 # edge. The strip is wider than 14 um so its rows get taps.
 set tag_strip   15.12
 set tag_height  [microns [[[array_instance u_tag0.u_array] getMaster] getHeight]]
-set tag_x       [snap_down [expr {$core_left + $tag_strip}] $site_width]
+set tag_width   [microns [[[array_instance u_tag0.u_array] getMaster] getWidth]]
+set tag_x       [expr {[clear_pin_edge [expr {$core_left + $tag_strip + $tag_width}]] - $tag_width}]
 set band_centre [expr {($core_bottom + $core_top) / 2}]
 set tag_y       [snap_down [expr {$band_centre - 2 * $tag_height}] $track_step]
+# The tag height (11.2 um) is off the M4 pitch, so each tag starts on the
+# next track but one: a gap of one track left the M4 bars of neighbouring
+# tags too close.
 foreach way {3 2 1 0} {
   place_array u_tag${way}.u_array $tag_x $tag_y MY
-  set tag_y [snap_up [expr {$tag_y + $tag_height}] $track_step]
+  set tag_y [snap_up [expr {$tag_y + $tag_height + $track_step}] $track_step]
 }
 
 # ============================================================================
 # Rows and taps
 # ============================================================================
 
-# Rows keep 1 um from the array pin edges for pin access. Taps stand every
-# 25 um, inside the kit's 30 um reach, and close every row.
+# Rows keep 2 um from the array edges, so the router has room to leave the
+# 144 pins of each pin column (with 1 um, 270 spacing faults stayed at the
+# pin columns). Taps stand every 25 um, inside the kit's 30 um reach, and
+# close every row.
+set array_halo  2.0
 set tap_cell    TAPCELL_ASAP7_75t_R
 set row_halo_y  [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -12,13 +12,6 @@ source [file dirname [info script]]/../common/scan.tcl
 set density [flow_setting BANK_PLACE_DENSITY 0.70]
 
 # ============================================================================
-# Port buffers
-# ============================================================================
-
-# Each switching port is isolated by its own buffer, placed at the pin.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -27,6 +20,16 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -density $density -skip_io
 stitch_scan_chains 8 {scan_in[%d]} {scan_out[%d]}
 report_scan_chains {scan_in[%d]} 8 $build/reports/scan_chains.rpt
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Each switching port is isolated by its own buffer, placed at the pin.
+# Setup repair in every stage runs with -skip_buffer_removal, so it can
+# resize these buffers but not take them out: it did so on late port paths
+# and left ports on logic.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Timing-driven placement
@@ -46,7 +49,7 @@ improve_placement
 # ============================================================================
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

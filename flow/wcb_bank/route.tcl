@@ -24,18 +24,21 @@ global_route -congestion_report_file $build/reports/congestion.rpt
 # Timing on routed wires
 # ============================================================================
 
+# The SDC is read again once the routed wires are estimated, so the port
+# budgets count from the mean clock arrival that these wires give.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
 
 # Repair rewires only the nets that it changes.
-estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
 check_placement -verbose
