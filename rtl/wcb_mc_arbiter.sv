@@ -95,6 +95,7 @@ module wcb_mc_arbiter
   logic              head_hop     [2];
   logic [3:0]        head_token   [2];
   logic              head_flush   [2];
+  logic              flush_go     [2];
   logic              first_line   [2];
   logic              first_fill   [2];
   logic [31:0]       side_line    [2];
@@ -172,14 +173,17 @@ module wcb_mc_arbiter
   // chosen, and costs the slot when it is the chosen head.
   // The queues see only the registered skid state, never mc_req_ready,
   // which arrives 333 ps into the cycle. A request that the controller does
-  // not take at once waits in the skid entry.
+  // not take at once waits in the skid entry. A flush release also waits
+  // while the skid entry is full, because the line write of its older stores
+  // may still be there, not yet presented on mc_req.
   assign needs_request = (control_west & ~head_flush[0]) | (control_east & ~head_flush[1]);
   assign request_fire  = needs_request & ~skid_valid;
   assign request_free  = ~mc_req_valid | mc_req_ready;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      pop[s] = head_flush[s] | ((s == 0 ? control_west : control_east) & ~skid_valid);
+      flush_go[s] = head_flush[s] & ~skid_valid;
+      pop[s]      = flush_go[s] | ((s == 0 ? control_west : control_east) & ~skid_valid);
       up_credit_return[s] = {pop[s] & head_hop[s], pop[s] & ~head_hop[s]};
     end
   end
@@ -372,7 +376,7 @@ module wcb_mc_arbiter
   always_comb begin
     flush_release = '0;
     for (int s = 0; s < 2; s++) begin
-      if (head_flush[s]) begin
+      if (flush_go[s]) begin
         flush_release[head_token[s]] = 1'b1;
       end
     end
