@@ -808,7 +808,7 @@ package wcb_ref_model;
           fail($sformatf("flush %0d answered with status %0d and nonzero data", id, status));
         end
         if (!store_seen_in_write(request.line, request.last_store_seq)) begin
-          note($sformatf("flush of %010h answered before the line write of its older stores",
+          fail($sformatf("flush of %010h answered before the line write of its older stores",
                          request.addr));
         end
         if (keep_finished) finished.push_back(request);

@@ -1129,7 +1129,8 @@ module wcb_tb;
     check_registers();
 
     // Flips in every word of every bank, three single and one double each.
-    // The second single flip stores the inverse data of the first.
+    // The second single flip stores the inverse data of the first, so that a
+    // data bit stuck in the array adds to the flip in one of the two.
     u_mc.error_percent = 0;
     u_mc.set_latency(10, 30);
     for (int bank = 0; bank < 4; bank++) begin
@@ -1138,7 +1139,8 @@ module wcb_tb;
         for (int kind = 0; kind < 4; kind++) begin
           addr = address(bank, random.below(32), 1 + random.below(1 << 20), 0);
           register_write_model(10'h003, kind == 3 ? 32'd2 : 32'd1);
-          store(FORMAT_RAW, addr, byte_range(8 * word, 8 * word + 8) | (random_mask(30) & ~byte_range(0, 8 * word)),
+          store(FORMAT_RAW, addr,
+                byte_range(8 * word, 8 * word + 8) | (random_mask(30) & ~byte_range(0, 8 * word)),
                 kind == 1 ? ~data : kind == 2 ? random.bits512() : data);
           flush(addr);
           drain();
@@ -1301,7 +1303,7 @@ module wcb_tb;
           if (u_mc.log[i].request_type == 4'd3 && load_at < 0) load_at = i;
           if (u_mc.log[i].request_type inside {4'd0, 4'd1} && load_at < 0) writes++;
         end
-        if (load_at < 0 || writes != 1) begin
+        if (load_at < 0 || writes != 1 || fills != 0) begin
           fail($sformatf("MF-1 gap %0d: %0d line writes and %0d fill reads of %010h before its load read",
                          gap, writes, fills, addr));
         end
@@ -1376,7 +1378,7 @@ module wcb_tb;
           last_data = u_mc.log[i].data;
           writes++;
         end
-        if (writes == 0 || writes > 2) begin
+        if (writes == 0 || writes > 2 || (writes == 2 && third_at + pass_through < first_write_at)) begin
           fail($sformatf("MF-2 gap %0d: %0d line writes of %010h, third store at cycle %0d, first write at %0d",
                          gap, writes, addr, third_at, first_write_at));
         end else if (last_data !== expected) begin
@@ -1388,12 +1390,12 @@ module wcb_tb;
     u_mc.keep_log = 1'b0;
   endtask
 
-  // Lines of low and high sets completed by two stores at a gap are written
-  // once and without a fill read
+  // Two lines of one low or high set, each completed by two stores at a gap
+  // and interleaved with the other, are written once and without a fill read
   task automatic pieces_complete();
-    logic [39:0] addr;
+    logic [39:0] addr [2];
     int          set;
-    int          cut;
+    int          cut  [2];
     int          writes;
     int          fills;
 
@@ -1409,23 +1411,31 @@ module wcb_tb;
           if (!set_used.exists(bank * 32 + set)) break;
         end
         set_used[bank * 32 + set] = 1'b1;
-        addr = address(bank, set, 1 + random.below(1 << 20), 0);
-        cut  = 8 * random.range(1, 7);
-        store_range(addr, 0, cut);
+        for (int k = 0; k < 2; k++) begin
+          addr[k] = address(bank, set, 1 + random.below(1 << 20), 0);
+          cut[k]  = 8 * random.range(1, 7);
+        end
+        store_range(addr[0], 0, cut[0]);
         idle(gap);
-        store_range(addr, cut, 64);
+        store_range(addr[1], 0, cut[1]);
+        idle(gap);
+        store_range(addr[0], cut[0], 64);
+        idle(gap);
+        store_range(addr[1], cut[1], 64);
         drain();
 
-        writes = 0;
-        fills  = 0;
-        foreach (u_mc.log[i]) begin
-          if (u_mc.log[i].line != addr[39:6]) continue;
-          if (u_mc.log[i].request_type == 4'd2) fills++;
-          if (u_mc.log[i].request_type inside {4'd0, 4'd1}) writes++;
-        end
-        if (writes != 1 || fills != 0) begin
-          fail($sformatf("line %010h completed by two stores %0d cycles apart: %0d line writes, %0d fill reads",
-                         addr, gap, writes, fills));
+        for (int k = 0; k < 2; k++) begin
+          writes = 0;
+          fills  = 0;
+          foreach (u_mc.log[i]) begin
+            if (u_mc.log[i].line != addr[k][39:6]) continue;
+            if (u_mc.log[i].request_type == 4'd2) fills++;
+            if (u_mc.log[i].request_type inside {4'd0, 4'd1}) writes++;
+          end
+          if (writes != 1 || fills != 0) begin
+            fail($sformatf("line %010h completed by two stores %0d cycles apart: %0d line writes, %0d fill reads",
+                           addr[k], gap, writes, fills));
+          end
         end
       end
     end
@@ -1545,8 +1555,9 @@ module wcb_tb;
     check_registers();
   endtask
 
-  // Both banks of a side send line writes and releases while the controller
-  // takes nothing, so each bank must stop at its own up credits
+  // Both banks of a side send line writes, then line writes and releases,
+  // while the controller takes nothing, so each bank must stop at its own up
+  // credits
   task automatic up_credit_squeeze();
     int     bank;
     longint limit;
@@ -1559,7 +1570,7 @@ module wcb_tb;
         for (int i = 0; i < 10; i++) begin
           for (int b = 0; b < 2; b++) begin
             bank = side == 0 ? b : 3 - b;
-            if (i % 3 == 2) load(fresh_line(bank) + random.below(64), random_mask(60));
+            if (round == 1 && i % 3 == 2) load(fresh_line(bank) + random.below(64), random_mask(60));
             else full_line_store(fresh_line(bank));
           end
         end
