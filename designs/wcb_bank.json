@@ -45,7 +45,8 @@
       "rtl/wcb_regs.sv",
       "rtl/wcb_reg_port.sv",
       "rtl/wcb_sensor_if.sv",
-      "rtl/thermal_sensor.sv",
+      "models/tsense_env_pkg.sv",
+      "models/thermal_sensor.sv",
       "rtl/wcb_top.sv",
       "tb/wcb_ref_model.sv",
       "tb/wcb_tb_l2.sv",

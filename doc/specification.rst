@@ -585,9 +585,9 @@ own input share of 25%.
 Ports                       Delay outside     Minimum     Left inside after
                                                           22 ps uncertainty
 ==========================  ================  ==========  =====================
-``rq_in_*``, ``up_in_*``    444.4 ps (60%)    20 ps       274.3 ps
-``rq_out_*``, ``up_out_*``  296.3 ps (40%)    -20 ps      422.4 ps
-``scan_en``                 185.2 ps (25%)    20 ps       533.5 ps
+``rq_in_*``, ``up_in_*``    444.4 ps (60%)    30 ps       274.3 ps
+``rq_out_*``, ``up_out_*``  296.3 ps (40%)    -30 ps      422.4 ps
+``scan_en``                 185.2 ps (25%)    30 ps       533.5 ps
 ==========================  ================  ==========  =====================
 
 A joined path takes at most 422.4 + 3 + 274.3 = 699.7 ps, with about 3 ps for
@@ -619,10 +619,10 @@ With a 5% derate on the cells and wires the sender takes about 210 ps of its
 the cycle covers the skew between the partitions' port registers, which the
 flat timing across both levels checks.
 
-For hold, a bank input arrives no earlier than 20 ps after the mean clock,
-which is the fast-corner clock to Q of a boundary register (32 ps) less derate
-and margin. Each output keeps at least that much delay behind its register, and
-a joined path meets the 8 ps hold uncertainty without help from the other side.
+For hold, a bank input arrives no earlier than 30 ps after the mean clock,
+which is the fast-corner clock to Q of a boundary register and its port buffer.
+Each output keeps at least that much delay behind its register, and a joined
+path meets the 8 ps hold uncertainty without help from the other side.
 In ``scan_shift`` the bank ports have 4.0 ns of the 10 ns period.
 
 9. Power and IR Drop

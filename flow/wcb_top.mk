@@ -48,7 +48,7 @@ top-synth: $(TOP)/synth.v
 $(TOP)/synth.stamp: FORCE $(TOP_BANK_VIEWS)/wcb_bank_slow.lib
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_BANK_VIEWS)/wcb_bank_slow.lib $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib,$(SYNTH_VT) $(SYNTH_EFFORT))
 
-$(TOP)/synth.v: SYNTH_MACRO_LIBS := $(TOP_BANK_VIEWS)/wcb_bank_slow.lib $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
+$(TOP)/synth.v: private SYNTH_MACRO_LIBS := $(TOP_BANK_VIEWS)/wcb_bank_slow.lib $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run_synthesis,wcb_top,$(TOP_RTL),$(TOP_SDC),$(TOP),$(TOP_LOGS)/synth.log)
 

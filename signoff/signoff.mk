@@ -9,6 +9,7 @@ CI_RESULTS     := $(CI_OUT)/results.txt
 
 # Checks that need only the sources
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_BANK_CHECKS     ?= lock,design,bench
 
 .PHONY: bench bench-bank bench-top early-bank early-top signoff signoff-bank signoff-top \
         ci ci-summary layout-result-cases
@@ -67,7 +68,7 @@ endef
 ci:
 	@rm -rf $(CI_OUT)
 	$(call ci_step,function_top,signoff run signoff/wcb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top)
-	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml --only lock,design,bench --out $(CI_OUT)/function_bank)
+	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml --only $(CI_BANK_CHECKS) --out $(CI_OUT)/function_bank)
 	$(call ci_step,flow_bank,$(MAKE) --no-print-directory bank)
 	$(call ci_step,result_bank,python3 scripts/check_layout_result.py --level wcb_bank --report build/bank/reports/final.rpt --drc build/bank/reports/route_drc.rpt)
 	$(call ci_step,result_cases,$(MAKE) --no-print-directory layout-result-cases)

@@ -35,12 +35,12 @@ sdc  = ["constraints/wcb_bank.sdc"]
 [[timing.port]]
 name      = ["scan_en"]
 modes     = ["func"]
-input_ns  = [0.02, 0.1852]
+input_ns  = [0.03, 0.1852]
 
 [[timing.port]]
 name      = ["rq_in_*", "up_in_*", "scan_in*"]
 modes     = ["func"]
-input_ns  = [0.02, 0.4444]
+input_ns  = [0.03, 0.4444]
 
 [[timing.port]]
 name      = ["rq_out_*", "up_out_*", "scan_out*"]
@@ -50,7 +50,7 @@ output_ns = [0.0, 0.2963]
 [[timing.port]]
 name      = ["*"]
 modes     = ["scan_shift"]
-input_ns  = [0.02, 4.0]
+input_ns  = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
