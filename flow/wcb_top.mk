@@ -13,7 +13,7 @@ TOP_RTL        := $(wildcard $(TOP_UNITS:%=rtl/%.sv))
 TOP_SDC        := constraints/wcb_top.sdc
 
 # The banks and the sensor enter the top as hard macros by their views.
-TOP_BANK_VIEWS   ?= $(BANK)
+TOP_BANK_VIEWS   ?= build/bank
 TOP_SENSOR_VIEWS := views
 TOP_BANK_LIBS    := $(foreach corner,slow typical fast,$(TOP_BANK_VIEWS)/wcb_bank_$(corner).lib)
 TOP_SENSOR_FILES := $(TOP_SENSOR_VIEWS)/thermal_sensor.lef \
