@@ -16,6 +16,9 @@ a      commit f445248 with the port names of 10b4e8f   -144      -111         +6
 b      raw L2 request registered (commit 7a64e7e)      -62       -17.8        +6.9    63,386
 c      up messages queued one edge, mc_req_ready       -78.1     -0.26        +6.7    66,387
        behind a skid entry (commit ea70ba1)
+d      flush release held behind a full skid entry;    -81.7     -4.42        +9.6    67,042
+       CI run of commit b5b43db, bank views of the
+       same run
 =====  ==============================================  ========  ===========  ======  ======
 
 In step a, 600 endpoints failed on ``l2_req_type`` and ``l2_req_mask`` (inputs
@@ -40,5 +43,23 @@ In step c, six endpoints fail: three ``l2_rsp_id`` outputs, one
 banks, because the L2 and controller pin fields are 217 um wide and the spine
 is 130 um. These pins need repeaters in the north and south channels. This is
 open in the run table and in the list of open items.
+
+Step d is the CI run of commit b5b43db on a clean clone, with the bank views
+that the same run built. 192 endpoints fail, worst -81.7 ps. Most start at
+the bank's ``up_out`` pins and end in the arbiter's next-head registers. In
+this run's bank view the ``up_out_valid`` arc is 598 ps with a 312 ps output
+slew, because the bank's port buffer was sized for the 5 fF load of its budget
+and drives 13 fF at the top. The next step is a stronger port buffer or a
+load budget at the bank outputs that matches the top, and repeaters for the
+L2 pins in the north channel.
+
+The early sign-off run of the CI on the placed DEF printed these lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    2 of 2 items passed, 17 s
+  PASS  exceptions   3 of 3 items passed, 367 s
+  PASS  constrained  19 of 19 items passed, 368 s
+  PASS  sdc          21 of 21 items passed, 370 s
+  SIGNOFF PARTIAL wcb_top (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
 Not run: clock tree, routing and a sign-off run of the top level.

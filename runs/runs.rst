@@ -5,12 +5,20 @@ Run Table
 Each run that decided something is listed below with the stage it reached.
 Times are in ps at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner for hold, with 5% OCV and 22 ps setup uncertainty, as the flow's
-own reports give them. Sign-off figures are marked as such.
+own reports give them after repair. Placement figures use ideal clocks. No
+sign-off run has been made. The records are 01-merge-width.rst,
+02-top-placement.rst and 03-bank-route.rst.
 
-====  =======  ==========================  ===========  ========  ===========  ======  ========  =====  ============
-Run   Level    What changed                Stage        WNS       TNS          Hold    Overflow  DRC    Area (um2)
-====  =======  ==========================  ===========  ========  ===========  ======  ========  =====  ============
-01    bank     merge width 64              placement    +29.8     0            -0.0    --        --     6,367
-01    bank     merge width 32              placement    +5.2      0            -4.1    --        --     6,940
-01    bank     merge width 16              placement    +9.6      0            -0.4    --        --     6,745
-====  =======  ==========================  ===========  ========  ===========  ======  ========  =====  ============
+===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
+Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
+===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
+01   bank   merge width 64                 placement  +29.8  0         -0.0  --        --   6,367
+01   bank   merge width 32                 placement  +5.2   0         -4.1  --        --   6,940
+01   bank   merge width 16                 placement  +9.6   0         -0.4  --        --   6,745
+02a  top    format ahead of port register  placement  -144   -111 ns   +6    --        --   --
+02b  top    raw L2 request registered      placement  -62    -17.8 ns  +6.9  --        --   13,585
+02c  top    up queue stage, skid entry     placement  -78.1  -0.26 ns  +6.7  --        --   14,082
+02d  top    CI run, commit b5b43db         placement  -81.7  -4.42 ns  +9.6  --        --   14,119
+03   bank   CI run, commit b5b43db         placement  +17.5  0         +1.6  --        --   6,367
+03   bank   CI run, commit b5b43db         routed     +6.1   0         +6.0  --        0    6,912
+===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
