@@ -17,7 +17,7 @@ The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_
 placed, both at full size from committed files. The top's clock tree and
 routing and a whole sign-off run at either level are open. RTL is not frozen.
 Open items stand in `signoff/pending`. The figures below come from commit
-b5b43db (CI run on a clean clone, 13 steps passed) unless a run record is named.
+b5b43db (CI run on a clean clone, 13 steps passed; the CI run of ce54c3f gave the same figures) unless a run record is named.
 
 ## Targets and results
 
@@ -43,6 +43,21 @@ The targets of the specification and the measured results are listed below.
 | Static IR drop | 3% in all (bank 0.8%, top 2.2%) | not run | open |
 | Size | about 290,000 placed cells | 211,668 placed (four banks of 35,977 and the top's 67,760) at a merge width of 64 | run 01 |
 | Whole sign-off (timing with extraction, clocks, power, DRC, LVS) | SIGNOFF PASS at both levels | not run | open |
+
+## Known weaknesses
+
+- Two protocol model cases are not met by the bank RTL, with the memory image
+  still right: a full-line store followed at once by a load of its line sends
+  an unneeded fill read (MF-1), and a full line can be written before a store
+  right behind it, which then takes a second fill and line write (MF-2).
+- The clock gates that synthesis infers have their scan enable tied low, so
+  flops behind a closed gate would not shift. The scan shift simulation that
+  would show it is not written yet.
+- The bank's IR drop is only estimated by the flow: 2.7% with the arrays'
+  Liberty power, about 0.5% at the specification's 1.5 mW per array.
+- The spine is larger than planned (54,488 synthesized cells, 27,354
+  registers), and the placed total is about 212,000 cells against the planned
+  290,000 at every merge width.
 
 ## Contents
 
