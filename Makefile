@@ -38,7 +38,7 @@ endef
 # Bank partition
 # ============================================================================
 
-BANK           := build/bank
+BANK           ?= build/bank
 BANK_LOGS      := $(BANK)/logs
 
 # The bank's top and package are named; the units below it are found by

@@ -3,7 +3,7 @@
 # Build of the top level, included by the Makefile
 # ============================================================================
 
-TOP            := build/top
+TOP            ?= build/top
 TOP_LOGS       := $(TOP)/logs
 
 TOP_UNITS      := wcb_pkg wcb_sync wcb_clock_gate wcb_clock_mux wcb_reset_mux wcb_reset \

@@ -7,10 +7,13 @@ include = "signoff/wcb_bank.limits.toml"
 design  = "designs/wcb_bank.json"
 patience = 4
 
+[vars]
+bank = "build/bank"
+
 [files]
-synth = "build/bank/synth.v"
-def   = "build/bank/final.def"
-gds   = "build/bank/final.gds"
+synth = "$bank/synth.v"
+def   = "$bank/final.def"
+gds   = "$bank/final.gds"
 
 # ============================================================================
 # Modes

@@ -7,10 +7,14 @@ include = "signoff/wcb_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+bank = "build/bank"
+top  = "build/top"
+
 [files]
-synth = "build/top/synth.v"
-def   = "build/top/final.def"
-gds   = "build/top/final.gds"
+synth = "$top/synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ============================================================================
 # Modes
@@ -30,9 +34,9 @@ sdc  = ["constraints/wcb_top.sdc"]
 
 [[macro]]
 name = "wcb_bank"
-lef  = "build/bank/wcb_bank.lef"
-gds  = "build/bank/final.gds"
-lib  = { slow = "build/bank/wcb_bank_slow.lib", typical = "build/bank/wcb_bank_typical.lib", fast = "build/bank/wcb_bank_fast.lib" }
+lef  = "$bank/wcb_bank.lef"
+gds  = "$bank/final.gds"
+lib  = { slow = "$bank/wcb_bank_slow.lib", typical = "$bank/wcb_bank_typical.lib", fast = "$bank/wcb_bank_fast.lib" }
 
 [[macro]]
 name  = "thermal_sensor"
