@@ -69,7 +69,10 @@ set_timing_derate -late  1.10 -cell_delay $array_cells
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5.0 [all_outputs]
+
+# The inner banks' up_out pins carry 10 to 23 fF at the placed top (median
+# 12.3 fF), so the port buffers are sized for the spine's load.
+set_load 17.0 [all_outputs]
 
 # ============================================================================
 # Bank port budgets

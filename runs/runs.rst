@@ -7,7 +7,8 @@ Times are in ps at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner for hold, with 5% OCV and 22 ps setup uncertainty, as the flow's
 own reports give them after repair. Placement figures use ideal clocks. No
 sign-off run has been made. The records are 01-merge-width.rst,
-02-top-placement.rst and 03-bank-route.rst.
+02-top-placement.rst, 03-bank-route.rst and
+04-top-placement-timing.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
@@ -21,4 +22,6 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 02d  top    CI run, commit b5b43db         placement  -81.7  -4.42 ns  +9.6  --        --   14,119
 03   bank   CI run, commit b5b43db         placement  +17.5  0         +1.6  --        --   6,367
 03   bank   CI run, commit b5b43db         routed     +6.1   0         +6.0  --        0    6,912
+04a  top    bank views at 5 fF (b8b1bc9)   placement  -81.7  -4.42 ns  +9.6  --        --   --
+04d  top    17 fF, buffers at pins, strip  placement  +29.3  0         +5.4  --        --   14,120
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========

@@ -59,7 +59,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name      = ["*"]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
+load_ff   = 17.0
 
 # ============================================================================
 # Macros
@@ -101,3 +101,8 @@ reason = "partition reset, asserted asynchronously and released through the bank
 what   = "constant_output"
 names  = ["rq_out_hop", "rq_out_up_credit[1]"]
 reason = "a repeated request always reaches its own bank, and the far bank of an outer bank has no far bank to credit"
+
+[[allow]]
+what   = "unread_input"
+names  = ["up_in_hop", "up_in_req_credit[1]"]
+reason = "only an outer bank drives up_in, whose messages are all its own (hop 0) and which has no far bank to credit"

@@ -252,8 +252,16 @@ replace_scan_flops scan_en {*u_sync*}
 # the west edge, 270 um from the core they serve, and the synchronized core
 # reset then misses its cycle. Port buffers, tie cells and repair buffers,
 # which come later, are not bound to the region.
-set spine_box [list [[[$block findInst u_bank1] getBBox] xMax] [[$block getCoreArea] yMin] \
-                    [[[$block findInst u_bank2] getBBox] xMin] [[$block getCoreArea] yMax]]
+#
+# The region stops eight rows short of the north and south edges, which are
+# left to the buffers of the L2 and controller pins above them. Otherwise the
+# spine fills to its edges and the buffers of the middle pins move to the
+# channels beside the spine corners, 80 um from their pins.
+set port_strip [expr {round(8 * $row_height * $dbu)}]
+set spine_box [list [[[$block findInst u_bank1] getBBox] xMax] \
+                    [expr {[[$block getCoreArea] yMin] + $port_strip}] \
+                    [[[$block findInst u_bank2] getBBox] xMin] \
+                    [expr {[[$block getCoreArea] yMax] - $port_strip}]]
 set spine_region [odb::dbRegion_create $block spine]
 $spine_region setRegionType INCLUSIVE
 odb::dbBox_create $spine_region {*}$spine_box

@@ -18,13 +18,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 set density [flow_setting TOP_PLACE_DENSITY 0.60]
 
 # ============================================================================
-# Port buffers
-# ============================================================================
-
-# Each switching port is isolated by its own buffer, placed at the pin.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -33,7 +26,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # asynchronous clocks; the sensor flops shift on clk through the sensor
 # clock mux and join the clk chains. A first placement without timing gives
 # the flop locations from which the chains are cut.
-global_placement -density $density -skip_io
+global_placement -density $density
 
 set register_flops {}
 foreach register [all_registers -clock reg_clk -cells] {
@@ -54,7 +47,17 @@ report_scan_chains {scan_in[%d]} 8 $build/reports/scan_chains.rpt 32
 # Timing-driven placement
 # ============================================================================
 
-global_placement -timing_driven -routability_driven -density $density -skip_io -incremental
+global_placement -timing_driven -routability_driven -density $density -incremental
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Each switching port is isolated by its own buffer, placed at the pin. The
+# buffers are added after global placement so that they stay there. Placed
+# with the rest, they are spread into whatever rows are empty, up to 250 um
+# from their pins.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # ============================================================================
 # Tie cells
