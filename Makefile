@@ -16,6 +16,7 @@ include model/model.mk
 include flow/wcb_top_check.mk
 include tools/equiv.mk
 include signoff/signoff.mk
+include scripts/timing.mk
 
 .PHONY: FORCE
 FORCE:
