@@ -520,6 +520,12 @@ An 11.25 um channel offers 11.25 / 0.048 = 234 tracks on M4 and 11.25 / 0.064
 and vias, about 307. The global route's overflow map at the corners confirms
 the margin.
 
+The spine logic keeps eight rows off the north and south edges. Those rows
+hold the port buffers of the L2 and controller pins, which are added after
+placement and stand at their pins (median 3 um). With the spine logic packed
+to its edges, the buffers of the middle pins were pushed into the channels
+beside the spine corners, 80 um from their pins.
+
 7.5 Thermal sensor
 ------------------
 
@@ -596,6 +602,12 @@ The shares hold for the inner, outer and both mirrored placements because the
 outside wire is one channel in each. Because a bank's ``up_out`` pins change
 late in the cycle, the spine registers every up message in its side's queue
 before it selects it for the controller (section 4.7).
+
+The bank's outputs are loaded with 17 fF. At the placed top an inner bank's
+``up_out`` pin drives 10 to 23 fF of spine pins and wire (median 12.3 fF), so
+the bank's port buffers are sized for the spine rather than for a single gate.
+Sized for 5 fF, the ``up_out_valid`` arc was 598 ps at SS. The bank meets its
+output budget at 17 fF.
 
 The longest crossing starts at the inner bank's repeat register, which sits at
 its spine-side edge, runs across the inner bank to its ``rq_out`` pins, over
