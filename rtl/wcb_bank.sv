@@ -189,6 +189,10 @@ module wcb_bank
   logic                      lookup_done;
   logic                      lookup_park;
   logic                      park_wake;
+  logic                      read_stage_valid;
+  logic [6:0]                read_stage_index;
+  logic [LINE_ADDR_BITS-1:0] read_stage_line;
+  logic                      store_behind;
 
   wcb_bank_queue u_queue (
     .clk             (clk),
@@ -224,7 +228,9 @@ module wcb_bank
     .park_match      (park_match),
     .lookup_done     (lookup_done),
     .lookup_park     (lookup_park),
-    .park_wake       (park_wake)
+    .park_wake       (park_wake),
+    .read_stage_line (read_stage_line),
+    .store_behind    (store_behind)
   );
 
   // ==========================================================================
@@ -334,6 +340,7 @@ module wcb_bank
   logic [6:0]                fill_enter_index;
   logic [6:0]                final_index;
   logic                      final_fill_pending;
+  logic                      final_closed;
   logic                      update_valid;
   logic                      update_emit;
   logic                      update_fill;
@@ -391,8 +398,11 @@ module wcb_bank
     .merge_line         (merge_line),
     .fill_enter         (fill_enter),
     .fill_enter_index   (fill_enter_index),
+    .read_stage_valid   (read_stage_valid),
+    .read_stage_set     (read_stage_index[SET_BITS-1:0]),
     .final_index        (final_index),
     .final_fill_pending (final_fill_pending),
+    .final_closed       (final_closed),
     .update_valid       (update_valid),
     .update_emit        (update_emit),
     .update_fill        (update_fill),
@@ -484,8 +494,13 @@ module wcb_bank
     .merge_accept        (merge_accept),
     .fill_enter          (fill_enter),
     .fill_enter_index    (fill_enter_index),
+    .read_stage_valid    (read_stage_valid),
+    .read_stage_index    (read_stage_index),
+    .read_stage_line     (read_stage_line),
+    .store_behind        (store_behind),
     .final_index         (final_index),
     .final_fill_pending  (final_fill_pending),
+    .final_closed        (final_closed),
     .update_valid        (update_valid),
     .update_emit         (update_emit),
     .update_fill         (update_fill),

@@ -164,6 +164,7 @@ module wcb_bank_chain
   logic                      relay_space;
   logic                      relay_send;
   logic                      relay_direct;
+  logic                      relay_push;
 
   // up_in is written at the tail whenever there is room, valid or not; the
   // tail only moves for a message that did not go straight to up_out. This
@@ -178,6 +179,8 @@ module wcb_bank_chain
     end
   end
 
+  // up_in_valid comes late in the cycle, so it only selects between
+  // pointers and counts worked out from the other terms.
   always_ff @(posedge clk) begin
     if (reset) begin
       relay_head  <= '0;
@@ -185,8 +188,8 @@ module wcb_bank_chain
       relay_count <= '0;
     end else begin
       relay_head  <= relay_head + 2'(relay_send);
-      relay_tail  <= relay_tail + 2'(up_in_valid && !relay_direct);
-      relay_count <= relay_count + 3'(up_in_valid && !relay_direct) - 3'(relay_send);
+      relay_tail  <= relay_push ? relay_tail + 2'd1 : relay_tail;
+      relay_count <= relay_push ? relay_count + 3'd1 - 3'(relay_send) : relay_count - 3'(relay_send);
     end
   end
 
@@ -218,6 +221,7 @@ module wcb_bank_chain
     end
   end
 
+  // A push is decided late, by the lookup and by up_in_valid
   always_ff @(posedge clk) begin
     if (reset) begin
       own_head  <= '0;
@@ -225,8 +229,8 @@ module wcb_bank_chain
       own_count <= '0;
     end else begin
       own_head  <= own_head + 2'(own_pop);
-      own_tail  <= own_tail + 2'(message_push);
-      own_count <= own_count + 3'(message_push) - 3'(own_pop);
+      own_tail  <= message_push ? own_tail + 2'd1 : own_tail;
+      own_count <= message_push ? own_count + 3'd1 - 3'(own_pop) : own_count - 3'(own_pop);
     end
   end
 
@@ -248,6 +252,7 @@ module wcb_bank_chain
   assign queued_send     = own_allowed && (release_valid || own_ready || line_write_valid);
   assign relay_send      = relay_ready && !queued_send;
   assign relay_direct    = !relay_ready && !queued_send && up_in_valid;
+  assign relay_push      = up_in_valid && !relay_direct;
   assign message_direct  = (up_credits != '0) && !release_valid && !own_ready && !line_write_valid &&
                            !relay_ready && !up_in_valid;
   assign own_send        = queued_send || (message_valid && message_direct);

@@ -47,7 +47,11 @@ module wcb_bank_queue
   output logic                      park_match,
   input  logic                      lookup_done,
   input  logic                      lookup_park,
-  input  logic                      park_wake
+  input  logic                      park_wake,
+
+  // Stores waiting behind the read stage
+  input  logic [LINE_ADDR_BITS-1:0] read_stage_line,
+  output logic                      store_behind
 );
 
   typedef enum logic [1:0] {
@@ -69,9 +73,10 @@ module wcb_bank_queue
   logic [1:0]                queue_head;
   logic [1:0]                queue_tail;
   logic [2:0]                queue_count;
-  logic                      enqueue;
+  logic [1:0]                head_next;
+  logic [1:0]                tail_next;
+  logic [2:0]                count_next;
   logic                      enqueue_write;
-  logic                      dequeue;
 
   // Every request for this bank is written at the tail; the tail only moves
   // when the fast path did not finish it.
@@ -93,9 +98,9 @@ module wcb_bank_queue
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      queue_head  <= queue_head + 2'(dequeue);
-      queue_tail  <= queue_tail + 2'(enqueue);
-      queue_count <= queue_count + 3'(enqueue) - 3'(dequeue);
+      queue_head  <= head_next;
+      queue_tail  <= tail_next;
+      queue_count <= count_next;
     end
   end
 
@@ -135,8 +140,14 @@ module wcb_bank_queue
   assign lookup_parked = held_source == SOURCE_PARK;
   assign finished      = lookup_valid && (lookup_done || lookup_park);
 
-  assign enqueue       = enqueue_write && !(from_input && finished);
-  assign dequeue       = from_queue && finished;
+  // The lookup result comes late in the cycle, so it only selects between
+  // pointers and counts worked out from the other terms. A request finished
+  // on the fast path is not queued.
+  assign head_next     = (from_queue && finished) ? queue_head + 2'd1 : queue_head;
+  assign tail_next     = finished ? queue_tail + 2'(enqueue_write && !from_input) :
+                                    queue_tail + 2'(enqueue_write);
+  assign count_next    = finished ? queue_count + 3'(enqueue_write && !from_input) - 3'(from_queue) :
+                                    queue_count + 3'(enqueue_write);
 
   // Fields that the decision reads are copied at issue; the fast path reads
   // them from the request register.
@@ -284,5 +295,27 @@ module wcb_bank_queue
   end
 
   assign request_credit = (from_input || from_queue) && finished;
+
+  // ==========================================================================
+  // Stores behind the read stage
+  // ==========================================================================
+
+  // A store to the line in the read stage that waits in the request
+  // register or the queue is still to be merged, so the final stage leaves
+  // the line write of a full line to it.
+  logic [RQ_DEPTH-1:0] entry_used;
+  logic [RQ_DEPTH-1:0] entry_behind;
+  logic                request_behind;
+
+  always_comb begin
+    for (int entry = 0; entry < RQ_DEPTH; entry++) begin
+      entry_used[entry]   = {1'b0, 2'(entry) - queue_head} < queue_count;
+      entry_behind[entry] = entry_used[entry] && (queue_op[entry] < RQ_LOAD) &&
+                            (queue_line[entry] == read_stage_line);
+    end
+  end
+
+  assign request_behind = enqueue_write && (request_op < RQ_LOAD) && (request_line == read_stage_line);
+  assign store_behind   = request_behind || (|entry_behind);
 
 endmodule

@@ -37,8 +37,13 @@ module wcb_merge
   // Line state
   output logic                      fill_enter,
   output logic [6:0]                fill_enter_index,
+  output logic                      read_stage_valid,
+  output logic [6:0]                read_stage_index,
+  output logic [LINE_ADDR_BITS-1:0] read_stage_line,
+  input  logic                      store_behind,
   output logic [6:0]                final_index,
   input  logic                      final_fill_pending,
+  input  logic                      final_closed,
   output logic                      update_valid,
   output logic                      update_emit,
   output logic                      update_fill,
@@ -131,6 +136,9 @@ module wcb_merge
     assign merge_accept      = !fill_valid;
 
     assign array_read_enable = fill_valid ? fill_read : lookup_read;
+    assign read_stage_valid  = read_valid;
+    assign read_stage_index  = read_index;
+    assign read_stage_line   = read_line;
 
     // Matches with the two operations ahead are found here, a cycle before
     // the bypass needs them.
@@ -182,6 +190,7 @@ module wcb_merge
 
     logic                      final_fill;
     logic                      final_writeback;
+    logic                      final_behind;
     logic [1:0]                final_flip;
     logic [1:0]                final_entry;
     logic [LINE_ADDR_BITS-1:0] final_line;
@@ -306,6 +315,7 @@ module wcb_merge
     always_ff @(posedge clk) begin
       final_fill        <= read_fill;
       final_writeback   <= read_writeback;
+      final_behind      <= store_behind;
       final_flip        <= read_flip;
       final_entry       <= read_entry;
       final_address     <= read_index;
@@ -377,12 +387,20 @@ module wcb_merge
     logic younger;
     logic complete;
     logic ready;
+    logic defer;
 
     assign younger     = read_valid && read_after_read;
     assign complete    = &final_mask;
     assign ready       = final_valid && complete && !younger && (final_fill || !final_fill_pending);
 
-    assign update_emit       = ready && line_write_slot;
+    // A store to this line that still waits in the bank is merged into it
+    // rather than into a second line: the full line is kept as write pending
+    // and sent by that store's merge. A deferred write pass sends the line
+    // whatever waits behind it, because a store held up at the queue head
+    // must not keep the way from being freed.
+    assign defer       = final_behind && !final_closed && !final_writeback;
+
+    assign update_emit       = ready && line_write_slot && !defer;
     assign update_valid      = ready;
     assign update_fill       = final_fill;
     assign update_fill_entry = final_entry;
@@ -479,6 +497,9 @@ module wcb_merge
 
     // A line still being written by the previous operation is taken from it
     assign array_read_enable = enter_fill ? fill_read : (merge_accept && lookup_read);
+    assign read_stage_valid  = read_valid;
+    assign read_stage_index  = read_index;
+    assign read_stage_line   = read_line;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -603,6 +624,7 @@ module wcb_merge
 
     logic                      final_fill;
     logic                      final_writeback;
+    logic                      final_behind;
     logic                      final_last;
     logic [PASS_BITS-1:0] final_pass;
     logic [1:0]                final_flip;
@@ -627,6 +649,7 @@ module wcb_merge
     always_ff @(posedge clk) begin
       final_fill      <= read_fill;
       final_writeback <= read_writeback;
+      final_behind    <= store_behind;
       final_last      <= read_last;
       final_pass      <= read_pass;
       final_flip      <= read_flip;
@@ -708,11 +731,13 @@ module wcb_merge
 
     logic younger;
     logic ready;
+    logic defer;
 
     assign younger = read_valid && (read_index == final_address);
     assign ready   = final_valid && final_last && (&final_mask) && !younger && (final_fill || !final_fill_pending);
+    assign defer   = final_behind && !final_closed && !final_writeback;
 
-    assign update_emit       = ready && line_write_slot;
+    assign update_emit       = ready && line_write_slot && !defer;
     assign update_valid      = ready;
     assign update_fill       = final_fill;
     assign update_fill_entry = final_entry;

@@ -58,8 +58,11 @@ module wcb_tracker
   output logic [LINE_ADDR_BITS-1:0] merge_line,
   input  logic                      fill_enter,
   input  logic [6:0]                fill_enter_index,
+  input  logic                      read_stage_valid,
+  input  logic [SET_BITS-1:0]       read_stage_set,
   input  logic [6:0]                final_index,
   output logic                      final_fill_pending,
+  output logic                      final_closed,
   input  logic                      update_valid,
   input  logic                      update_emit,
   input  logic                      update_fill,
@@ -100,6 +103,7 @@ module wcb_tracker
   end
 
   assign final_fill_pending = fill_pending[final_index];
+  assign final_closed       = line_closed[final_index];
 
   // ==========================================================================
   // Lookup decision
@@ -119,6 +123,7 @@ module wcb_tracker
   logic       is_store;
   logic       active;
   logic       blocked;
+  logic       merging;
   logic       store;
   logic       load;
   logic       zero_store;
@@ -165,7 +170,14 @@ module wcb_tracker
   assign blocked           = hazard || (park_match && !lookup_parked);
   assign zero_store        = active && is_store && !lookup_any;
   assign store             = active && is_store && lookup_any && !blocked;
-  assign load              = active && !is_store && !blocked;
+
+  // A load waits while a merge in its set is in the read stage, because that
+  // merge may complete the line and make a fill read needless. At the retry
+  // the merge has left the final stage, so the line is written, write pending
+  // or known to be partial. The set comes from the request's line, which
+  // keeps the compare off the tag path.
+  assign merging           = read_stage_valid && (read_stage_set == lookup_line[SET_BITS-1:0]);
+  assign load              = active && !is_store && !blocked && !merging;
 
   // Store outcomes
   assign store_merge       = store && hit && !hit_closed && merge_accept;
