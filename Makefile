@@ -17,6 +17,7 @@ include flow/wcb_top_check.mk
 include tools/equiv.mk
 include signoff/signoff.mk
 include scripts/timing.mk
+include scripts/scan.mk
 
 .PHONY: FORCE
 FORCE:

@@ -51,7 +51,40 @@ proc replace_scan_flops {enable_port skip_patterns} {
     incr replaced
   }
   puts "scan: $replaced flops replaced by scan flops"
+
+  open_clock_gates $enable_net
   return $replaced
+}
+
+# Synthesis ties the test enable (SE) of the clock gates that it infers low,
+# as the RTL does for the sensor clock gate, so a flop behind a closed gate
+# would hold its value during shift. Every gate whose SE is not already on
+# scan_en or test_mode is moved to the scan enable net, and a tie cell left
+# without loads is removed.
+proc open_clock_gates {enable_net} {
+  set block [ord::get_db_block]
+  set test_nets [list $enable_net]
+  set test_port [$block findBTerm test_mode]
+  if {$test_port ne "NULL" && [$test_port getNet] ne "NULL"} {
+    lappend test_nets [$test_port getNet]
+  }
+
+  set opened 0
+  set gates 0
+  foreach instance [$block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} continue
+    incr gates
+    set test_enable [$instance findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net in $test_nets} continue
+    if {$old_net ne "NULL"} {
+      $test_enable disconnect
+      remove_dead_drivers $old_net
+    }
+    $test_enable connect $enable_net
+    incr opened
+  }
+  puts "scan: $opened of $gates clock gates opened by [$enable_net getName]"
 }
 
 # The net that a port reaches inside, behind its port buffer if it has one.
@@ -202,23 +235,42 @@ proc remove_dead_drivers {net} {
 # ============================================================================
 
 # Lengths of the chains, followed through the buffers and inverters that
-# repair puts on a link.
+# repair puts on a link. A chain must end at its own scan output and hold
+# no synchronizer flop, so the report stops the flow otherwise.
 proc report_scan_chains {in_format chain_count report {first_chain 0}} {
+  set block   [ord::get_db_block]
   set channel [open $report w]
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net [[[ord::get_db_block] findBTerm [format $in_format [expr {$first_chain + $chain}]]] getNet]
+  set faults  {}
+  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
+    set net [[$block findBTerm [format $in_format $chain]] getNet]
     set length 0
-    while {[set flop [next_scan_flop $net]] ne "NULL"} {
+    set last NULL
+    while {[lindex [set link [follow_scan_link $net]] 0] eq "flop"} {
+      set last [lindex $link 1]
       incr length
-      set net [[$flop findITerm QN] getNet]
+      if {[string match *u_sync* [$last getName]]} {
+        lappend faults "chain $chain holds synchronizer [$last getName]"
+      }
+      set net [[$last findITerm QN] getNet]
     }
-    puts $channel "chain $chain length $length"
+    set output [expr {[lindex $link 0] eq "port" ? [[lindex $link 1] getName] : "none"}]
+    puts $channel "chain $chain length $length output $output"
+    if {$output ne [string map {scan_in scan_out} [format $in_format $chain]]} {
+      lappend faults "chain $chain ends at $output"
+    }
   }
   close $channel
+  if {[llength $faults]} {
+    error "scan: [join $faults {; }]"
+  }
 }
 
-proc next_scan_flop {net} {
+# The next scan flop on a chain link as {flop instance}, else the scan
+# output that the link reaches as {port bterm}, else {none}. A link can also
+# feed functional logic and output ports, so a flop is looked for first.
+proc follow_scan_link {net} {
   set pending [list $net]
+  set result none
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -227,14 +279,19 @@ proc next_scan_flop {net} {
       if {![$term isInputSignal]} continue
       set instance [$term getInst]
       if {[[$term getMTerm] getName] eq "SI"} {
-        return $instance
+        return [list flop $instance]
       }
-      if {[regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$instance getMaster] getName]]} {
         foreach output [$instance getITerms] {
           if {[$output isOutputSignal]} { lappend pending [$output getNet] }
         }
       }
     }
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]] && $result eq "none"} {
+        set result [list port $port]
+      }
+    }
   }
-  return NULL
+  return $result
 }
