@@ -18,6 +18,7 @@ include tools/equiv.mk
 include signoff/signoff.mk
 include scripts/timing.mk
 include scripts/scan.mk
+include scripts/verify.mk
 
 .PHONY: FORCE
 FORCE:

@@ -139,23 +139,30 @@ module wcb_mc_response
   assign token_release       = load_response | flush_response;
   assign token_release_index = load_response ? input_index : flush_index;
 
+  // The id and status are reset so that they are known from reset on, not
+  // only from the first response. The data register is left without reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_rsp_valid <= 1'b0;
+      l2_rsp_valid  <= 1'b0;
+      l2_rsp_id     <= '0;
+      l2_rsp_status <= RSP_OK;
     end else begin
       l2_rsp_valid <= token_release;
+      if (load_response) begin
+        l2_rsp_id     <= response_id;
+        l2_rsp_status <= {input_status[1], input_status[0] & ~input_status[1]};
+      end else if (flush_response) begin
+        l2_rsp_id     <= flush_response_id;
+        l2_rsp_status <= RSP_OK;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_response) begin
-      l2_rsp_id     <= response_id;
-      l2_rsp_status <= {input_status[1], input_status[0] & ~input_status[1]};
-      l2_rsp_data   <= input_data;
+      l2_rsp_data <= input_data;
     end else if (flush_response) begin
-      l2_rsp_id     <= flush_response_id;
-      l2_rsp_status <= RSP_OK;
-      l2_rsp_data   <= '0;
+      l2_rsp_data <= '0;
     end
   end
 

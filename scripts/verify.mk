@@ -1,0 +1,42 @@
+# ============================================================================
+# verify.mk
+# Verification checks beside the sign-off bench
+# ============================================================================
+
+include tools/four_state.mk
+
+FOUR_STATE       ?= build/four_state
+FOUR_STATE_SEED  ?= 1
+FOUR_STATE_CASE  ?=
+FOUR_STATE_BAD   := tests/cases/four_state/wcb_mc_arbiter.sv
+
+# The top's RTL from design.json, with the sensor's bench model in place of
+# its port view. A case file replaces the RTL unit of the same name.
+DESIGN_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_MODELS := models/tsense_env_pkg.sv models/thermal_sensor.sv \
+                     models/fakeregfile_128x64.sv models/fakeram_32x46.sv
+
+# $(call four_state_sources,CASE)
+four_state_sources = $(filter-out rtl/thermal_sensor.sv $(if $(1),rtl/$(notdir $(1))),$(DESIGN_RTL)) \
+                     $(1) $(FOUR_STATE_MODELS) scripts/four_state.sv
+
+.PHONY: four-state four-state-bad-case
+
+# ============================================================================
+# Four-state check
+# ============================================================================
+
+four-state:
+	mkdir -p $(FOUR_STATE)
+	printf '%s\n' $(call four_state_sources,$(FOUR_STATE_CASE)) -f tb/kit.f > $(FOUR_STATE)/sources.f
+	$(call run_four_state,wcb_four_state,$(FOUR_STATE)/sources.f,$(FOUR_STATE)/four_state.log,$(FOUR_STATE_SEED)) \
+	  || { grep -m 20 'four_state' $(FOUR_STATE)/four_state.log; tail -5 $(FOUR_STATE)/four_state.log; exit 1; }
+	grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/four_state.log
+	grep 'cycles checked' $(FOUR_STATE)/four_state.log
+
+# A copy of the controller arbiter whose mc_req_valid has no reset must fail
+four-state-bad-case:
+	if $(MAKE) --no-print-directory four-state FOUR_STATE=$(FOUR_STATE)/bad_case \
+	  FOUR_STATE_CASE=$(FOUR_STATE_BAD) > /dev/null 2>&1; then \
+	  echo "four-state check passed $(FOUR_STATE_BAD)"; exit 1; fi
+	grep -m 3 'unknown control output.* mc_req_valid' $(FOUR_STATE)/bad_case/four_state.log
