@@ -414,8 +414,9 @@ module wcb_four_state;
     traffic_on = 1'b0;
     repeat (200) @(negedge clk);
     ended = 1'b1;
-    $display("four_state: %0d cycles checked, %0d requests taken, %0d with unknown control outputs, the last at %0.3f ns",
-             checked_cycles, accepted, unknown_cycles, last_unknown_ns);
+    $display("four_state: %0d cycles checked, %0d requests taken, %0d with unknown control outputs",
+             checked_cycles, accepted, unknown_cycles);
+    if (unknown_cycles != 0) $display("four_state: last unknown control output at %0.3f ns", last_unknown_ns);
     if (accepted < 100) $error("four_state: only %0d requests taken", accepted);
     if (unknown_cycles == 0 && accepted >= 100) $display("FOUR-STATE PASS");
     else $display("FOUR-STATE FAIL");

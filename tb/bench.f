@@ -34,3 +34,4 @@ tb/wcb_tb_l2.sv
 tb/wcb_tb_mc.sv
 tb/wcb_tb_reg.sv
 tb/wcb_tb.sv
+tb/wcb_tb_proofs.sv

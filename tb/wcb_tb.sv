@@ -1517,6 +1517,8 @@ module wcb_tb;
 
     u_mc.ready_percent = 100;
     progress_limit = 1000;
+    victim_choice();
+    final_check();
 
     // Each bank twice, so that a fill entry that is not freed shows
     for (int round = 0; round < 8; round++) begin
@@ -1552,7 +1554,76 @@ module wcb_tb;
     final_check();
     up_credit_squeeze();
     final_check();
+    own_queue_fill();
+    final_check();
     check_registers();
+  endtask
+
+  // With its up credits held by line writes that the controller does not
+  // take, a bank queues the releases of loads until its own message queue is
+  // full, and the next load waits for room
+  task automatic own_queue_fill();
+    longint limit;
+
+    u_mc.set_latency(10, 40);
+    for (int bank = 0; bank < 4; bank++) begin
+      drain();
+      u_mc.ready_low_until = board.cycle + 100000;
+      for (int i = 0; i < 5; i++) full_line_store(fresh_line(bank));
+      for (int i = 0; i < 6; i++) load(fresh_line(bank) + random.below(64), random_mask(60));
+      limit = board.cycle + 200;
+      while (u_l2.busy() && board.cycle < limit) @(negedge clk);
+      wait_cycles(40);
+      u_mc.ready_low_until = 0;
+      drain();
+    end
+  endtask
+
+  // Taking the last free way starts the fill of a partial line of the set.
+  // Pseudo-LRU never picks the line stored to just before, so one of the
+  // three older lines is stored to again ahead of the fourth. Every set of
+  // every bank is tried in order, the low half first while the high half is
+  // untouched, with way 0 and then way 1 or 2 as the line stored to last.
+  task automatic victim_choice();
+    logic [39:0] line [4][4];
+    int          recent;
+    bit          filled;
+
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(4, 8);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int set = 0; set < 32; set++) begin
+        recent = pass == 0 ? 0 : 1 + set % 2;
+        drain(8);
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int i = 0; i < 4; i++) line[bank][i] = address(bank, set, 1 + random.below(1 << 20), 0);
+        end
+        for (int i = 0; i < 5; i++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            store(FORMAT_RAW, line[bank][i == 3 ? recent : i < 3 ? i : 3],
+                  (random_mask(30) | 64'h1) & 64'h7FFF_FFFF_FFFF_FFFF, random.bits512());
+          end
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+          filled = 1'b0;
+          repeat (100) begin
+            for (int i = 0; i < 3; i++) filled |= u_mc.fill_count.exists(line[bank][i][39:6]);
+            if (filled) break;
+            @(negedge clk);
+          end
+          if (!filled) begin
+            fail($sformatf("taking the last way of set %0d in bank %0d started no fill", set, bank));
+          end else if (u_mc.fill_count.exists(line[bank][recent][39:6])) begin
+            fail($sformatf("bank %0d set %0d: the last free way started the fill of %010h, the line stored to last",
+                           bank, set, line[bank][recent]));
+          end
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int i = 0; i < 4; i++) flush(line[bank][i]);
+        end
+      end
+    end
+    drain();
   endtask
 
   // Both banks of a side send line writes, then line writes and releases,
@@ -1610,7 +1681,106 @@ module wcb_tb;
     $display("set_conflict gbytes_per_s %0.2f (sustained requirement 86.4)", figure);
 
     final_check();
+    index_sweep();
+    final_check();
     check_registers();
+  endtask
+
+  // Every line index of every bank. Fills enter one half of the sets while
+  // the other half holds partial lines, which are then stored to and
+  // flushed, so a fill that closes a line of the wrong index stops the run.
+  // Taking the last way fills way 0 of each set, or way 2 once way 0 is
+  // stored to again, so every way keeps a partial line in some round. Then
+  // full lines in every way wait behind a stalled controller and must all
+  // be written without a fill read or a flush.
+  task automatic index_sweep();
+    logic [39:0] line [4][32][4];
+    logic [63:0] partial;
+    line_addr_t  waiting [$];
+    bit          is_waiting [line_addr_t];
+    int          writes [line_addr_t];
+    int          fills [line_addr_t];
+    longint      limit;
+    int          first;
+    int          left;
+
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(10, 40);
+    progress_limit = 3000;
+    partial = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < 32; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            line[bank][set][way] = address(bank, set, 1 + random.below(1 << 20), 0);
+            if (way == 3 && round >= 2) begin
+              store(FORMAT_RAW, line[bank][set][0], random_mask(30) & partial, random.bits512());
+            end
+            store(FORMAT_RAW, line[bank][set][way], (random_mask(30) | 64'h1) & partial,
+                  random.bits512());
+          end
+        end
+      end
+      drain();
+      for (int part = 0; part < 2; part++) begin
+        first = 16 * (round % 2 == part);
+        for (int set = first; set < first + 16; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+              if (part == 1) begin
+                store(FORMAT_RAW, line[bank][set][way], random_mask(30) & partial, random.bits512());
+              end
+              flush(line[bank][set][way]);
+            end
+          end
+        end
+        drain();
+      end
+    end
+
+    // Full lines deferred in every way
+    u_mc.keep_log = 1'b1;
+    u_mc.log.delete();
+    u_mc.ready_low_until = board.cycle + 100000;
+    for (int set = 0; set < 32; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          line[bank][set][way] = address(bank, set, 1 + random.below(1 << 20), 0);
+          full_line_store(line[bank][set][way]);
+        end
+      end
+    end
+    limit = board.cycle + 900;
+    while (u_l2.busy() && board.cycle < limit) @(negedge clk);
+    wait_cycles(20);
+    u_mc.ready_low_until = 0;
+
+    // Stores are not outstanding requests, so the writes are awaited here
+    limit = board.cycle + 3000;
+    do begin
+      wait_cycles(20);
+      board.lines_waiting(waiting);
+      is_waiting.delete();
+      foreach (waiting[i]) is_waiting[waiting[i]] = 1'b1;
+      left = 0;
+      foreach (line[bank, set, way]) left += is_waiting.exists(line[bank][set][way][39:6]);
+    end while (left != 0 && board.cycle < limit);
+    drain();
+    foreach (u_mc.log[i]) begin
+      if (u_mc.log[i].request_type inside {4'd0, 4'd1}) begin
+        writes[u_mc.log[i].line] = writes.exists(u_mc.log[i].line) ? writes[u_mc.log[i].line] + 1 : 1;
+      end
+      if (u_mc.log[i].request_type == 4'd2) fills[u_mc.log[i].line] = 1;
+    end
+    foreach (line[bank, set, way]) begin
+      if (is_waiting.exists(line[bank][set][way][39:6]) || fills.exists(line[bank][set][way][39:6]) ||
+          !writes.exists(line[bank][set][way][39:6]) || writes[line[bank][set][way][39:6]] != 1) begin
+        fail($sformatf("full line %010h (bank %0d set %0d) not written once without a fill read",
+                       line[bank][set][way], bank, set));
+      end
+    end
+    u_mc.keep_log  = 1'b0;
+    progress_limit = 1000;
   endtask
 
   // ==========================================================================
