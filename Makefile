@@ -12,6 +12,7 @@ export PLATFORM_DIR
 
 include tools/tools.mk
 include flow/wcb_top.mk
+include flow/wcb_top_route.mk
 include model/model.mk
 include flow/wcb_top_check.mk
 include tools/equiv.mk

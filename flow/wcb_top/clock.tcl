@@ -42,9 +42,17 @@ set_propagated_clock [all_clocks]
 # Timing repair
 # ============================================================================
 
+# The delay cells are freed only for hold repair, since setup repair would
+# otherwise take them as small buffers on late paths. Most of the padding
+# goes to the controller and L2 input registers, which miss hold at the fast
+# corner by up to 130 ps once the tree is built.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
@@ -58,5 +66,10 @@ global_connect
 
 save_stage $build clock
 report_stage $build clock
-report_clock_skew > $build/reports/clock_skew.rpt
-report_clock_latency > $build/reports/clock_latency.rpt
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+source [file dirname [info script]]/../../scripts/clock_tree_report.tcl
+report_clock_trees $corners $build/reports/clock_clock_tree.rpt

@@ -1,0 +1,108 @@
+# ============================================================================
+# finish.tcl
+# Top detailed routing, fill, extraction and final reports
+# ============================================================================
+
+set stage_input route
+source [file dirname [info script]]/setup.tcl
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+
+# The port budgets are counted again from the clock arrivals of the
+# extracted tree. The layout tool's hook repairs and reroutes; a tool
+# without it leaves the routed design as it is.
+set rules $platform/rcx_patterns.rules
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Extraction refuses a layout with shorts, and the repair is then skipped.
+if {[catch {annotate_extraction $rules $build/route.spef} message]} {
+  puts "finish: no extraction ($message), no repair on extracted wires"
+} elseif {[info commands repair_after_route] ne ""} {
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  unset_dont_use $hold_cells
+  repair_after_route $rules 5 5
+  set_dont_use $hold_cells
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Decaps first, then plain fillers close the rows, in each threshold flavor
+# that the rows hold.
+set fill_cells {}
+foreach vt [flow_setting TOP_VT {R L}] {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Save
+# ============================================================================
+
+# The database and DEF are written ahead of the final extraction, which
+# would otherwise drop the router's patches from them.
+save_stage $build final
+
+# ============================================================================
+# Extraction and final timing
+# ============================================================================
+
+# One SPEF a corner, each read for its own corner only, so that hold at the
+# fast corner is timed on the fast wires and not on the last file read.
+# Extraction refuses a layout with shorts; the report then falls back to
+# global-route estimates and says so.
+set extracted 1
+foreach corner $corners {
+  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    puts "finish: no extraction ($message), timing from global-route estimates"
+    estimate_parasitics -global_routing
+    set extracted 0
+    break
+  }
+  write_spef $build/final_$corner.spef
+}
+if {$extracted} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/final_$corner.spef
+  }
+}
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+report_stage $build final
+
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $build/reports/final_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $build/reports/final_hold_fast.rpt
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+source [file dirname [info script]]/../../scripts/clock_tree_report.tcl
+report_clock_trees $corners $build/reports/final_clock_tree.rpt
