@@ -1,6 +1,6 @@
 # ============================================================================
 # equiv.mk
-# Equivalence of the placed netlists and the RTL
+# Equivalence of the final netlists and the RTL
 # ============================================================================
 
 EQUIV          := build/equiv
@@ -66,13 +66,16 @@ endef
 # Bank partition
 # ============================================================================
 
-EQUIV_BANK_NETLIST  = $(BANK)/place.v
+# The last netlist of each level's flow is compared; EQUIV_STAGE = place
+# compares the placed one while the later stages are being worked on.
+EQUIV_STAGE        ?= final
+EQUIV_BANK_NETLIST  = $(BANK)/$(EQUIV_STAGE).v
 EQUIV_BANK_HINTS    = $(BANK)/synth_hints
 EQUIV_BANK_RTL      = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
                          designs/wcb_bank.json)
 EQUIV_BANK_LIBS     = $(EQUIV_KIT_LIBS) $(EQUIV_NLDM)/fakeregfile_128x64.lib $(EQUIV_NLDM)/fakeram_32x46.lib
 
-equiv-bank: bank-place
+equiv-bank: bank-$(subst final,finish,$(EQUIV_STAGE))
 	$(call copy_equiv_inputs,$(EQUIV)/bank,$(EQUIV_BANK_NETLIST),$(EQUIV_BANK_HINTS))
 	$(call write_equiv_reference,$(EQUIV)/bank,wcb_bank,$(EQUIV_BANK_LIBS),$(EQUIV_BANK_RTL))
 	$(call write_equiv_job,$(EQUIV)/bank,tools/equiv/wcb_bank.yaml,$(EQUIV_BANK_LIBS))
@@ -90,7 +93,7 @@ equiv-bad-case: equiv-bank
 # Top level
 # ============================================================================
 
-EQUIV_TOP_NETLIST   = $(TOP)/place.v
+EQUIV_TOP_NETLIST   = $(TOP)/$(EQUIV_STAGE).v
 EQUIV_TOP_HINTS     = $(TOP)/synth_hints
 EQUIV_TOP_RTL       = $(TOP_RTL)
 
@@ -98,7 +101,7 @@ EQUIV_TOP_RTL       = $(TOP_RTL)
 EQUIV_TOP_VIEWS     = $(TOP_BANK_VIEWS)/wcb_bank_slow.lib $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
 EQUIV_TOP_LIBS      = $(EQUIV_KIT_LIBS) $(addprefix $(EQUIV)/top/inputs/,$(notdir $(EQUIV_TOP_VIEWS)))
 
-equiv-top: top-place
+equiv-top: top-$(subst final,finish,$(EQUIV_STAGE))
 	$(call copy_equiv_inputs,$(EQUIV)/top,$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_HINTS))
 	cp $(EQUIV_TOP_VIEWS) $(EQUIV)/top/inputs/
 	$(call write_equiv_reference,$(EQUIV)/top,wcb_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_RTL))
