@@ -249,6 +249,14 @@ Otherwise the full line is written into the arrays and marked write pending,
 and the bank later reads it again through the merge pipeline and sends it. A
 line that is write pending stays open to stores.
 
+The last merge also leaves the line write to a store of the same line that
+still waits in the bank's request register or input queue. The full line is
+then written to the arrays as write pending, and the merge of that store sends
+it, so both stores leave in one line write. A line that holds a token or whose
+fill is in the pipeline is never held back in this way, and the deferred-write
+pass sends a line whatever waits behind it, so a waiting store cannot keep a
+way from being freed.
+
 When an allocation takes the last free way of a set, the fill of that set's
 pseudo-LRU partial line without an outstanding fill is started, so that the
 set keeps a way free for the next miss. When no fill entry or up message room
@@ -272,7 +280,11 @@ its credit is returned.
 ------------------------------
 
 A load, atomic or flush takes a token at the L2 port. Its payload stays in the
-hold buffer, and only its line and token travel to the bank. If the line has
+hold buffer, and only its line and token travel to the bank. A load, atomic or
+flush that reaches its lookup while a merge of its set is in the read stage
+waits at the queue head until that merge has left the final stage. A line that
+this merge completes is then written without a fill read, and the load is
+released behind the line write. If the line has
 pending stores, the tracker closes the line, starts its fill at once (unless a
 fill or line write of it is already under way) and holds the token against the
 line. It waits at the queue head when no fill entry or
@@ -712,11 +724,16 @@ wire from the sensor and the capture register's setup. ``START`` comes from a
 Each bank has 8 scan chains and the spine has 8, 40 in all, on
 ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]`` for bank *b* and on bits 39 to
 32 for the spine. The RTL ties ``scan_out`` to 0, and the flow stitches the
-chains. With the planned 6,200 flops per bank, a bank chain is about 775 flops
-long and is shifted in 7.8 us at 100 MHz (estimate). Synchronizer flops
-(instances named ``u_sync*``) stay out of the chains. Scan flops have no
-asynchronous reset, so the other flops use synchronous resets. Clock gates are
-transparent in test mode.
+chains by location after the first global placement. A bank has 10,412 scan
+flops, so its chains hold 1,301 or 1,302 flops and shift in 13.0 us at
+100 MHz. The spine's seven ``clk`` chains hold 4,048 or 4,049 flops (40.5 us),
+and its eighth chain holds the 47 ``reg_clk`` flops. Synchronizer flops
+(instances named ``u_sync*``) stay out of the chains, and no chain ends on one.
+Scan flops have no asynchronous reset, so the other flops use synchronous
+resets. The test enable of every clock gate is driven by ``scan_en``, so every
+gate is open while the chains shift and works normally in capture. The
+``scan_en`` tree reaches each bank's scan flops and gates through 3 to 7
+buffer levels.
 
 12. Size
 ========
@@ -771,12 +788,19 @@ MF-1   The lookup and the choice of a line to fill see the way   ``order``
        misses after that write is released behind it in the
        bank's up order. (Failing case: a full-line store to X
        and a load to X three cycles later left the load held
-       forever and a fill entry pointing at a free way.)
+       forever and a fill entry pointing at a free way.) A
+       load that reaches its lookup while a merge of its set
+       is in the read stage waits for that merge, so a
+       full-line store followed at once by a load of its line
+       is written without a fill read.
 MF-2   A full line is sent by its last merge in the pipeline.    ``fill_race``
        (Failing case: stores to the low and high halves of X
        and a second store to the high half, back to back. The
        line write left with the second store, and the third
-       store was written into a free way.)
+       store was written into a free way.) A store of the
+       line that still waits in the bank's request register
+       or input queue is included as well: the line is kept
+       as write pending and that store's merge sends it.
 MF-3   A request to the line of the parked store waits behind    ``order``
        it. (Failing case: load X, then store A to X parked on
        the closed line, then store B to X allocated first, and
