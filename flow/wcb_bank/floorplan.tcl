@@ -198,24 +198,104 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # The grid ends on M6: M1 and M2 rails on every row, vertical M5 straps and
 # horizontal M6 straps, which the top reaches from M7. Array supply pins are
-# M4 bars across each macro and join the M5 straps that cross it.
+# M4 bars across each macro and join wide M5 straps of the array's own.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Core M5 strap pairs
+# The rails are 18 nm wide, so a large clock buffer 2 um or more from a
+# strap loses several millivolts along them. Pairs therefore stand every
+# 4.5 um, and one more pair closes each row that ends at an array halo.
+# A pair is placed by the centre of its first (VSS) strap.
+set strap_width    0.12
+set strap_spacing  0.072
+set strap_pitch    4.5
+set strap_offset   0.3
+set pair_width     [expr {2 * $strap_width + $strap_spacing}]
+set end_inset      0.05
+set pair_clearance [expr {$pair_width + $strap_spacing + 0.2}]
+
+set halo_spans {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] in $array_masters} {
+    set box [$instance getBBox]
+    lappend halo_spans [list [expr {[microns [$box xMin]] - $array_halo}] \
+      [expr {[microns [$box xMax]] + $array_halo}]]
+  }
+}
+
+proc crosses_halo {low high} {
+  foreach span $::halo_spans {
+    if {$high > [lindex $span 0] + 1e-6 && $low < [lindex $span 1] - 1e-6} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set end_pairs {}
+foreach span $halo_spans {
+  lassign $span west east
+  foreach centre [list [expr {$west - $end_inset - $pair_width + $strap_width / 2}] \
+                       [expr {$east + $end_inset + $strap_width / 2}]] {
+    set low  [expr {$centre - $strap_width / 2}]
+    set high [expr {$low + $pair_width}]
+    if {$low < $core_left || $high > $core_right || [crosses_halo $low $high]} continue
+    lappend end_pairs [format %.3f $centre]
+  }
+}
+set end_pairs [lsort -real -unique $end_pairs]
+
+set strap_pairs $end_pairs
+for {set centre [expr {$core_left + $strap_offset}]} \
+    {$centre - $strap_width / 2 + $pair_width <= $core_right} \
+    {set centre [expr {$centre + $strap_pitch}]} {
+  set clear 1
+  foreach end_pair $end_pairs {
+    if {abs($centre - $end_pair) < $pair_clearance} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend strap_pairs $centre
+  }
+}
+
 define_pdn_grid -name bank_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank_grid -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+foreach centre $strap_pairs {
+  add_pdn_stripe -grid bank_grid -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset [expr {$centre - $core_left}] -number_of_straps 1
+}
 add_pdn_stripe -grid bank_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank_grid -layers {M1 M2}
 add_pdn_connect -grid bank_grid -layers {M2 M5}
 add_pdn_connect -grid bank_grid -layers {M5 M6}
 
-define_pdn_grid -name array_grid -voltage_domains CORE -macro -cells $array_masters \
-  -halo [list $array_halo $row_halo_y $array_halo $row_halo_y]
-add_pdn_connect -grid array_grid -layers {M4 M5}
+# Array grids
+# Three pairs of 0.408 um M5 straps are centred on each array, clear of its
+# pin edge, and join every M4 bar and M6 strap that they cross. The tag
+# arrays draw twice the current density of the register files, so their
+# pairs stand closer. The core straps keep only 1 um from an array, not the
+# row halo, so the pairs that close the rows stay.
+set array_strap_width   0.408
+set array_strap_spacing 0.192
+set array_pair_width    [expr {2 * $array_strap_width + $array_strap_spacing}]
+set grid_halo_x         1.0
+
+foreach {grid master pitch} [list regfile_grid $regfile 2.4 tag_grid $tagram 1.6] {
+  set offset [expr {([microns [$master getWidth]] - 2 * $pitch - $array_pair_width \
+    + $array_strap_width) / 2}]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells [$master getName] \
+    -halo [list $grid_halo_x $row_halo_y $grid_halo_x $row_halo_y]
+  add_pdn_stripe -grid $grid -layer M5 -width $array_strap_width \
+    -spacing $array_strap_spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 
