@@ -52,14 +52,74 @@ read_sdc $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Timing repair
+# Setup repair
 # ============================================================================
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
+
+# ============================================================================
+# Input capture registers
+# ============================================================================
+
+# An input path runs from the reference register's late clock arrival to
+# the capture register's early one, so the 5% clock derate alone takes about
+# 30 ps of the 274 ps that an input has inside the bank. A register that
+# still misses setup from an input after setup repair, and is clocked no
+# later than 8 ps after the mean arrival at the slow corner, is clocked
+# through one more buffer, and setup repair runs again. An SLVT BUFx2 adds
+# about 20 ps at the slow corner (the RVT one 40 ps), so the register stays
+# inside the 30 ps window around the mean arrival that the port registers
+# must keep.
+proc clock_latency_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+set slow_mean [mean_clock_arrival clk slow]
+set late_clock_pins {}
+foreach path [find_timing_paths -from [get_ports {rq_in_* up_in_*}] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  set clock_term [$block findITerm $register/CLK]
+  if {$clock_term eq "NULL"} continue
+  set latency [clock_latency_at [get_pins $register/CLK] slow]
+  if {$latency eq "" || $latency > $slow_mean + 8.0} continue
+  dict lappend late_clock_pins [[$clock_term getNet] getName] $register/CLK
+}
+
+set index 0
+dict for {net_name pin_names} $late_clock_pins {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [lsort -unique $pin_names]] \
+    -buffer_name input_capture_clock_$index -net_name input_capture_clock_$index
+  incr index
+}
+foreach net [$block getNets] {
+  if {[string match input_capture_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "clock: [llength [concat {*}[dict values $late_clock_pins]]] input capture registers on $index delayed taps"
+detailed_placement
+
+read_sdc $::env(BANK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
+# Hold repair pads with delay cells sized on placement estimates, and a
+# delay cell on a long wire can take 100 ps at the slow corner (input to tag
+# address). Setup repair therefore runs again once the delay cells are
+# barred, so it resizes such cells into buffers, and a last hold pass,
+# which keeps setup, pads what the resizing took back.
+repair_hold_keeping_setup 5 0
 repair_design
 detailed_placement
 check_placement -verbose

@@ -28,8 +28,10 @@ report_scan_chains {scan_in[%d]} 8 $build/reports/scan_chains.rpt
 # Each switching port is isolated by its own buffer, placed at the pin.
 # Setup repair in every stage runs with -skip_buffer_removal, so it can
 # resize these buffers but not take them out: it did so on late port paths
-# and left ports on logic.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+# and left ports on logic. An output drives 17 fF of spine wire, on which a
+# BUFx2 takes about 95 ps at the slow corner, so outputs start at BUFx6f.
+buffer_ports -inputs  -buffer_cell BUFx2_ASAP7_75t_R
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_R
 
 # ============================================================================
 # Timing-driven placement

@@ -35,14 +35,16 @@ set_propagated_clock [all_clocks]
 # Repair rewires only the nets that it changes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $hold_cells
+repair_hold_keeping_setup 5 0
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
 check_placement -verbose
+
+# The report counts the port budgets from the tree as repaired and rerouted.
 estimate_parasitics -global_routing
+read_sdc $::env(BANK_SDC)
+set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Save

@@ -72,6 +72,23 @@ if {"SL" ni [flow_setting BANK_VT {R L}]} {
 set_dont_use $dont_use_cells
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Hold repair, setup repair with the delay cells barred, and hold repair
+# again where the setup pass took hold back. Neither hold pass may break
+# setup. The second pass runs only when needed, because each pass also pads
+# about 1,000 ends that meet hold narrowly.
+proc repair_hold_keeping_setup {hold_margin setup_margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use $hold_cells
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  if {[sta::worst_slack -min] < $hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set_dont_use $hold_cells
+  }
+}
+
 # ============================================================================
 # Layers and parasitics
 # ============================================================================
