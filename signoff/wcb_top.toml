@@ -66,11 +66,56 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # Crossings
 # ============================================================================
 
+# Listed ahead of the reset entry, so that it takes the bank pins.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_bank*.rst_n"]
+modes  = ["func"]
+reason = "each bank releases rst_n through its own two-stage synchronizer, which the bank's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.front_req", "u_reg_port.core_ack"]
+reason = "the register port's four-phase request and acknowledge, each through a two-stage synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_addr", "u_reg_port.access_write", "u_reg_port.access_wdata"]
+reason = "address, direction and write data are held in reg_clk registers from before the request rises until the acknowledge is seen, and the core uses them only behind its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.core_rdata"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data is held in clk registers from before the acknowledge rises until the request falls, and the front end captures it only behind its synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_bank*.scan_in"]
+modes  = ["func"]
+reason = "the scan inputs are read only while scan_en is 1 in scan_shift; in func every scan flop takes its functional input"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "memory partition and register port resets, released through two-stage synchronizers"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["mc_rsp_id[4]", "mc_rsp_id[5]", "mc_rsp_id[6]", "mc_rsp_id[7]", "mc_rsp_id[8]"]
+reason = "the block sends request ids {kind, 5'b0, bank, entry} or {kind, 5'b0, token}, so the controller echoes zeros in bits 8 to 4"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[*]"]
+reason = "the writable register fields are bits 1 and 0 (CONTROL, STATUS, ERR_INJECT); a write to a counter clears it whatever the data"
 
 # ============================================================================
 # Power
