@@ -199,15 +199,15 @@ if {$mode eq "func"} {
 # held stable by the four-phase handshake for at least two cycles of the
 # receiving clock. Each crossing is bounded by one clk period so that the
 # held data settles before the synchronized request or acknowledge is used.
-# Scan shift runs both clocks from the tester in step and times them as one.
-if {$mode eq "func"} {
-  set_max_delay $clock_period -ignore_clock_latency \
-    -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_max_delay $clock_period -ignore_clock_latency \
-    -from [get_clocks clk] -to [get_clocks reg_clk]
+# Scan shift treats the crossing in the same way: the reg_clk flops form a
+# chain of their own, so no chain crosses, and the synchronizers that the
+# crossing reaches are kept out of the chains.
+set_max_delay $clock_period -ignore_clock_latency \
+  -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clock_period -ignore_clock_latency \
+  -from [get_clocks clk] -to [get_clocks reg_clk]
 
-  # The synchronizers and the handshake make hold across the crossing
-  # meaningless.
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-}
+# The synchronizers and the handshake make hold across the crossing
+# meaningless.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
