@@ -8,11 +8,10 @@ CI_OUT         := build/ci
 CI_RESULTS     := $(CI_OUT)/results.txt
 
 # Checks that need only the sources
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-CI_BANK_CHECKS     ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-bank bench-top early-bank early-top signoff signoff-bank signoff-top \
-        ci ci-summary layout-result-cases
+        ci ci-function ci-layout ci-summary layout-result-cases
 
 # ============================================================================
 # Bench on RTL
@@ -31,22 +30,36 @@ bench-bank:
 # ============================================================================
 
 early-bank: bank-place
-	signoff run signoff/wcb_bank.toml --early build/bank/place.def --out build/signoff_early_bank
+	signoff run signoff/wcb_bank.toml --early $(BANK)/place.def --out build/signoff_early_bank
 
 early-top: top-place
-	signoff run signoff/wcb_top.toml --early build/top/place.def --out build/signoff_early_top
+	signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out build/signoff_early_top
 
 # ============================================================================
 # Whole sign-off, one level at a time
 # ============================================================================
 
+# Each level is built from its sources to GDS, judged by the sign-off
+# command, and then by the project's own checks of the routed layout. The
+# verdict of the sign-off command does not stop the project's checks, but
+# the target fails if either failed.
+SIGNOFF_OUT    := build/signoff
+
 signoff: signoff-bank signoff-top
 
-signoff-bank:
-	signoff run signoff/wcb_bank.toml --out build/signoff/wcb_bank
+signoff-bank: bank
+	status=0; \
+	signoff run signoff/wcb_bank.toml -D bank=$(BANK) --out $(SIGNOFF_OUT)/wcb_bank || status=1; \
+	$(MAKE) --no-print-directory bank-scan-shift bank-clock-report CLOCK_TREE_STAGE=final || status=1; \
+	exit $$status
 
-signoff-top: signoff-bank
-	signoff run signoff/wcb_top.toml --out build/signoff/wcb_top
+signoff-top: signoff-bank top-gds
+	status=0; \
+	signoff run signoff/wcb_top.toml -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
+	$(MAKE) --no-print-directory top-halo-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
+	$(MAKE) --no-print-directory top-scan-shift || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
@@ -65,22 +78,36 @@ define ci_step
 	@tail -3 $(CI_OUT)/$(1).log
 endef
 
+# The checks that need only the sources and the layout flow run side by
+# side, each in its own order.
 ci:
 	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	-$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-function:
 	$(call ci_step,function_top,signoff run signoff/wcb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top)
-	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml --only $(CI_BANK_CHECKS) --out $(CI_OUT)/function_bank)
-	$(call ci_step,flow_bank,$(MAKE) --no-print-directory bank)
-	$(call ci_step,result_bank,python3 scripts/check_layout_result.py --level wcb_bank --report build/bank/reports/final.rpt --drc build/bank/reports/route_drc.rpt)
+	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_bank)
+	$(call ci_step,four_state,$(MAKE) --no-print-directory four-state)
+	$(call ci_step,four_state_bad_case,$(MAKE) --no-print-directory four-state-bad-case)
 	$(call ci_step,result_cases,$(MAKE) --no-print-directory layout-result-cases)
+	$(call ci_step,halo_top_cases,$(MAKE) --no-print-directory top-halo-check-cases)
+
+ci-layout:
+	$(call ci_step,flow_bank,$(MAKE) --no-print-directory bank)
+	$(call ci_step,result_bank,python3 scripts/check_layout_result.py --level wcb_bank --report $(BANK)/reports/final.rpt --drc $(BANK)/reports/route_drc.rpt)
 	$(call ci_step,floorplan_bank_cases,$(MAKE) --no-print-directory bank-check-cases)
-	$(call ci_step,early_bank,signoff run signoff/wcb_bank.toml --early build/bank/place.def --out $(CI_OUT)/early_bank)
-	$(call ci_step,flow_top,$(MAKE) --no-print-directory top-place)
+	$(call ci_step,early_bank,signoff run signoff/wcb_bank.toml --early $(BANK)/place.def --out $(CI_OUT)/early_bank)
+	$(call ci_step,scan_shift_bank,$(MAKE) --no-print-directory bank-scan-shift)
+	$(call ci_step,flow_top,$(MAKE) --no-print-directory top-finish top-gds)
+	$(call ci_step,result_top,python3 scripts/check_layout_result.py --level wcb_top --report $(TOP)/reports/final.rpt --drc $(TOP)/reports/route_drc.rpt)
 	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check)
 	$(call ci_step,floorplan_top_cases,$(MAKE) --no-print-directory top-check-cases)
-	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early build/top/place.def --out $(CI_OUT)/early_top)
+	$(call ci_step,halo_top,$(MAKE) --no-print-directory top-halo-check)
+	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out $(CI_OUT)/early_top)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,equivalence_bad_case,$(MAKE) --no-print-directory equiv-bad-case)
-	@$(MAKE) --no-print-directory ci-summary
 
 # The layout result check must reject a report with negative slack and a
 # router fault that no open item lists.
@@ -91,9 +118,15 @@ layout-result-cases:
 	fi
 	@echo "layout-result-cases: rejected as expected"
 
+# Every step must have passed; a step that left no verdict fails too.
+CI_STEPS := function_top function_bank four_state four_state_bad_case result_cases halo_top_cases \
+            flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank flow_top result_top \
+            floorplan_top floorplan_top_cases halo_top early_top equivalence equivalence_bad_case
+
 ci-summary:
-	@passed=$$(grep -c ' PASS$$' $(CI_RESULTS) || true); \
-	failed=$$(grep -c ' FAIL$$' $(CI_RESULTS) || true); \
-	cat $(CI_RESULTS); \
-	echo "ci: $$passed passed, $$failed failed"; \
+	@touch $(CI_RESULTS); cat $(CI_RESULTS); failed=0; \
+	for step in $(CI_STEPS); do \
+	  grep -qx "$$step PASS" $(CI_RESULTS) || { echo "ci: $$step did not pass"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "ci: $$(grep -c ' PASS$$' $(CI_RESULTS) || true) of $(words $(CI_STEPS)) steps passed"; \
 	test "$$failed" -eq 0
