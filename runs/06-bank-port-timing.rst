@@ -54,3 +54,30 @@ commit 347db8e (runs/05), whose denser M5 straps take routing tracks, the same
 flow ends at -5.6 ps setup (TNS -13.5 ps) and +6.3 ps hold on three endpoints,
 ``up_out_data[275]`` (on a gated leaf, not tapped) and ``up_out_op[1]`` and
 ``up_out_op[0]`` (already tapped), all from ``up_in``.
+
+Two of those paths ended at registers clocked 7 ps before the mean, which one
+SLVT tap left well inside the window, and the third lost 35 ps to a delay cell
+that the repair after routing put at its input. Between the tree and global
+routing the ``up_in`` paths lost about 20 ps: the reference register's clock
+moved 13 ps later, the port net grew from 14.5 to 19 fF, and the wire into the
+register from 5.8 to 11 fF, which raised the register's setup time by 11 ps. A
+tap whose registers are all clocked 5 ps or more before the mean now takes the
+LVT BUFx2, every tapped register takes the SLVT flop, clock gates are never
+tapped, and the route stage may tap a register again after its first repair.
+The bank then closes at the clock tree, as the following table shows.
+
+=======================  =======  =========  =========  ======  ======
+Stage (new grid)         Cells    Setup WNS  Setup TNS  Hold    SLVT
+=======================  =======  =========  =========  ======  ======
+placement                37,283   +19.4 ps   0          -0.2    11.0%
+clock tree               41,991   +0.1 ps    0          -1.8    10.3%
+global route             43,200   -1.4 ps    -1.5 ps    +7.4    12.7%
+routed, extracted        43,200   +9.5 ps    0          +6.7    12.7%
+=======================  =======  =========  =========  ======  ======
+
+The router left no violation, and the repair after routing added no cell. The
+sign-off's slack and corners checks pass on this layout (setup +11.9 ps at SS,
+hold +6.4 ps at FF). The 15 tapped registers lie 24.5 to 28.6 ps after the
+mean at the slow corner, 1.4 ps inside the 30 ps window, and every register
+lies within -19.4 and +28.6 ps (an own measurement on the extracted layout).
+The sign-off's clocks check was not run on this layout.

@@ -64,45 +64,15 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # An input path runs from the reference register's late clock arrival to
 # the capture register's early one, so the 5% clock derate alone takes about
-# 30 ps of the 274 ps that an input has inside the bank. A register that
-# still misses setup from an input after setup repair, and is clocked no
-# later than 8 ps after the mean arrival at the slow corner, is clocked
-# through one more buffer, and setup repair runs again. An SLVT BUFx2 adds
-# about 20 ps at the slow corner (the RVT one 40 ps), so the register stays
-# inside the 30 ps window around the mean arrival that the port registers
-# must keep.
-proc clock_latency_at {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-set slow_mean [mean_clock_arrival clk slow]
-set late_clock_pins {}
-foreach path [find_timing_paths -from [get_ports {rq_in_* up_in_*}] -path_delay max \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-  set clock_term [$block findITerm $register/CLK]
-  if {$clock_term eq "NULL"} continue
-  set latency [clock_latency_at [get_pins $register/CLK] slow]
-  if {$latency eq "" || $latency > $slow_mean + 8.0} continue
-  dict lappend late_clock_pins [[$clock_term getNet] getName] $register/CLK
-}
-
-set index 0
-dict for {net_name pin_names} $late_clock_pins {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [lsort -unique $pin_names]] \
-    -buffer_name input_capture_clock_$index -net_name input_capture_clock_$index
-  incr index
-}
-foreach net [$block getNets] {
-  if {[string match input_capture_clock_* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-puts "clock: [llength [concat {*}[dict values $late_clock_pins]]] input capture registers on $index delayed taps"
+# 30 ps of the 274 ps that an input has inside the bank. Registers that still
+# miss setup from an input after setup repair, and are clocked no later than
+# 8 ps after the mean, get a clock tap and the SLVT flop, and setup repair
+# runs again. Once extracted, an SLVT tap moved its registers by 20 to 23 ps
+# and an LVT one by 31 to 33 ps, so registers clocked 5 ps or more before
+# the mean take the LVT buffer and the others the SLVT one. The RVT BUFx2
+# (40 ps) would push a register past the 30 ps window around the mean
+# arrival that the port registers must keep.
+tap_input_capture_registers input_capture_clock 8.0 -5.0
 detailed_placement
 
 read_sdc $::env(BANK_SDC)

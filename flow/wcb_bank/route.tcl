@@ -35,6 +35,20 @@ set_propagated_clock [all_clocks]
 # Repair rewires only the nets that it changes.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+
+# Input capture registers that still miss setup on routed wires get a tap
+# as at the clock stage, the SLVT buffer only, if clocked 3 ps or more before
+# the mean. A tap chosen here moved a register by up to 28 ps once extracted.
+# The global-route estimate reads these paths 20 to 30 ps worse than
+# extraction, which leaves that much margin.
+if {[tap_input_capture_registers input_capture_route_clock -3.0] > 0} {
+  detailed_placement
+  estimate_parasitics -global_routing
+  read_sdc $::env(BANK_SDC)
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
+
 repair_hold_keeping_setup 5 0
 repair_design
 detailed_placement

@@ -89,6 +89,70 @@ proc repair_hold_keeping_setup {hold_margin setup_margin} {
   }
 }
 
+# Input capture registers that miss setup from an input get one more buffer
+# on their clock pin and the SLVT flop, if their clock arrival at the slow
+# corner lies no more than latency_limit after the mean (offsets before the
+# mean are negative). The buffer is the SLVT BUFx2 (about 20 ps at the slow
+# corner), or, if early_limit is given and no register on the tap lies after
+# it, the LVT one (about 26 ps). Clock gates are left alone, since a tap on
+# one would delay every register behind it.
+proc clock_latency_at {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc tap_input_capture_registers {net_prefix latency_limit {early_limit ""}} {
+  set block [ord::get_db_block]
+  set slow_mean [mean_clock_arrival clk slow]
+  set late_clock_pins {}
+  set latest {}
+  foreach path [find_timing_paths -from [get_ports {rq_in_* up_in_*}] -path_delay max \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![string match */D $endpoint]} continue
+    set register [file dirname $endpoint]
+    set clock_term [$block findITerm $register/CLK]
+    if {$clock_term eq "NULL"} continue
+    set offset [clock_latency_at [get_pins $register/CLK] slow]
+    if {$offset eq ""} continue
+    set offset [expr {$offset - $slow_mean}]
+    if {$offset > $latency_limit} continue
+    puts [format "tap: %s at %+.1f ps from the mean, slack %.1f ps" $register $offset \
+            [get_property $path slack]]
+    set net_name [[$clock_term getNet] getName]
+    dict lappend late_clock_pins $net_name $register/CLK
+    if {![dict exists $latest $net_name] || [dict get $latest $net_name] < $offset} {
+      dict set latest $net_name $offset
+    }
+    set master [[$clock_term getInst] getMaster]
+    regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} fast_master
+    if {$fast_master ne [$master getName]} {
+      replace_cell [get_cells $register] [get_lib_cells */$fast_master]
+    }
+  }
+
+  set index 0
+  dict for {net_name pin_names} $late_clock_pins {
+    set buffer_cell BUFx2_ASAP7_75t_SL
+    if {$early_limit ne "" && [dict get $latest $net_name] <= $early_limit} {
+      set buffer_cell BUFx2_ASAP7_75t_L
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lsort -unique $pin_names]] \
+      -buffer_name ${net_prefix}_$index -net_name ${net_prefix}_$index
+    incr index
+  }
+  foreach net [$block getNets] {
+    if {[string match ${net_prefix}_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "tap: [llength [concat {*}[dict values $late_clock_pins]]] input capture registers on $index delayed taps"
+  return $index
+}
+
 # ============================================================================
 # Layers and parasitics
 # ============================================================================
