@@ -83,7 +83,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 top-clock: $(TOP)/clock.odb
 
 $(TOP)/clock.stamp: FORCE $(TOP)/place.odb
-	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl tools/layout_hooks.tcl,$(TOP_VT))
+	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT))
 
 $(TOP)/clock.odb: $(TOP)/clock.stamp
 	$(call run_layout,flow/wcb_top/clock.tcl,$(TOP_LOGS)/clock.log)

@@ -6,6 +6,10 @@
 # Routing steps run on eight threads, pinned so that runs repeat.
 TOP_ROUTE_THREADS ?= 8
 
+# 1 runs the repair on extracted wires after detailed routing.
+TOP_ROUTED_REPAIR ?= 0
+export TOP_ROUTED_REPAIR
+
 .PHONY: top-route top-finish top-gds
 
 # ============================================================================
@@ -28,7 +32,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 top-finish: $(TOP)/final.odb
 
 $(TOP)/final.stamp: FORCE $(TOP)/route.odb
-	$(call content_stamp,$(TOP)/route.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/finish.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT))
+	$(call content_stamp,$(TOP)/route.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/finish.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ROUTED_REPAIR))
 
 $(TOP)/final.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.stamp

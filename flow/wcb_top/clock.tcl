@@ -26,6 +26,7 @@ set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$clock_tree_options
 detailed_placement
+set tree_cells [unbound_cells]
 
 # ============================================================================
 # Constraints behind the tree
@@ -42,17 +43,14 @@ set_propagated_clock [all_clocks]
 # Timing repair
 # ============================================================================
 
-# The delay cells are freed only for hold repair, since setup repair would
-# otherwise take them as small buffers on late paths. Most of the padding
-# goes to the controller and L2 input registers, which miss hold at the fast
-# corner by up to 130 ps once the tree is built.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
+# Most of the hold padding goes to the controller and L2 input registers,
+# which miss hold at the fast corner by up to 130 ps once the tree is built.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+bind_to_spine $tree_cells
 detailed_placement
 check_placement -verbose
 

@@ -29,13 +29,18 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # The port budgets are counted again from the clock arrivals of the
 # extracted tree. The layout tool's hook repairs and reroutes; a tool
 # without it leaves the routed design as it is.
+#
+# The repair is off unless TOP_ROUTED_REPAIR is 1. Its new cells join no
+# region, so the legalizer keeps them out of the spine and puts them in the
+# channel rows over the inner banks, up to 156 um from their nets, and the
+# reroute then fails at the spine corners. The routed top meets setup and
+# hold without it.
 set rules $platform/rcx_patterns.rules
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Extraction refuses a layout with shorts, and the repair is then skipped.
 if {[catch {annotate_extraction $rules $build/route.spef} message]} {
   puts "finish: no extraction ($message), no repair on extracted wires"
-} elseif {[info commands repair_after_route] ne ""} {
+} elseif {[info commands repair_after_route] ne "" && [flow_setting TOP_ROUTED_REPAIR 0]} {
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
   unset_dont_use $hold_cells

@@ -225,14 +225,16 @@ block_layer M3 $corridor_edge $sensor_top $halo_x1 $halo_y1
 # Rows and taps
 # ============================================================================
 
-# Rows stop at the banks' sides and one row short of their north and south
-# edges, so that no rail lies on a bank. The 8 um channels keep their rows,
-# which take a tap at each end.
+# Rows stop four sites short of the banks' sides and one row short of their
+# north and south edges, so that no rail lies on a bank. Rows cut at the
+# sides themselves leave M1 and M2 rails that end 1 nm inside the banks'
+# obstructions, which the router counts as shorts. The 8 um channels keep
+# their rows, which take a tap at each end.
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 0.0 \
+  -halo_width_x [expr {4 * $site_width}] \
   -halo_width_y $row_height
 
 # ============================================================================
@@ -441,8 +443,11 @@ add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # Each bank's grid ends in horizontal M6 pins. The core M7 straps cross them
-# and drop onto them here.
-define_pdn_grid -name banks -macro -cells wcb_bank -grid_over_boundary
+# and drop onto them here. The halo keeps the channels' M1 to M6 supply
+# shapes as far from the banks as the rows, since an M6 strap otherwise ends
+# 36 nm from the side of u_bank3, short of the wide-wire spacing.
+define_pdn_grid -name banks -macro -cells wcb_bank -grid_over_boundary \
+  -halo [list [expr {4 * $site_width}] $row_height]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Over the sensor, M6 straps of VDDA and VSS cross its M5 supply pins.

@@ -67,6 +67,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # banks' up_in ports that puts the ties in the 8 um channels outside them.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+set placed_cells [unbound_cells]
 
 # ============================================================================
 # Electrical repair
@@ -78,6 +79,7 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
+bind_to_spine $placed_cells
 detailed_placement
 improve_placement
 
@@ -87,6 +89,7 @@ improve_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+bind_to_spine $placed_cells
 detailed_placement
 check_placement -verbose
 

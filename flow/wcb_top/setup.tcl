@@ -68,6 +68,10 @@ if {"SL" ni [flow_setting TOP_VT {R L}]} {
 }
 set_dont_use $dont_use_cells
 
+# The delay cells are freed only for hold repair, since setup repair would
+# otherwise take them as small buffers on late paths.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ============================================================================
 # Layers and parasitics
 # ============================================================================
@@ -87,3 +91,45 @@ source $platform/setRC.tcl
 # ============================================================================
 
 read_sdc $::env(TOP_SDC)
+
+# ============================================================================
+# Spine region
+# ============================================================================
+
+proc unbound_cells {} {
+  set names {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getRegion] eq "NULL"} {
+      dict set names [$instance getName] 1
+    }
+  }
+  return $names
+}
+
+# Cells that repair adds join no region, and the legalizer keeps such cells
+# out of the spine region, so those in or near the spine end up in the empty
+# channel rows over the inner banks, where their wires crowd the spine
+# corners. New cells in the spine or up to 40 um beside it join its region
+# before they are legalized. New cells in the rows above and below the spine,
+# which are left to the port buffers, stay free, as do the cells named in
+# kept (port buffers, ties and clock tree cells).
+proc bind_to_spine {kept} {
+  set block  [ord::get_db_block]
+  set region [$block findRegion spine]
+  set box    [lindex [$region getBoundaries] 0]
+  set reach  [expr {40 * [$block getDbUnitsPerMicron]}]
+  set count  0
+  foreach instance [$block getInsts] {
+    if {[$instance getRegion] ne "NULL" || [dict exists $kept [$instance getName]]} continue
+    set master [$instance getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TIE* [$master getName]]} continue
+    lassign [$instance getLocation] x y
+    set beside [expr {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach}]
+    set port_rows [expr {$x >= [$box xMin] && $x <= [$box xMax] && ($y < [$box yMin] || $y >= [$box yMax])}]
+    if {$beside && !$port_rows} {
+      $region addInst $instance
+      incr count
+    }
+  }
+  puts "bind_to_spine: $count new cells bound to the spine region"
+}
