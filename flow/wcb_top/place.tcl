@@ -59,6 +59,18 @@ global_placement -timing_driven -routability_driven -density $density -increment
 # from their pins.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# buffer_ports leaves out inputs under case analysis, which test_mode and
+# scan_en are in both modes. Each gets its buffer at its pin here, so that
+# repair buffers the wire behind it like any other net. Unbuffered, test_mode
+# reached the far bank with a 2.26 ns slew.
+set units [[$block getTech] getDbUnitsPerMicron]
+foreach port {test_mode scan_en} {
+  set terminal [$block findBTerm $port]
+  set pin_box [[lindex [$terminal getBPins] 0] getBBox]
+  set location [list [expr {[$pin_box xCenter] / double($units)}] [expr {[$pin_box yCenter] / double($units)}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$terminal getNet] getName] -location $location
+}
+
 # ============================================================================
 # Tie cells
 # ============================================================================
