@@ -10,6 +10,12 @@ SHELL          := /bin/bash
 PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 export PLATFORM_DIR
 
+# Build folders of the two levels, set before the includes whose rules name
+# them
+BANK           ?= build/bank
+BANK_LOGS      := $(BANK)/logs
+TOP            ?= build/top
+
 include tools/tools.mk
 include flow/wcb_top.mk
 include flow/wcb_top_route.mk
@@ -41,9 +47,6 @@ endef
 # ============================================================================
 # Bank partition
 # ============================================================================
-
-BANK           ?= build/bank
-BANK_LOGS      := $(BANK)/logs
 
 # The bank's top and package are named; the units below it are found by
 # module name in rtl/. Every RTL file but the spine's counts for the stamp.
