@@ -19,7 +19,13 @@ set_propagated_clock [all_clocks]
 # Detailed routing
 # ============================================================================
 
+# The router stops after 20 iterations. A top that routes clean needs about
+# six; one that has not converged by then kept 150 to 200 violations up to
+# iteration 18, and left alone it runs for more than an hour. What is left is
+# reported, and the layout-result check fails on it unless it is listed.
+set iterations [flow_setting TOP_ROUTE_ITERATIONS 20]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter $iterations \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # ============================================================================
