@@ -44,16 +44,17 @@ placement cell counts, and sign-off static IR drop. Their results are recorded
 in the runs table. A finding is marked pending until its covering runs have
 passed, and partly where some of them have.
 
-The status column gives the state at commit b5b43db. Every bench run named
-there passes at that commit except ``order`` and ``fill_race``, which fail only
-on the protocol model counterexamples MF-1 and MF-2 (an unneeded fill read and
-a second line write of one line, with the memory image right), so the findings
-those runs cover are marked passed. DR-04 has passed its bench runs, but the
-gate-level runs from random and all-ones starts belong to a whole sign-off run,
-which has not been made. DR-08 passed the bank floorplan check and routed with
-no router fault. DR-10 passed the top floorplan and pin-side check at
-placement, and the top has not been routed. DR-09 and DR-11 wait for the top's
-routing and a sign-off run.
+The status column gives the state at commit 461a570. Every bench run passes
+at that commit, at both levels, and the gate-level runs from random and
+all-ones starts passed in the first whole top sign-off run (runs/08), so
+DR-04 has passed. DR-08 passed the bank floorplan check and routed with no
+router fault (runs/06). DR-09 passed the sign-off's ir check at both levels,
+the bank on its new grid (runs/05) and the top with the bump points as
+sources on its first route (runs/08); the final top layout has not been
+judged. DR-10 and DR-11 passed on the top routed with the bank of runs/04
+(no router violation, 54 tracks of global-route overflow, all with free
+tracks; runs/07), but the top built with the final bank overflows again at
+the spine's north corners and does not route clean, so both stay partly.
 
 3. Findings
 ===========
@@ -83,7 +84,7 @@ The findings are listed in the following table.
 |         |           | 33 GB/s at a 100-cycle controller        | and the steer stage holds one request    |                              |          |
 |         |           | latency.                                 | per bank.                                |                              |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
-| DR-04   | serious   | After reset the arrays hold random data. | Invalid nibbles are merged as zero, a    | reset_core with randomized   | partly   |
+| DR-04   | serious   | After reset the arrays hold random data. | Invalid nibbles are merged as zero, a    | reset_core with randomized   | passed   |
 |         |           | The first store to a line decodes random | new line's old data and mask are taken   | array contents; four-state   |          |
 |         |           | words, flags false uncorrectable errors, | as zero, and the decoder's verdict       | simulation from random and   |          |
 |         |           | and in four-state simulation sends X     | counts only for words with a valid       | all-ones starts              |          |
@@ -114,7 +115,7 @@ The findings are listed in the following table.
 |         |           | logic, and a turned array has its pins   | onto the central band.                   | congestion map               |          |
 |         |           | on one track line.                       |                                          |                              |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
-| DR-09   | serious   | At about 2.7 W/mm2 over the banks, a 50  | Bumps of one rail are 40 um apart, M7    | sign-off ir at both levels   | pending  |
+| DR-09   | serious   | At about 2.7 W/mm2 over the banks, a 50  | Bumps of one rail are 40 um apart, M7    | sign-off ir at both levels   | partly   |
 |         |           | um bump pitch gives about 2.2% drop at   | straps over the banks join M8 to the     | on routed layouts, bump      |          |
 |         |           | the top against a 2.0% share, and M8 and | banks' M6 pins, and the shares are 0.8%  | points as sources            |          |
 |         |           | M6 straps both run horizontally, so they | in a bank and 2.2% at the top.           |                              |          |
@@ -125,7 +126,7 @@ The findings are listed in the following table.
 |         |           | ports and the 163 west-edge ports had no | about 650 x 162.5 um.                    | sides in the floorplan check |          |
 |         |           | top-level area.                          |                                          | (CI)                         |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
-| DR-11   | minor     | About 277 wires turn at each spine       | The north and south channels are 11.25   | top global route, overflow   | pending  |
+| DR-11   | minor     | About 277 wires turn at each spine       | The north and south channels are 11.25   | top global route, overflow   | partly   |
 |         |           | corner of a 9 um channel, against about  | um, about 307 usable tracks on M4 and    | map at the corners           |          |
 |         |           | 245 usable horizontal tracks.            | M6.                                      |                              |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+

@@ -5,10 +5,11 @@ Run Table
 Each run that decided something is listed below with the stage it reached.
 Times are in ps at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner for hold, with 5% OCV and 22 ps setup uncertainty, as the flow's
-own reports give them after repair. Placement figures use ideal clocks. No
-sign-off run has been made. The records are 01-merge-width.rst,
-02-top-placement.rst, 03-bank-route.rst and
-04-top-placement-timing.rst.
+own reports give them after repair, or the sign-off command's for the rows
+at the stage signed. Placement figures use ideal clocks. The records are
+01-merge-width.rst, 02-top-placement.rst, 03-bank-route.rst,
+04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
+07-top-route.rst and 08-top-signoff.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
@@ -24,4 +25,9 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 03   bank   CI run, commit b5b43db         routed     +6.1   0         +6.0  --        0    6,912
 04a  top    bank views at 5 fF (b8b1bc9)   placement  -81.7  -4.42 ns  +9.6  --        --   --
 04d  top    17 fF, buffers at pins, strip  placement  +29.3  0         +5.4  --        --   14,120
+05   bank   first whole sign-off (b5b43db) signed     +6.5   0         +4.1  --        0    6,912
+06   bank   port paths, new grid (e160348) routed     +9.5   0         +6.7  --        0    6,995
+07a  top    routed, bank of run 04         routed     +19.3  0         +1.3  54        0    --
+07b  top    final bank (1ea7dcb)           global rt  -84.5  -5.0 ns   +1.5  140       --   16,094
+08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========

@@ -9,15 +9,19 @@ bank partition `wcb_bank` is hardened once and placed four times. The top
 level `wcb_top` holds the spine, the four banks (the west pair mirrored) and
 the thermal sensor.
 
-![Placed top level: four banks as abstracts, the spine between them, the sensor at the south edge](doc/images/wcb_top_place.png)
+![Placed top level with the final bank: four banks as abstracts, the spine between them, the sensor at the south edge (runs/07)](doc/images/wcb_top_place.png)
 
 The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
 
-**Status: not signed off.** The bank is routed to GDS and the top level is
-placed, both at full size from committed files. The top's clock tree and
-routing and a whole sign-off run at either level are open. RTL is not frozen.
-Open items stand in `signoff/pending`. The figures below come from commit
-b5b43db (CI run on a clean clone, 13 steps passed; the CI run of ce54c3f gave the same figures) unless a run record is named.
+**Status: not signed off.** Both levels are built from committed files to
+GDS. The bank routes clean and meets timing; the top, built with the final
+bank, still misses setup and keeps router violations (listed). One whole
+sign-off run has been made at each level, each on an earlier layout, and
+every miss is recorded in runs/05 and runs/08. **RTL freeze: commit
+523e5f2** (the last RTL change); later RTL changes need a reason from a
+report, a review or a failing test. Open items stand in `signoff/pending`.
+Figures come from the run named in each row; "CI" means the clean-clone CI
+run of commit 461a570.
 
 ## Targets and results
 
@@ -25,39 +29,55 @@ The targets of the specification and the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, CI run of b5b43db |
-| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, CI run of b5b43db |
-| Bench runs on RTL | all 12 pass | 10 of 12; `order` and `fill_race` fail on model cases MF-1 and MF-2 (listed) | CI run of b5b43db |
-| Mutants | 26 of 30, and 14 of 20 in control | not judged while two runs fail | CI run of b5b43db |
-| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +6.1 ps routed and extracted by the flow (+17.5 ps placed) | run 03 |
-| Hold at FF, bank | hold slack at least 0 | +6.0 ps routed, by the flow | run 03 |
-| Core clock at SS, top | placed within 5% of the period (-37 ps) | -81.7 ps placed, TNS -4.42 ns (listed) | run 02d |
-| Router faults, bank | none | 0 | run 03 |
-| Port budgets (L2 296 ps, controller 333 ps, register 2.0 ns, scan 4.0 ns), clocks and exceptions | as written in the SDC | early sign-off `sdc`, `constrained`, `exceptions` pass at both levels | CI run of b5b43db |
-| Bank utilization | 62% | 61.7% | run 03 |
-| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI run of b5b43db |
-| Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 | 5.94 um; no cell and routing blockages on M1-M4 in the halo; routed wiring not yet checked | top floorplan check, CI run of b5b43db |
-| Layers | banks M1-M6, top M1-M7, power M8-M9 | bank routed on M2-M6; top pins on M1-M7 and straps on M8-M9 (top not routed) | floorplan checks |
-| SLVT share | at most 32% of cells | bank 15.9% routed, top 7.9% placed | runs 03 and 02d |
-| Equivalence of the placed netlists to the RTL | proved | proved at both levels | CI run of b5b43db |
-| Static IR drop | 3% in all (bank 0.8%, top 2.2%) | not run | open |
-| Size | about 290,000 placed cells | 211,668 placed (four banks of 35,977 and the top's 67,760) at a merge width of 64 | run 01 |
-| Whole sign-off (timing with extraction, clocks, power, DRC, LVS) | SIGNOFF PASS at both levels | not run | open |
+| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, CI |
+| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, CI |
+| Bench runs on RTL | all 12 pass | 12 of 12 at both levels | CI |
+| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 | runs/08 (earlier top layout) |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | CI |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 / 17, bank 27 / 18 | CI |
+| Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
+| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +9.5 ps routed by the flow, +11.9 ps by sign-off | runs/06 |
+| Hold at FF, bank | hold slack at least 0 | +6.7 ps by the flow, +6.4 ps by sign-off | runs/06 |
+| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +32.3 ps with the final bank (+29.3 ps in runs/04) | runs/07 |
+| Core clock at SS, top, routed | setup slack at least 0 | -84.5 ps at global route with the final bank (listed); +19.3 ps / hold +1.3 ps routed with the bank of runs/04 | runs/07 |
+| Router faults | none | bank 0; top 0 with the bank of runs/04, not converged with the final bank (listed) | runs/06, runs/07 |
+| Static IR drop | bank 0.8%, top 2.2% | bank 0.36% (VDD), 0.44% (VSS); top 0.64% (VDD), 1.73% (VSS), 1.31% (VDDA) | runs/05, runs/08 |
+| Port budgets, clocks, exceptions | as written in the SDC | early sign-off passes at both levels; whole runs in runs/05 and runs/08 | CI |
+| Bank utilization | 62% | 65% after routing (floorplan check at placement passes) | runs/06 |
+| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI |
+| Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
+| Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
+| SLVT share | at most 32% of cells | bank 12.7%, top 6.0% | runs/06, runs/07 |
+| Scan | 8 chains a bank shift | 8 of 8 shift at 1,301/1,302 flops | `make bank-scan-shift`, CI |
+| Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
+| Size | about 290,000 placed cells | about 217,000 (four banks of 37,283 and the top's 67,947) at a merge width of 64 | runs/01, runs/06, runs/07 |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on earlier layouts | runs/05, runs/08 |
 
 ## Known weaknesses
 
-- Two protocol model cases are not met by the bank RTL, with the memory image
-  still right: a full-line store followed at once by a load of its line sends
-  an unneeded fill read (MF-1), and a full line can be written before a store
-  right behind it, which then takes a second fill and line write (MF-2).
-- The clock gates that synthesis infers have their scan enable tied low, so
-  flops behind a closed gate would not shift. The scan shift simulation that
-  would show it is not written yet.
-- The bank's IR drop is only estimated by the flow: 2.7% with the arrays'
-  Liberty power, about 0.5% at the specification's 1.5 mW per array.
-- The spine is larger than planned (54,488 synthesized cells, 27,354
-  registers), and the placed total is about 212,000 cells against the planned
-  290,000 at every merge width.
+- With the final bank, the top misses setup at global routing by 84.5 ps on
+  the controller response and L2 request input registers and the steer
+  station, and its detailed routing does not converge (150 to 200 violations
+  at the spine's north corners). The same flow on the narrower bank of runs/04
+  routes clean at +19.3 ps. The cause is not found.
+- The repair on extracted wires is off at the top, because its cells join no
+  placement region and were pushed out of the spine. Hold at the fast corner
+  is +1.3 ps on the clean route.
+- No whole sign-off run has been made on the final layouts: the bank run
+  (runs/05) judged the layout before the fix of MF-1 and MF-2 and before the new
+  grid, and the top run (runs/08) the first route of the top, with 9,809
+  router violations. The exceptions check reports the reset's bound as
+  matching no path, while the same run times that path (listed as a tool item).
+- The latest clock-tapped bank registers lie 28.6 ps after the mean clock,
+  1.4 ps inside the sign-off window; the sign-off's clocks check has not been
+  run on that bank.
+- Flat timing across both levels (`make flat-timing`) has run only on the
+  placed top with estimated wires; the routed top's run is not made. The top's
+  scan shift simulation did not finish building.
+- Bank mutant 17 (a victim-candidate test stuck at 0) is caught only by the
+  random stream of one run; no directed case pins it.
+- The spine is larger than planned, and the placed total is about 217,000
+  cells against the planned 290,000.
 
 ## Contents
 
@@ -67,29 +87,30 @@ The targets of the specification and the measured results are listed below.
 | `models/`, `views/` | bench models of the macros, the thermal sensor's LEF and Liberty views |
 | `tb/` | self-checking top-level testbench and its reference model |
 | `constraints/` | SDC of both levels, modes `func` and `scan_shift` |
-| `flow/` | floorplan, power grid, placement, clock tree and routing scripts of each level |
+| `flow/` | floorplan, power grid, placement, clock tree, routing and finish scripts of each level |
 | `tools/` | the make include and scripts that name the synthesis, layout, simulation and equivalence tools; `tools/README.rst` names them, their versions and the step each runs |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | run table and the records of the runs that decided something |
-| `scripts/`, `tests/cases/` | the project's own floorplan and layout-result checks and their bad inputs |
+| `scripts/`, `tests/cases/` | the project's own checks (floorplan, layout result, sensor halo, scan shift, four-state, flat timing, clock trees) and their bad inputs |
 
 ## Use
 
 The project needs the installed `signoff` command, which is its sign-off,
-Verilator, OpenROAD, GNU make, Python 3 and the four team tools listed in
-`tools/README.rst`, all with the ASAP7 platform of the installed flow scripts
-(`$FLOW_HOME`). `make model` also needs the Debian package `rumur`.
+Verilator, OpenROAD (with `sta`), KLayout, Tcl, GNU make, Python 3 and the
+four team tools listed in `tools/README.rst`, all with the ASAP7 platform of
+the installed flow scripts (`$FLOW_HOME`). `make model` also needs the Debian
+package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: bench and mutants at the top, bench at the bank, the bank flow through routing and GDS, the top flow through placement, early sign-off and floorplan checks at both levels, equivalence of both placed netlists to the RTL |
+| `make ci` | the test command, run by `.ci/run`: bench, coverage and mutants at both levels and the four-state check, beside the bank flow to GDS with its scan shift, the top flow through detailed routing and GDS, the layout-result, floorplan and halo checks, early sign-off at both levels, and equivalence of both final netlists to the RTL |
 | `make bank` | bank synthesis, floorplan, scan, placement, clock tree, routing, GDS, timing views and floorplan check |
-| `make top` | top synthesis, floorplan, scan and placement |
+| `make top-finish top-gds` | top synthesis to routed, extracted layout and GDS |
 | `make bench` | the bench on RTL at both levels |
-| `make equiv` | equivalence of the placed netlists to the RTL |
-| `make signoff` | the whole sign-off, bank first |
+| `make equiv` | equivalence of the final netlists to the RTL |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off, then the project's own checks (scan shift, clock trees, halo, flat timing) |
 | `make model` | the protocol models (outside CI, about five minutes) |
 
 `build/` holds every output and is never committed; it may be a link to a
