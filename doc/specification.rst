@@ -473,6 +473,11 @@ on each side of its core (120.3 x 142.56 um with the current outline), and the
 same sums then give 4 x 120.3 + 130 + 48 = 659.2 um by 142.56 + 22.5 = 165.06
 um.
 
+Rows stop four sites (0.216 um) short of each bank's sides, and the supply
+grid of the channels keeps the same distance, so that no rail or strap meets a
+bank's obstruction. Ending exactly at the bank's side, every M1 and M2 rail
+ended 1 nm inside it.
+
 7.2 Bank size
 -------------
 
@@ -537,6 +542,14 @@ hold the port buffers of the L2 and controller pins, which are added after
 placement and stand at their pins (median 3 um). With the spine logic packed
 to its edges, the buffers of the middle pins were pushed into the channels
 beside the spine corners, 80 um from their pins.
+
+Cells that repair adds during placement, clock tree synthesis and routing join
+the spine region when they lie in the spine or within 40 um beside it. The
+legalizer keeps cells that belong to no region out of the spine region, so
+such cells were otherwise placed in the channel rows over the inner banks, and
+734 of the 860 nets through the north-west corner's overflow ran to one of
+them. New cells in the rows above and below the spine stay there with the port
+buffers.
 
 7.5 Thermal sensor
 ------------------
