@@ -8,8 +8,12 @@ finish stages (9,809 router violations, extraction refused), with the bank
 views, LEF and GDS of runs/04 (bank RTL before commit 3ea4289) and the
 configuration of commit 89651b2 with the bump feed points. The spine netlist
 was synthesized from the RTL of commit b8b1bc9. The run was made with
-``--record``. Its verdict was SIGNOFF FAIL, and its checks are listed in the
-following table.
+``--record``. Its checks are listed in the following table. The timing audit
+of the constraints, on which exceptions, clocks, constrained, sdc and the
+verdict wait, had not ended after two and a half hours when this record was
+written, so those checks, the verdict and the recorded figures are missing
+here. Every check that ended failed or passed as listed, so the run cannot
+pass.
 
 ===========  ========  ==========================================================
 Check        Verdict   Items and cause
@@ -57,5 +61,5 @@ register port crossing as synchronous in shift, and the crossing now has the
 same bound in both modes (commit 48c78b0). ``test_mode`` and ``scan_en`` get
 buffers at their pins (commit 1ea7dcb).
 
-The run took over two hours on a shared machine, most of it in the timing
-audit of the constraints.
+The checks that ended took 93 minutes on a shared machine (drc last); the
+timing audit started 25 minutes in and ran beside them.
