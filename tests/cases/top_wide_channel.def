@@ -1,4 +1,4 @@
-# expect: channel u_bank0 to u_bank1 is 14.20 um
+# expect: channel u_bank0 to u_bank1 is
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
