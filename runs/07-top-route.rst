@@ -52,6 +52,7 @@ Stage        Cells    Setup WNS  Setup TNS  Hold
 placement    67,947   +32.3 ps   0          -0.1
 clock tree   84,463   -31.2 ps   -87.5 ps   +6.9
 global route 91,578   -84.5 ps   -5.0 ns    +1.5
+routed       91,578   -93.2 ps   -3.47 ns   +8.6
 ===========  =======  =========  =========  ======
 
 At the clock tree five endpoints failed, all controller response data into
@@ -61,7 +62,9 @@ and global routing overflowed at the spine's north corners again (140 tracks
 after the incremental update). The detailed router did not converge: it kept
 150 to 200 violations from iteration 12 to 18, where the same flow on the
 narrower bank's views was clean after 6. The route now stops after 20
-iterations and the rest is listed as open. The cause of the larger overflow
+iterations, and the CI run of commit 461a570 ended there with 159 router
+violations, listed as open together with the setup miss. That CI run gave the
+same figures through global routing as a separate build of the same inputs. The cause of the larger overflow
 with the wider bank has not been found.
 
 With the final bank the ``clk`` tree reaches the spine's registers at a mean

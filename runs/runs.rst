@@ -29,5 +29,6 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 06   bank   port paths, new grid (e160348) routed     +9.5   0         +6.7  --        0    6,995
 07a  top    routed, bank of run 04         routed     +19.3  0         +1.3  54        0    --
 07b  top    final bank (1ea7dcb)           global rt  -84.5  -5.0 ns   +1.5  140       --   16,094
+07c  top    final bank, CI of 461a570      routed     -93.2  -3.47 ns  +8.6  --        159  16,094
 08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
