@@ -23,7 +23,10 @@ cause are recorded there. **RTL freeze: commit
 523e5f2** (the last RTL change); later RTL changes need a reason from a
 report, a review or a failing test. Open items stand in `signoff/pending`.
 Figures come from the run named in each row; "CI" means the clean-clone CI
-run of commit 461a570.
+run of commit 461a570, in which 18 of its 19 steps passed (59 minutes). The
+one failure was a floorplan bad case whose expected message named the old
+bank width; commit 1bfe058 fixes the message, and that step passes when run
+again on the same build.
 
 ## Targets and results
 
