@@ -8,12 +8,8 @@ finish stages (9,809 router violations, extraction refused), with the bank
 views, LEF and GDS of runs/04 (bank RTL before commit 3ea4289) and the
 configuration of commit 89651b2 with the bump feed points. The spine netlist
 was synthesized from the RTL of commit b8b1bc9. The run was made with
-``--record``. Its checks are listed in the following table. The timing audit
-of the constraints, on which exceptions, clocks, constrained, sdc and the
-verdict wait, had not ended after two and a half hours when this record was
-written, so those checks, the verdict and the recorded figures are missing
-here. Every check that ended failed or passed as listed, so the run cannot
-pass.
+``--record``, which wrote runs/signoff.csv. Its verdict was SIGNOFF FAIL (19
+checks passed, 10 failed), and its checks are listed in the following table.
 
 ===========  ========  ==========================================================
 Check        Verdict   Items and cause
@@ -51,6 +47,14 @@ ir           PASS      VDD 0.64%, VSS 1.73%, VDDA 1.31%, fed at the 576 bump
 routing      FAIL      2 opens and the spacing faults of the route
 mutants      PASS      2 of 2
 drc          FAIL      M4 and M5 spacing and width at the spine corners
+exceptions   PASS      3 of 3
+clocks       PASS      16 of 16
+constrained  PASS      19 of 19
+sdc          PASS      21 of 21
+levels       FAIL      the bank GDS used here (runs/04) has had no whole run of its
+                       own
+goals        PASS      2 of 2
+record       N/A       15 figures written to runs/signoff.csv
 ===========  ========  ==========================================================
 
 Every failure but ``rtl`` has a fix in a later commit or comes from the
@@ -61,5 +65,5 @@ register port crossing as synchronous in shift, and the crossing now has the
 same bound in both modes (commit 48c78b0). ``test_mode`` and ``scan_en`` get
 buffers at their pins (commit 1ea7dcb).
 
-The checks that ended took 93 minutes on a shared machine (drc last); the
-timing audit started 25 minutes in and ran beside them.
+The run took 177 minutes on a shared machine, most of it in the timing audit
+of the constraints (exceptions, clocks, constrained and sdc ended together).

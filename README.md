@@ -17,8 +17,8 @@ The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_
 GDS. The bank routes clean and meets timing; the top, built with the final
 bank, still misses setup and keeps router violations (listed). A whole
 sign-off run was made at each level on an earlier layout: the bank's ended
-in SIGNOFF FAIL (runs/05), and the top's had failed 9 checks when this was
-written, with its timing audit still running (runs/08). Every miss and its
+in SIGNOFF FAIL (runs/05), and so did the top's, with 10 checks failed
+(runs/08). Every miss and its
 cause are recorded there. **RTL freeze: commit
 523e5f2** (the last RTL change); later RTL changes need a reason from a
 report, a review or a failing test. Open items stand in `signoff/pending`.
@@ -56,7 +56,7 @@ The targets of the specification and the measured results are listed below.
 | Scan | 8 chains a bank shift | 8 of 8 shift at 1,301/1,302 flops | `make bank-scan-shift`, CI |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 217,000 (four banks of 37,283 and the top's 67,947) at a merge width of 64 | runs/01, runs/06, runs/07 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL; top 9 checks failed, timing audit unfinished; both on earlier layouts | runs/05, runs/08 |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels, on earlier layouts | runs/05, runs/08 |
 
 ## Known weaknesses
 
