@@ -57,7 +57,7 @@ goals        PASS      2 of 2
 record       N/A       15 figures written to runs/signoff.csv
 ===========  ========  ==========================================================
 
-Every failure but ``rtl`` has a fix in a later commit or comes from the
+Every failure but ``rtl`` and ``levels`` has a fix in a later commit or comes from the
 route, which runs/07 made clean on the same bank views. The structure and
 crossings entries were checked again on the same layout (8 of 8 crossings,
 7 of 7 structure items). The ``scan_shift`` hold misses came from timing the
