@@ -9,7 +9,7 @@ own reports give them after repair, or the sign-off command's for the rows
 at the stage signed. Placement figures use ideal clocks. The records are
 01-merge-width.rst, 02-top-placement.rst, 03-bank-route.rst,
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
-07-top-route.rst and 08-top-signoff.rst.
+07-top-route.rst, 08-top-signoff.rst and 09-bank-signoff.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
@@ -31,4 +31,5 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 07b  top    final bank (1ea7dcb)           global rt  -84.5  -5.0 ns   +1.5  140       --   16,094
 07c  top    final bank, CI of 461a570      routed     -93.2  -3.47 ns  +8.6  --        159  16,094
 08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
+09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4  --        0    6,995
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========

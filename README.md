@@ -16,10 +16,10 @@ The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_
 **Status: not signed off.** Both levels are built from committed files to
 GDS. The bank routes clean and meets timing; the top, built with the final
 bank, still misses setup and keeps router violations (listed). A whole
-sign-off run was made at each level on an earlier layout: the bank's ended
-in SIGNOFF FAIL (runs/05), and so did the top's, with 10 checks failed
-(runs/08). Every miss and its
-cause are recorded there. **RTL freeze: commit
+sign-off run on the final bank ended in **SIGNOFF PASS** (runs/09, 27
+checks passed). The top's whole run was made on an earlier layout and ended
+in SIGNOFF FAIL with 10 checks failed (runs/08). Every miss and its cause are
+recorded there. **RTL freeze: commit
 523e5f2** (the last RTL change); later RTL changes need a reason from a
 report, a review or a failing test. Open items stand in `signoff/pending`.
 Figures come from the run named in each row; "CI" means the clean-clone CI
@@ -41,13 +41,13 @@ The targets of the specification and the measured results are listed below.
 | Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | CI |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 / 17, bank 27 / 18 | CI |
 | Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
-| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +9.5 ps routed by the flow, +11.9 ps by sign-off | runs/06 |
-| Hold at FF, bank | hold slack at least 0 | +6.7 ps by the flow, +6.4 ps by sign-off | runs/06 |
+| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +9.5 ps routed by the flow, +11.9 ps by sign-off | runs/06, runs/09 |
+| Hold at FF, bank | hold slack at least 0 | +6.7 ps by the flow, +6.4 ps by sign-off | runs/06, runs/09 |
 | Core clock at SS, top, placed | within 5% of the period (-37 ps) | +32.3 ps with the final bank (+29.3 ps in runs/04) | runs/07 |
 | Core clock at SS, top, routed | setup slack at least 0 | -93.2 ps (TNS -3.47 ns), hold +8.6 ps, extracted, with the final bank (listed); +19.3 ps / hold +1.3 ps with the bank of runs/04 | CI, runs/07 |
 | Router faults | none | bank 0; top 159 with the final bank after 20 iterations (listed), 0 with the bank of runs/04 | CI, runs/07 |
-| Static IR drop | bank 0.8%, top 2.2% | bank 0.36% (VDD), 0.44% (VSS); top 0.64% (VDD), 1.73% (VSS), 1.31% (VDDA) | runs/05, runs/08 |
-| Port budgets, clocks, exceptions | as written in the SDC | early sign-off passes at both levels; whole runs in runs/05 and runs/08 | CI |
+| Static IR drop | bank 0.8%, top 2.2% | bank 0.33% (VDD), 0.41% (VSS); top 0.64% (VDD), 1.73% (VSS), 1.31% (VDDA) | runs/09, runs/08 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: early sign-off passes, whole run in runs/08 | runs/09, CI |
 | Bank utilization | 62% | 65% after routing (floorplan check at placement passes) | runs/06 |
 | Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI |
 | Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
@@ -56,7 +56,7 @@ The targets of the specification and the measured results are listed below.
 | Scan | 8 chains a bank shift | 8 of 8 shift at 1,301/1,302 flops | `make bank-scan-shift`, CI |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 217,000 (four banks of 37,283 and the top's 67,947) at a merge width of 64 | runs/01, runs/06, runs/07 |
-| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels, on earlier layouts | runs/05, runs/08 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF FAIL on an earlier layout | runs/09, runs/08 |
 
 ## Known weaknesses
 
@@ -68,14 +68,8 @@ The targets of the specification and the measured results are listed below.
 - The repair on extracted wires is off at the top, because its cells join no
   placement region and were pushed out of the spine. Hold at the fast corner
   is +1.3 ps on the clean route.
-- No whole sign-off run has been made on the final layouts: the bank run
-  (runs/05) judged the layout before the fix of MF-1 and MF-2 and before the new
-  grid, and the top run (runs/08) the first route of the top, with 9,809
-  router violations. The exceptions check reports the reset's bound as
-  matching no path, while the same run times that path (listed as a tool item).
-- The latest clock-tapped bank registers lie 28.6 ps after the mean clock,
-  1.4 ps inside the sign-off window; the sign-off's clocks check has not been
-  run on that bank.
+- The top's whole sign-off run (runs/08) judged the first route of the top,
+  with 9,809 router violations, not the top built with the final bank.
 - Flat timing across both levels (`make flat-timing`) has run only on the
   placed top with estimated wires; the routed top's run is not made. The top's
   scan shift simulation did not finish building.
