@@ -23,6 +23,7 @@ TOP_MACRO_VIEWS  := $(TOP_BANK_VIEWS)/wcb_bank.lef $(TOP_BANK_LIBS) $(TOP_SENSOR
 # Synthesis maps to RVT and LVT; layout repair may also take SLVT cells.
 TOP_VT            ?= R L SL
 TOP_PLACE_DENSITY ?= 0.60
+TOP_SCAN_ORDER    ?= location
 TOP_COMMON     := $(wildcard flow/common/*.tcl) flow/wcb_top/setup.tcl
 
 export TOP_BUILD        := $(TOP)
@@ -32,6 +33,7 @@ export TOP_BANK_VIEWS
 export TOP_SENSOR_VIEWS
 export TOP_VT
 export TOP_PLACE_DENSITY
+export TOP_SCAN_ORDER
 
 .PHONY: top top-synth top-floorplan top-place top-clock top-picture top-early
 
@@ -83,7 +85,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 top-clock: $(TOP)/clock.odb
 
 $(TOP)/clock.stamp: FORCE $(TOP)/place.odb
-	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT))
+	$(call content_stamp,$(TOP)/place.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/clock.tcl flow/wcb_top/scan_order.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_SCAN_ORDER))
 
 $(TOP)/clock.odb: $(TOP)/clock.stamp
 	$(call run_layout,flow/wcb_top/clock.tcl,$(TOP_LOGS)/clock.log)

@@ -9,7 +9,7 @@ own reports give them after repair, or the sign-off command's for the rows
 at the stage signed. Placement figures use ideal clocks. The records are
 01-merge-width.rst, 02-top-placement.rst, 03-bank-route.rst,
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
-07-top-route.rst, 08-top-signoff.rst and 09-bank-signoff.rst.
+07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst and 10-top-timing-cause.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
@@ -32,4 +32,5 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 07c  top    final bank, CI of 461a570      routed     -93.2  -3.47 ns  +8.6  --        159  16,094
 08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
 09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4  --        0    6,995
+10   top    scan chains in leaf order      global rt  -80.3  -7.67 ns  +4.0  4,778     --   15,578
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========

@@ -29,6 +29,19 @@ detailed_placement
 set tree_cells [unbound_cells]
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# Off by default: the leaf order cut the hold buffers to a quarter, but the
+# repair at global route then overflowed more (runs/10).
+if {[flow_setting TOP_SCAN_ORDER location] eq "leaf"} {
+  source [file dirname [info script]]/../common/scan.tcl
+  source [file dirname [info script]]/scan_order.tcl
+  restitch_by_clock_leaf {scan_in[%d]} {scan_out[%d]} 32 7
+  report_scan_chains {scan_in[%d]} 8 $build/reports/scan_chains.rpt 32
+}
+
+# ============================================================================
 # Constraints behind the tree
 # ============================================================================
 
