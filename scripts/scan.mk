@@ -5,7 +5,7 @@
 
 SCAN_THREADS   ?= 4
 
-.PHONY: bank-scan-shift bank-scan-enable top-scan-shift scan-shift-bad-case
+.PHONY: bank-scan-shift bank-scan-enable top-scan-shift scan-shift-bad-case top-scan-shift-bad-case
 
 # Bank, with the lengths of the flow's chain report
 bank-scan-shift: $(BANK)/final.odb
@@ -31,7 +31,7 @@ SCAN_CASES     := $(BANK)/scan_cases
 
 scan-shift-bad-case: $(BANK)/final.odb
 	mkdir -p $(SCAN_CASES)
-	for case in tests/cases/scan_*.sh; do \
+	for case in $(filter-out tests/cases/scan_top_%,$(wildcard tests/cases/scan_*.sh)); do \
 	  name=$$(basename $$case .sh); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  $$case $(BANK)/final.v $(SCAN_CASES)/$$name.v; \
@@ -41,6 +41,27 @@ scan-shift-bad-case: $(BANK)/final.odb
 	    echo "$$case: accepted, expected a failure"; exit 1; \
 	  fi; \
 	  grep -q "FAIL .*$$expected" $(SCAN_CASES)/$$name.log \
+	    || { echo "$$case: rejected without '$$expected'"; exit 1; }; \
+	  echo "$$case: rejected ($$expected)"; \
+	done
+
+# The check must reject a top netlist with the link into one bank chain cut
+# and one with the sensor clock mux closed on its test input, each for the
+# reason that its "expect" comment names.
+TOP_SCAN_CASES := $(TOP)/scan_cases
+
+top-scan-shift-bad-case: $(TOP)/final.odb
+	mkdir -p $(TOP_SCAN_CASES)
+	for case in tests/cases/scan_top_*.sh; do \
+	  name=$$(basename $$case .sh); \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  $$case $(TOP)/final.v $(TOP_SCAN_CASES)/$$name.v; \
+	  if python3 scripts/scan_shift.py $(TOP_SCAN_CASES)/$$name.v --top wcb_top \
+	       --bank-netlist $(TOP_BANK_VIEWS)/final.v --report $(TOP)/reports/scan_chains.rpt \
+	       --work $(TOP_SCAN_CASES)/$$name --threads $(SCAN_THREADS) > $(TOP_SCAN_CASES)/$$name.log; then \
+	    echo "$$case: accepted, expected a failure"; exit 1; \
+	  fi; \
+	  grep -q "FAIL .*$$expected" $(TOP_SCAN_CASES)/$$name.log \
 	    || { echo "$$case: rejected without '$$expected'"; exit 1; }; \
 	  echo "$$case: rejected ($$expected)"; \
 	done

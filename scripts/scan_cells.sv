@@ -3,16 +3,17 @@
 // Sequential kit cells for the scan shift simulation
 // ============================================================================
 
-// The kit's sequential models switch their outputs with no delay, so a flop
-// on a later branch of the clock tree or behind a clock gate sees its
-// neighbour's new value and a chain loses bits. These models give every
-// flop 10 ps from clock to output and follow the kit's function otherwise.
+// Flops update through nonblocking assignments without delay. The
+// simulator settles every clock net, clock gates and the clock mux
+// included, before it applies any update, so a flop late on its branch of
+// the tree still samples the old value of its neighbour. The kit's own
+// models lose about half of every chain in this simulator.
 
 `timescale 1ns / 1ps
 
 // Scan flops
 module SDFHx1_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
-  always @(posedge CLK) QN <= #0.01 ~(SE ? SI : D);
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
 module SDFHx2_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
@@ -29,7 +30,7 @@ endmodule
 
 // Plain flops
 module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic D, CLK);
-  always @(posedge CLK) QN <= #0.01 ~D;
+  always @(posedge CLK) QN <= ~D;
 endmodule
 
 module DFFHQNx2_ASAP7_75t_R (output logic QN, input logic D, CLK);
@@ -44,9 +45,9 @@ endmodule
 // wins when both are asserted, as in the kit's model.
 module DFFASRHQNx1_ASAP7_75t_R (output logic QN, input logic D, RESETN, SETN, CLK);
   always @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!SETN) QN <= #0.01 1'b0;
-    else if (!RESETN) QN <= #0.01 1'b1;
-    else QN <= #0.01 ~D;
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
   end
 endmodule
 

@@ -8,8 +8,10 @@ import argparse
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
+import time
 from collections import defaultdict
 
 CHAIN_COUNTS = {"wcb_bank": 8, "wcb_top": 40}
@@ -323,7 +325,25 @@ def chain_pattern(chain, cycles):
     return bits
 
 
-def simulate(top, netlists, work, cycles, chain_count, flow_home, threads):
+def run_step(command, log, limit, step):
+    """Run one step with its output in a log. A step that outlives its limit
+    is stopped with every process it started and counts as a failure."""
+    start = time.time()
+    with open(log, "w") as output:
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise SystemExit(f"scan: {step} did not finish within {limit} s, see {log}")
+    if status:
+        raise SystemExit(f"scan: {step} failed, see {log}")
+    print(f"scan: {step} took {time.time() - start:.0f} s", flush=True)
+
+
+def simulate(top, netlists, work, cycles, chain_count, flow_home, threads, limit):
     os.makedirs(work, exist_ok=True)
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     netlist = os.path.join(work, "netlist.v")
@@ -352,20 +372,12 @@ def simulate(top, netlists, work, cycles, chain_count, flow_home, threads):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
                "-Wno-COMBDLY", "--x-assign", "0", "--x-initial", "0",
                "-j", str(threads), "--Mdir", build, "-o", "scan_shift", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources
-    log = os.path.join(work, "verilator.log")
-    print(f"scan: building the simulation of {top} ({log})", flush=True)
-    with open(log, "w") as output:
-        status = subprocess.call(command, stdout=output, stderr=subprocess.STDOUT)
-    if status:
-        raise SystemExit(f"scan: simulator build failed, see {log}")
+    run_step(command, os.path.join(work, "verilator.log"), limit, f"simulator build of {top}")
 
     result_file = os.path.join(work, "scan_out.txt")
-    with open(os.path.join(work, "simulation.log"), "w") as output:
-        status = subprocess.call([os.path.join(build, "scan_shift"), f"+patterns={pattern_file}",
-                                  f"+results={result_file}", f"+cycles={cycles}"],
-                                 stdout=output, stderr=subprocess.STDOUT)
-    if status:
-        raise SystemExit(f"scan: simulation failed, see {work}/simulation.log")
+    run_step([os.path.join(build, "scan_shift"), f"+patterns={pattern_file}",
+              f"+results={result_file}", f"+cycles={cycles}"],
+             os.path.join(work, "simulation.log"), limit, f"shift simulation of {cycles} cycles")
     rows = [line.strip() for line in open(result_file) if line.strip()]
     outputs = [[int(row[chain_count - 1 - chain]) for row in rows] for chain in range(chain_count)]
     return patterns, outputs
@@ -398,6 +410,7 @@ def main():
     parser.add_argument("--report", help="chain report of the flow, whose lengths must agree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--limit", type=int, default=3600, help="seconds allowed for each step")
     arguments = parser.parse_args()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
@@ -445,21 +458,21 @@ def main():
     if cycles > MAX_CYCLES:
         raise SystemExit(f"scan: chains of {max(lengths)} flops exceed the harness's {MAX_CYCLES} cycles")
     patterns, outputs = simulate(arguments.top, netlists, arguments.work, cycles, chain_count,
-                                 flow_home, arguments.threads)
+                                 flow_home, arguments.threads, arguments.limit)
 
     print(f"{'chain':>5}  {'length':>6}  {'inverted':>8}  {'measured':>8}  result")
     failed = 0
     for number in range(chain_count):
+        found = measured_delay(patterns[number], outputs[number])
+        seen = f"{found[0]}{'~' if found[1] else ''}" if found else "none"
         if number not in expected:
-            print(f"{number:>5}  {'-':>6}  {'-':>8}  {'-':>8}  FAIL chain {number} not traced")
+            print(f"{number:>5}  {'-':>6}  {'-':>8}  {seen:>8}  FAIL chain {number} not traced")
             failed += 1
             continue
         length, inverted = expected[number]
         pattern, output = patterns[number], outputs[number]
         good = all(output[cycle] == pattern[cycle - length + 1] ^ inverted
                    for cycle in range(length - 1, cycles))
-        found = measured_delay(pattern, output)
-        seen = f"{found[0]}{'~' if found[1] else ''}" if found else "none"
         print(f"{number:>5}  {length:>6}  {'yes' if inverted else 'no':>8}  {seen:>8}  "
               + ("pass" if good else f"FAIL chain {number} does not shift its pattern"))
         failed += not good
