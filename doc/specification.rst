@@ -739,7 +739,7 @@ Each bank has 8 scan chains and the spine has 8, 40 in all, on
 32 for the spine. The RTL ties ``scan_out`` to 0, and the flow stitches the
 chains by location after the first global placement. A bank has 10,412 scan
 flops, so its chains hold 1,301 or 1,302 flops and shift in 13.0 us at
-100 MHz. The spine's seven ``clk`` chains hold 4,048 or 4,049 flops (40.5 us),
+100 MHz. The spine's seven ``clk`` chains hold 3,899 or 3,900 flops (39.0 us),
 and its eighth chain holds the 47 ``reg_clk`` flops. Synchronizer flops
 (instances named ``u_sync*``) stay out of the chains, and no chain ends on one.
 Scan flops have no asynchronous reset, so the other flops use synchronous

@@ -53,7 +53,7 @@ The targets of the specification and the measured results are listed below.
 | Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
 | SLVT share | at most 32% of cells | bank 12.7%, top 6.0% | runs/06, runs/07 |
-| Scan | 8 chains a bank shift | 8 of 8 shift at 1,301/1,302 flops | `make bank-scan-shift`, CI |
+| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) on the routed top of the CI run | `make bank-scan-shift` (CI), `make top-scan-shift` |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 217,000 (four banks of 37,283 and the top's 67,947) at a merge width of 64 | runs/01, runs/06, runs/07 |
 | Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF FAIL on an earlier layout | runs/09, runs/08 |
@@ -71,8 +71,9 @@ The targets of the specification and the measured results are listed below.
 - The top's whole sign-off run (runs/08) judged the first route of the top,
   with 9,809 router violations, not the top built with the final bank.
 - Flat timing across both levels (`make flat-timing`) has run only on the
-  placed top with estimated wires; the routed top's run is not made. The top's
-  scan shift simulation did not finish building.
+  placed top with estimated wires; the routed top's run is not made.
+- The top's scan shift simulation is run by `make signoff`, not by CI, and
+  covers shift only, not capture.
 - Bank mutant 17 (a victim-candidate test stuck at 0) is caught only by the
   random stream of one run; no directed case pins it.
 - The spine is larger than planned, and the placed total is about 217,000
