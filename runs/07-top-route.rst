@@ -55,6 +55,9 @@ global route 91,578   -84.5 ps   -5.0 ns    +1.5
 routed       91,578   -93.2 ps   -3.47 ns   +8.6
 ===========  =======  =========  =========  ======
 
+The routed row is timed on global-route estimates: extraction refused the
+route's 61 shorts (RCX-0577 in the finish log of the CI run).
+
 At the clock tree five endpoints failed, all controller response data into
 ``u_mc_response.input_data``. At global routing the failing ends are the
 controller response and L2 request input registers and the steer station,

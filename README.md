@@ -44,7 +44,7 @@ The targets of the specification and the measured results are listed below.
 | Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +9.5 ps routed by the flow, +11.9 ps by sign-off | runs/06, runs/09 |
 | Hold at FF, bank | hold slack at least 0 | +6.7 ps by the flow, +6.4 ps by sign-off | runs/06, runs/09 |
 | Core clock at SS, top, placed | within 5% of the period (-37 ps) | +32.3 ps with the final bank (+29.3 ps in runs/04) | runs/07 |
-| Core clock at SS, top, routed | setup slack at least 0 | -93.2 ps (TNS -3.47 ns), hold +8.6 ps, extracted, with the final bank (listed); +19.3 ps / hold +1.3 ps with the bank of runs/04 | CI, runs/07 |
+| Core clock at SS, top, routed | setup slack at least 0 | -93.2 ps (TNS -3.47 ns), hold +8.6 ps, on global-route estimates because extraction refused the route's 61 shorts, with the final bank (listed); +19.3 ps / hold +1.3 ps with the bank of runs/04 | CI, runs/07 |
 | Router faults | none | bank 0; top 159 with the final bank after 20 iterations (listed), 0 with the bank of runs/04 | CI, runs/07 |
 | Static IR drop | bank 0.8%, top 2.2% | bank 0.33% (VDD), 0.41% (VSS); top 0.64% (VDD), 1.73% (VSS), 1.31% (VDDA) | runs/09, runs/08 |
 | Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: early sign-off passes, whole run in runs/08 | runs/09, CI |
@@ -60,11 +60,15 @@ The targets of the specification and the measured results are listed below.
 
 ## Known weaknesses
 
-- With the final bank, the top misses setup by 93.2 ps after extraction on
+- With the final bank, the top misses setup by 93.2 ps (on global-route
+  estimates, since extraction refused the route's 61 shorts) on
   the controller response and L2 request input registers and the steer
   station, and its detailed routing does not converge (159 violations left
-  after 20 iterations, from the spine's north corners). The same flow on the narrower bank of runs/04
-  routes clean at +19.3 ps. The cause is not found.
+  after 20 iterations, from the spine's north corners). The same flow on the
+  narrower bank of runs/04 routes clean at +19.3 ps. runs/10 records what
+  the reports show (a spine clock tree 73 ps longer, 5% OCV on port paths
+  without common-path credit, hold padding on those paths, overflow at the
+  north ends of the channels beside the spine); no fix has been run yet.
 - The repair on extracted wires is off at the top, because its cells join no
   placement region and were pushed out of the spine. Hold at the fast corner
   is +1.3 ps on the clean route.
