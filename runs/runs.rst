@@ -9,7 +9,7 @@ own reports give them after repair, or the sign-off command's for the rows
 at the stage signed. Placement figures use ideal clocks. The records are
 01-merge-width.rst, 02-top-placement.rst, 03-bank-route.rst,
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
-07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst and 10-top-timing-cause.rst.
+07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst, 10-top-timing-cause.rst and 11-top-flat-timing.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC  Area (um2)
@@ -33,4 +33,5 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
 09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4  --        0    6,995
 10   top    scan chains in leaf order      global rt  -80.3  -7.67 ns  +4.0  4,778     --   15,578
+11   top    flat timing, routed top        flat       -103.3 -331 ps   -3.2  --        --   --
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========

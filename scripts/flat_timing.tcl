@@ -33,11 +33,28 @@ proc note {name value} {
   lappend ::summary [format "%-36s %s" $name $value]
 }
 
+proc mark {step} {
+  puts "flat_timing: $step at [expr {[clock seconds] - $::start}] s"
+}
+
 proc input_file {path} {
   if {![file readable $path]} {
     error "cannot read $path"
   }
   return $path
+}
+
+# The top's SPEF comes first: read after a bank's, it replaces the wires of
+# the nets that cross into the bank and leaves them partly annotated.
+proc read_parasitics {} {
+  if {$::top_spef ne "none"} {
+    read_spef [input_file $::top_spef]
+  }
+  if {$::bank_view eq ""} {
+    foreach bank $::banks {
+      read_spef -path $bank [input_file $::bank_spef]
+    }
+  }
 }
 
 # Each path end is named by its slack, its start and end points and the
@@ -86,6 +103,7 @@ if {[catch {
 
   # Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C. The
   # arrays have a typical view only, which the SDC derates.
+  mark libraries
   set library_dir $::env(PLATFORM_DIR)/lib/NLDM
   set code        [dict get {slow SS fast FF} $corner]
   foreach vt {R L SL} {
@@ -110,6 +128,7 @@ if {[catch {
   # The flat view reads the routed bank netlist once, and every instance of
   # wcb_bank links to it. The hierarchical view takes the bank's Liberty
   # view instead, for comparison.
+  mark netlists
   if {$bank_view ne ""} {
     read_liberty [input_file $bank_view]
   } else {
@@ -151,14 +170,8 @@ if {[catch {
 
   # Each bank copy takes the bank's SPEF below its own instance path. The
   # top may run without wires before it is routed, which the summary shows.
-  if {$top_spef ne "none"} {
-    read_spef [input_file $top_spef]
-  }
-  if {$bank_view eq ""} {
-    foreach bank $banks {
-      read_spef -path $bank [input_file $bank_spef]
-    }
-  }
+  mark parasitics
+  read_parasitics
 
   # ==========================================================================
   # Constraints
@@ -171,6 +184,7 @@ if {[catch {
   # and the unbuffered top clock net would give it nanoseconds, so the pin
   # takes the 20 ps that the bank's own constraints give there at the slow
   # corner.
+  mark constraints
   set ::clock_tree_built [expr {$top_clock eq "propagated"}]
   read_sdc [input_file $::env(FLAT_SDC)]
   if {$top_clock eq "propagated"} {
@@ -179,13 +193,30 @@ if {[catch {
     set_assigned_transition 20 [get_pins [lmap bank $banks { string cat $bank/clk }]]
   }
 
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which in the flat view may lie inside a bank.
+  foreach clock {clk reg_clk} {
+    set reference "none (ideal clock)"
+    foreach key [array names ::clock_arrival::chosen $clock,*] {
+      set reference [string range $key [string length $clock,] end]
+    }
+    note ${clock}_reference_pin $reference
+  }
+
+  # OpenSTA times a port load set after read_spef on the wrong wire model
+  # until the SPEF is read again, so the parasitics are read a second time
+  # behind the SDC's set_load.
+  mark "parasitics again"
+  read_parasitics
+
   # ==========================================================================
   # Annotation
   # ==========================================================================
 
   # A driver counts when its net has no parasitics or only part of them and
   # has loads. Unused outputs and ports carry no wire. Without top wires only
-  # the nets inside the banks count.
+  # the nets inside the flat banks count.
+  mark annotation
   report_parasitic_annotation -report_unannotated > $output/unannotated.rpt
   set unannotated 0
   set unloaded    0
@@ -202,7 +233,7 @@ if {[catch {
     }
     if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr unloaded
-    } elseif {$top_spef eq "none" && ![regexp {^u_bank[0-3]/} $name]} {
+    } elseif {$top_spef eq "none" && ($bank_view ne "" || ![regexp {^u_bank[0-3]/} $name])} {
       incr skipped
     } else {
       incr unannotated
@@ -223,6 +254,7 @@ if {[catch {
   # Slack
   # ==========================================================================
 
+  mark slack
   set worst [sta::worst_slack -$check]
   set total [sta::total_negative_slack -$check]
   set failing [llength [find_timing_paths -path_delay $check -slack_max 0 \
@@ -239,38 +271,102 @@ if {[catch {
   report_checks -path_delay $check -group_path_count 500 -format end > $output/${check_name}_ends.rpt
 
   # ==========================================================================
+  # Bank clock pins
+  # ==========================================================================
+
+  # The clock's rising edge where it enters each bank: at the view's clk
+  # pin, or at the inputs that the bank's clk net feeds in the flat view.
+  foreach bank $banks {
+    set pins [get_pins $bank/clk]
+    if {$bank_view eq ""} {
+      set pins [get_pins -quiet -of_objects [get_nets $bank/clk] -filter "direction == input"]
+    }
+    set early {}
+    set late  {}
+    foreach pin $pins {
+      set min [get_property $pin arrival_min_rise]
+      set max [get_property $pin arrival_max_rise]
+      if {[string match $bank/* [get_full_name $pin]] && [string is double -strict $min]} {
+        lappend early $min
+        lappend late  $max
+      }
+    }
+    if {[llength $early]} {
+      note clock_at_${bank}_ps [format "%.1f early, %.1f late, %d pins" \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $early]]
+    } else {
+      note clock_at_${bank}_ps "not found"
+    }
+  }
+
+  # ==========================================================================
   # Bank crossings
   # ==========================================================================
 
-  # The worst path into and out of each bank copy, over every data pin.
-  # Paths between two banks count for both.
+  # The spine's start and end points are its input and output ports and
+  # every register or macro outside the banks, and a bank's are its
+  # registers, or the bank itself in the hierarchical view. Each search
+  # names one group of pins to pass through, because two groups on the
+  # same wire, such as a bank output that feeds the next bank straight,
+  # match only the first.
+  mark crossings
+  set spine_registers {}
+  foreach bank $banks {
+    set bank_registers($bank) {}
+  }
+  foreach register [all_registers -cells] {
+    if {[regexp {^(u_bank[0-3])(/|$)} [get_full_name $register] -> bank]} {
+      lappend bank_registers($bank) $register
+    } else {
+      lappend spine_registers $register
+    }
+  }
+  set spine_starts [concat [all_inputs -no_clocks] $spine_registers]
+  set spine_ends   [concat [all_outputs] $spine_registers]
+  foreach bank $banks {
+    if {$bank_view ne ""} {
+      set bank_registers($bank) [get_cells $bank]
+    }
+    set inputs($bank) {}
+    foreach pin [get_pins $bank/* -filter "direction == input"] {
+      if {[get_full_name $pin] ne "$bank/clk"} {
+        lappend inputs($bank) $pin
+      }
+    }
+    set outputs($bank) [get_pins $bank/* -filter "direction == output"]
+  }
+
   set crossing_report $output/${check_name}_crossings.rpt
   close [open $crossing_report w]
   set report_options {-format full_clock_expanded -fields {slew cap fanout}}
   sta::parse_report_path_options report_checks report_options full 0
   foreach bank $banks {
-    set inputs {}
-    foreach pin [get_pins $bank/* -filter "direction == input"] {
-      if {[get_full_name $pin] ne "$bank/clk"} {
-        lappend inputs $pin
+    set other_registers {}
+    foreach other $banks {
+      if {$other ne $bank} {
+        lappend other_registers {*}$bank_registers($other)
       }
     }
-    set outputs [get_pins $bank/* -filter "direction == output"]
-    foreach direction {into out_of} pins [list $inputs $outputs] {
-      set ends [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
-      if {![llength $ends]} {
-        note ${check_name}_${direction}_$bank "no constrained path"
-        continue
-      }
-      set path_end [lindex $ends 0]
-      foreach end $ends {
-        if {[get_property $end slack] < [get_property $path_end slack]} {
+    set searches [list \
+      spine_to_bank    [list -from $spine_starts -through $inputs($bank)] \
+      bank_to_spine    [list -through $outputs($bank) -to $spine_ends] \
+      bank_to_bank_in  [list -from $other_registers -through $inputs($bank)] \
+      bank_to_bank_out [list -through $outputs($bank) -to $other_registers]]
+    foreach {crossing options} $searches {
+      set name ${check_name}_${bank}_$crossing
+      set path_end ""
+      foreach end [find_timing_paths -path_delay $check {*}$options -group_path_count 1] {
+        if {$path_end eq "" || [get_property $end slack] < [get_property $path_end slack]} {
           set path_end $end
         }
       }
-      note ${check_name}_${direction}_$bank [describe_path $path_end]
+      if {$path_end eq ""} {
+        note $name "none"
+        continue
+      }
+      note $name [describe_path $path_end]
       set channel [open $crossing_report a]
-      puts $channel "# $check_name, $direction $bank"
+      puts $channel "# $name"
       close $channel
 
       # The path found is printed as report_checks prints it, which saves
@@ -279,6 +375,7 @@ if {[catch {
       sta::report_path_ends [list $path_end]
       sta::redirect_file_end
     }
+    mark "crossings of $bank"
   }
 
 } message]} {

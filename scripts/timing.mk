@@ -6,6 +6,10 @@
 FLAT_TIMING       ?= build/flat_timing
 FLAT_LOGS         := $(FLAT_TIMING)/logs
 FLAT_RUNS         := func_slow func_fast scan_shift_slow scan_shift_fast
+FLAT_BANKS        := u_bank0 u_bank1 u_bank2 u_bank3
+
+# Threads of each session; make -j4 runs the four sessions on 8 in all.
+FLAT_THREADS      ?= 2
 
 # ============================================================================
 # Inputs
@@ -27,9 +31,14 @@ else
 FLAT_TOP_CLOCK    ?= propagated
 endif
 
-# SPEF names hold the corner in place of %. FLAT_TOP_WIRES = none times the
-# top without wires, which the summary states.
-FLAT_TOP_SPEF     ?= $(TOP)/$(FLAT_TOP_STAGE)_%.spef
+# SPEF names hold the corner in place of %. The routed top takes the SPEF
+# that its finish stage wrote. Where that stage's extraction refused the
+# layout because of shorts left by the router, the top is extracted here
+# from its DEF by OpenROAD, as sign-off extracts it, and every net keeps
+# its own metal. FLAT_TOP_WIRES = none times the top without wires, which
+# the summary states.
+FLAT_EXTRACTED    := $(FLAT_TIMING)/top_slow.spef $(FLAT_TIMING)/top_fast.spef
+FLAT_TOP_SPEF     ?= $(if $(wildcard $(TOP)/$(FLAT_TOP_STAGE)_slow.spef),$(TOP)/$(FLAT_TOP_STAGE)_%.spef,$(FLAT_TIMING)/top_%.spef)
 FLAT_BANK_NETLIST ?= $(BANK)/final.v
 FLAT_BANK_SPEF    ?= $(BANK)/wcb_bank_%.spef
 
@@ -47,16 +56,22 @@ FLAT_ESTIMATE     := $(FLAT_TIMING)/top_estimate.spef
 # $(call flat_top_spef,CORNER)
 flat_top_spef = $(if $(filter extracted,$(FLAT_TOP_WIRES)),$(subst %,$(1),$(FLAT_TOP_SPEF)),$(if $(filter estimate,$(FLAT_TOP_WIRES)),$(FLAT_ESTIMATE),none))
 
+# Top wires that this file makes before the sessions
+FLAT_TOP_WIRE_FILES := $(if $(filter estimate,$(FLAT_TOP_WIRES)),$(FLAT_ESTIMATE)) \
+                       $(if $(filter extracted,$(FLAT_TOP_WIRES)),$(filter $(FLAT_EXTRACTED),$(foreach corner,slow fast,$(call flat_top_spef,$(corner)))))
+
 # ============================================================================
 # Sessions
 # ============================================================================
 
 # $(call run_flat_timing,MODE,CORNER,OUTPUT,LOG)
-# Each mode and corner is timed in a session of its own, on one thread and
-# in up to 7 GB, so make -j4 runs the four side by side. The session's exit
-# status is kept so that every run reports before the target judges.
+# Each mode and corner is timed in a session of its own, in up to 7 GB,
+# so make -j4 runs the four side by side. On the routed top a session takes
+# one to two hours, most of it in the 16 crossing searches, and about 9
+# minutes in the SDC, whose port budgets measure the clock at every
+# register of the flat design.
 define run_flat_timing
-mkdir -p $(3) $(dir $(4)) && \
+rm -rf $(3) && mkdir -p $(3) $(dir $(4)) && \
 	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUTPUT=$(3) FLAT_SDC=$(TOP_SDC) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_WIRES=$(FLAT_TOP_WIRES) \
 	FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
@@ -64,79 +79,167 @@ mkdir -p $(3) $(dir $(4)) && \
 	FLAT_BANK_SPEF=$(subst %,$(2),$(FLAT_BANK_SPEF)) \
 	FLAT_BANK_VIEW=$(if $(filter views,$(FLAT_BANK_MODEL)),$(FLAT_BANK_VIEWS)/wcb_bank_$(2).lib) \
 	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) TOP_SENSOR_VIEWS=$(TOP_SENSOR_VIEWS) \
-	sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(4) 2>&1
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(4) 2>&1
 endef
 
-.PHONY: flat-timing flat-timing-cases flat-timing-case
+# Every run must leave these summary lines, each after its check's name
+# (setup or hold), and these reports. A crossing that no path takes is
+# listed as none.
+FLAT_SUMMARY_KEYS := worst_slack_ps tns_ps failing_endpoints \
+                     $(foreach bank,$(FLAT_BANKS),$(foreach crossing,spine_to_bank bank_to_spine bank_to_bank_in bank_to_bank_out,$(bank)_$(crossing)))
+FLAT_REPORTS      := %.rpt %_ends.rpt %_crossings.rpt
+
+# $(call check_flat_run,RUN_FOLDER,CHECK)
+# Prints what is wrong with one run and fails if anything is: a session
+# that did not end, ended by a signal or failed, a missing report or a
+# missing summary line.
+define check_flat_run
+problems=""; \
+	status=$$(cat $(1)/status 2>/dev/null || echo none); \
+	case $$status in \
+	  0) ;; \
+	  none) problems="$$problems; session did not end" ;; \
+	  *) if [ $$status -gt 128 ]; then problems="$$problems; session killed by signal $$(( status - 128 ))"; \
+	     else problems="$$problems; session exit $$status"; fi ;; \
+	esac; \
+	for report in summary.txt $(subst %,$(2),$(FLAT_REPORTS)); do \
+	  test -s $(1)/$$report || problems="$$problems; no $$report"; \
+	done; \
+	for key in $(addprefix $(2)_,$(FLAT_SUMMARY_KEYS)); do \
+	  grep -q "^$$key " $(1)/summary.txt 2>/dev/null || problems="$$problems; missing $$key"; \
+	done; \
+	grep -q '^result  *PASS$$' $(1)/summary.txt 2>/dev/null || \
+	  problems="$$problems$$(grep '^FAIL ' $(1)/summary.txt 2>/dev/null | sed 's/^FAIL  */; /' | tr -d '\n')"; \
+	if [ -n "$$problems" ]; then echo "$(1): FAIL$${problems#;}"; false; else echo "$(1): PASS"; fi
+endef
+
+# $(call flat_check_name,RUN)
+flat_check_name = $(if $(filter %_slow,$(1)),setup,hold)
+
+.PHONY: flat-timing flat-timing-compare flat-timing-cases flat-timing-case
 
 flat-timing: $(FLAT_RUNS:%=$(FLAT_TIMING)/%/status)
-	cat $(FLAT_RUNS:%=$(FLAT_TIMING)/%/summary.txt) > $(FLAT_TIMING)/summary.txt
+	cat $(wildcard $(FLAT_RUNS:%=$(FLAT_TIMING)/%/summary.txt)) /dev/null > $(FLAT_TIMING)/summary.txt
 	grep -E '^(run|top_[a-z]+|banks|[a-z]+_(worst_slack_ps|tns_ps|failing_endpoints)|FAIL|result) ' \
-	  $(FLAT_TIMING)/summary.txt
-	for run in $(FLAT_RUNS); do \
-	  test "$$(cat $(FLAT_TIMING)/$$run/status)" = 0 || { echo "flat timing failed: $$run"; exit 1; }; \
-	done
+	  $(FLAT_TIMING)/summary.txt || true
+	@failed=0; \
+	$(foreach run,$(FLAT_RUNS),{ $(call check_flat_run,$(FLAT_TIMING)/$(run),$(call flat_check_name,$(run))); } || failed=1;) \
+	exit $$failed
 
 # A run is named MODE_CORNER. Its status file holds the session's exit
 # status and is written even when the session fails.
-$(FLAT_TIMING)/%/status: FORCE $(if $(filter estimate,$(FLAT_TOP_WIRES)),$(FLAT_ESTIMATE))
+$(FLAT_TIMING)/%/status: FORCE $(FLAT_TOP_WIRE_FILES)
 	start=$$(date +%s); status=0; \
 	$(call run_flat_timing,$(patsubst %_$(lastword $(subst _, ,$*)),%,$*),$(lastword $(subst _, ,$*)),$(@D),$(FLAT_LOGS)/$*.log) \
 	  || status=$$?; \
 	echo "$$status" > $@; \
 	echo "$*: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(@D)/seconds
 
+# The same top timed with the bank views (FLAT_BANK_MODEL = views) in
+# FLAT_VIEWS_TIMING, line by line against the flat run: worst slack and
+# every crossing, in ps.
+FLAT_VIEWS_TIMING ?= $(FLAT_TIMING)/views
+
+flat-timing-compare:
+	{ printf "%-16s %-32s %9s %9s %7s\n" run line flat views difference; \
+	for run in $(FLAT_RUNS); do \
+	  awk -v run=$$run 'FNR == NR { view[$$1] = $$2; next } \
+	    $$1 ~ /_(worst_slack_ps|spine_to_bank|bank_to_spine|bank_to_bank_in|bank_to_bank_out)$$/ { \
+	      flat = $$2; views = ($$1 in view) ? view[$$1] : "none"; \
+	      difference = (flat ~ /^-?[0-9.]+$$/ && views ~ /^-?[0-9.]+$$/) ? sprintf("%+.1f", flat - views) : "-"; \
+	      printf "%-16s %-32s %9s %9s %7s\n", run, $$1, flat, views, difference }' \
+	    $(FLAT_VIEWS_TIMING)/$$run/summary.txt $(FLAT_TIMING)/$$run/summary.txt; \
+	done; } | tee $(FLAT_TIMING)/comparison.txt
+
 # ============================================================================
-# Top wires before routing
+# Top wires
 # ============================================================================
 
-# The placed top's wires are estimated by OpenROAD from its DEF, with the
-# kit's layer values. ASAP7 has one set of wire values, so one file serves
-# both corners.
-export define FLAT_ESTIMATE_SCRIPT
+# Both OpenROAD sessions read the top's DEF of the stage timed. A stamp
+# holds the hash of that DEF and of the bank abstract, so the wires are
+# made again for another top and not for a newer date.
+export define FLAT_LAYOUT_SCRIPT
 read_lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$${vt}_1x_220121a.lef }
 read_lef $(TOP_BANK_VIEWS)/wcb_bank.lef
 read_lef $(TOP_SENSOR_VIEWS)/thermal_sensor.lef
+read_def $(TOP)/$(FLAT_TOP_STAGE).def
+endef
+
+$(FLAT_TIMING)/top_wires.stamp: FORCE
+	$(call content_stamp,$(TOP)/$(FLAT_TOP_STAGE).def $(TOP_BANK_VIEWS)/wcb_bank.lef,$(TOP) $(FLAT_TOP_STAGE))
+
+# $(call run_flat_openroad,SCRIPT,NAME)
+define run_flat_openroad
+mkdir -p $(FLAT_LOGS)
+	printf '%s\n' "$$FLAT_LAYOUT_SCRIPT" "$$FLAT_$(1)_SCRIPT" > $(FLAT_TIMING)/top_$(2).tcl
+	openroad -no_init -no_splash -threads 1 -exit $(FLAT_TIMING)/top_$(2).tcl \
+	  > $(FLAT_LOGS)/top_$(2).log 2>&1 || { tail -20 $(FLAT_LOGS)/top_$(2).log; exit 1; }
+endef
+
+# A placed top's wires are estimated from its placement with the kit's
+# layer values. ASAP7 has one set of wire values, so one file serves both
+# corners.
+export define FLAT_ESTIMATE_SCRIPT
 foreach file [glob $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*] {
   if {![string match *_250407.lib* $$file] && ![string match *_FAKE.lib $$file]} { read_liberty $$file }
 }
 read_liberty $(TOP_BANK_VIEWS)/wcb_bank_slow.lib
 read_liberty $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
-read_def $(TOP)/$(FLAT_TOP_STAGE).def
 source $(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement -spef_file $(FLAT_ESTIMATE)
 endef
 
-$(FLAT_ESTIMATE): $(TOP)/$(FLAT_TOP_STAGE).def
-	mkdir -p $(FLAT_LOGS)
-	printf '%s\n' "$$FLAT_ESTIMATE_SCRIPT" > $(FLAT_TIMING)/top_estimate.tcl
-	openroad -no_init -no_splash -threads 1 -exit $(FLAT_TIMING)/top_estimate.tcl \
-	  > $(FLAT_LOGS)/top_estimate.log 2>&1 || { tail -20 $(FLAT_LOGS)/top_estimate.log; exit 1; }
+$(FLAT_ESTIMATE): $(FLAT_TIMING)/top_wires.stamp
+	$(call run_flat_openroad,ESTIMATE,estimate)
+
+# A routed top is extracted with the kit's extraction rules. They hold one
+# process corner, so both corners' files carry the same values, written
+# under each corner's name.
+export define FLAT_EXTRACTION_SCRIPT
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $(FLAT_TIMING)/top_slow.spef
+write_spef $(FLAT_TIMING)/top_fast.spef
+endef
+
+$(FLAT_EXTRACTED) &: $(FLAT_TIMING)/top_wires.stamp
+	$(call run_flat_openroad,EXTRACTION,extraction)
 
 # ============================================================================
 # Bad inputs
 # ============================================================================
 
-# $(call expect_flat_failure,CASE,REASON,SETTINGS)
-# One func session at the slow corner, without top wires, that must fail
-# for the reason named.
+# $(call expect_flat_failure,CASE,REASON,SETTINGS,LIMIT)
+# One func session at the slow corner, without top wires, that must fail,
+# and whose run check must name the reason. LIMIT may bound the session
+# with ulimit.
 define expect_flat_failure
-if $(MAKE) --no-print-directory flat-timing-case FLAT_CASE=$(1) FLAT_TOP_WIRES=none $(3); then \
+if ( $(4) $(MAKE) --no-print-directory flat-timing-case FLAT_CASE=$(1) FLAT_TOP_WIRES=none $(3) ); then \
 	  echo "$(1): accepted, expected a failure"; exit 1; \
 	fi; \
-	grep '^FAIL' $(FLAT_TIMING)/cases/$(1)/summary.txt | grep -qF -- '$(2)' \
-	  || { echo "$(1): failed without '$(2)'"; exit 1; }; \
+	if ( $(call check_flat_run,$(FLAT_TIMING)/cases/$(1),setup) ) > $(FLAT_TIMING)/cases/$(1).check; then \
+	  echo "$(1): the run check passed, expected a failure"; exit 1; \
+	fi; \
+	cat $(FLAT_TIMING)/cases/$(1).check; \
+	grep -qF -- '$(2)' $(FLAT_TIMING)/cases/$(1).check || { echo "$(1): failed without '$(2)'"; exit 1; }; \
 	echo "$(1): failed ($(2))"
 endef
 
-# The check must fail on a bank netlist with a cell that no library has and
-# on a bank SPEF that is missing.
+# The check must fail on a bank netlist with a cell that no library has, on
+# a bank SPEF that is missing and on a session that is killed. The first
+# also leaves a summary without its slack and crossing lines.
 flat-timing-cases:
 	mkdir -p $(FLAT_TIMING)/cases
 	tests/cases/flat_unknown_cell.sh $(FLAT_BANK_NETLIST) $(FLAT_TIMING)/cases/unknown_cell.v
 	$(call expect_flat_failure,unknown_cell,unlinked cell BUFx2_ASAP7_75t_Q,FLAT_BANK_NETLIST=$(FLAT_TIMING)/cases/unknown_cell.v)
+	grep -qF 'missing setup_u_bank3_bank_to_bank_out' $(FLAT_TIMING)/cases/unknown_cell.check
 	$(call expect_flat_failure,missing_spef,cannot read,FLAT_BANK_SPEF=$(FLAT_TIMING)/cases/missing.spef)
+	$(call expect_flat_failure,killed,session killed by signal,,ulimit -t 5 -c 0;)
 
 flat-timing-case:
-	$(call run_flat_timing,func,slow,$(FLAT_TIMING)/cases/$(FLAT_CASE),$(FLAT_TIMING)/cases/$(FLAT_CASE)/session.log)
+	status=0; \
+	$(call run_flat_timing,func,slow,$(FLAT_TIMING)/cases/$(FLAT_CASE),$(FLAT_TIMING)/cases/$(FLAT_CASE)/session.log) \
+	  || status=$$?; \
+	echo "$$status" > $(FLAT_TIMING)/cases/$(FLAT_CASE)/status; \
+	exit $$status

@@ -74,8 +74,14 @@ The targets of the specification and the measured results are listed below.
   is +1.3 ps on the clean route.
 - The top's whole sign-off run (runs/08) judged the first route of the top,
   with 9,809 router violations, not the top built with the final bank.
-- Flat timing across both levels (`make flat-timing`) has run only on the
-  placed top with estimated wires; the routed top's run is not made.
+- Flat timing across both levels on the routed top of the CI run (runs/11)
+  fails: func setup -103.3 ps and hold -3.2 ps, scan shift hold -6.3 ps, all
+  on spine port paths and the bank reset. Every crossing of the four bank
+  boundaries has positive slack (setup at least +35.3 ps, hold at least
+  +25.5 ps). The top's wires were extracted by the flat-timing target itself,
+  since the finish stage refused the route's shorts, and the scan-shift
+  removal of `rst_n` at `u_bank0`'s reset synchronizer (-4.2 ps) is not seen
+  by the bank's timing view.
 - The top's scan shift simulation is run by `make signoff`, not by CI, and
   covers shift only, not capture.
 - Bank mutant 17 (a victim-candidate test stuck at 0) is caught only by the
