@@ -33,5 +33,5 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 08   top    first whole sign-off, 1st route signed     -18.0  -70 ps    --    983       9809 16,421
 09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4  --        0    6,995
 10   top    scan chains in leaf order      global rt  -80.3  -7.67 ns  +4.0  4,778     --   15,578
-11   top    flat timing, routed top        flat       -103.3 -331 ps   -3.2  --        --   --
+11   top    flat timing, routed top        flat       -103   -0.33 ns  -3.2  --        --   --
 ===  =====  =============================  =========  =====  ========  ====  ========  ===  ==========
