@@ -100,11 +100,14 @@ ci-layout:
 	$(call ci_step,floorplan_bank_cases,$(MAKE) --no-print-directory bank-check-cases)
 	$(call ci_step,early_bank,signoff run signoff/wcb_bank.toml --early $(BANK)/place.def --out $(CI_OUT)/early_bank)
 	$(call ci_step,scan_shift_bank,$(MAKE) --no-print-directory bank-scan-shift)
+	$(call ci_step,scan_shift_bank_cases,$(MAKE) --no-print-directory scan-shift-bad-case)
 	$(call ci_step,flow_top,$(MAKE) --no-print-directory top-finish top-gds)
 	$(call ci_step,result_top,python3 scripts/check_layout_result.py --level wcb_top --report $(TOP)/reports/final.rpt --drc $(TOP)/reports/route_drc.rpt)
 	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check)
 	$(call ci_step,floorplan_top_cases,$(MAKE) --no-print-directory top-check-cases)
 	$(call ci_step,halo_top,$(MAKE) --no-print-directory top-halo-check)
+	$(call ci_step,scan_shift_top,$(MAKE) --no-print-directory top-scan-shift)
+	$(call ci_step,scan_shift_top_cases,$(MAKE) --no-print-directory top-scan-shift-bad-case)
 	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out $(CI_OUT)/early_top)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
 	$(call ci_step,equivalence_bad_case,$(MAKE) --no-print-directory equiv-bad-case)
@@ -120,8 +123,9 @@ layout-result-cases:
 
 # Every step must have passed; a step that left no verdict fails too.
 CI_STEPS := function_top function_bank four_state four_state_bad_case result_cases halo_top_cases \
-            flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank flow_top result_top \
-            floorplan_top floorplan_top_cases halo_top early_top equivalence equivalence_bad_case
+            flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
+            flow_top result_top floorplan_top floorplan_top_cases halo_top scan_shift_top \
+            scan_shift_top_cases early_top equivalence equivalence_bad_case
 
 ci-summary:
 	@touch $(CI_RESULTS); cat $(CI_RESULTS); failed=0; \

@@ -53,7 +53,7 @@ The targets of the specification and the measured results are listed below.
 | Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
 | SLVT share | at most 32% of cells | bank 12.7%, top 6.0% | runs/06, runs/07 |
-| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) on the routed top of the CI run | `make bank-scan-shift` (CI), `make top-scan-shift` |
+| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) on the routed top of the CI run | `make bank-scan-shift`, `make top-scan-shift` (both in CI) |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 217,000 (four banks of 37,283 and the top's 67,947) at a merge width of 64 | runs/01, runs/06, runs/07 |
 | Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF FAIL on an earlier layout | runs/09, runs/08 |
@@ -82,8 +82,7 @@ The targets of the specification and the measured results are listed below.
   since the finish stage refused the route's shorts, and the scan-shift
   removal of `rst_n` at `u_bank0`'s reset synchronizer (-4.2 ps) is not seen
   by the bank's timing view.
-- The top's scan shift simulation is run by `make signoff`, not by CI, and
-  covers shift only, not capture.
+- The scan shift simulations cover shift only, not capture.
 - Bank mutant 17 (a victim-candidate test stuck at 0) is caught only by the
   random stream of one run; no directed case pins it.
 - The spine is larger than planned, and the placed total is about 217,000
@@ -115,7 +114,7 @@ package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: bench, coverage and mutants at both levels and the four-state check, beside the bank flow to GDS with its scan shift, the top flow through detailed routing and GDS, the layout-result, floorplan and halo checks, early sign-off at both levels, and equivalence of both final netlists to the RTL |
+| `make ci` | the test command, run by `.ci/run`: bench, coverage and mutants at both levels and the four-state check, beside the bank flow to GDS, the top flow through detailed routing and GDS, the scan shift simulation of both levels with its bad cases, the layout-result, floorplan and halo checks, early sign-off at both levels, and equivalence of both final netlists to the RTL |
 | `make bank` | bank synthesis, floorplan, scan, placement, clock tree, routing, GDS, timing views and floorplan check |
 | `make top-finish top-gds` | top synthesis to routed, extracted layout and GDS |
 | `make bench` | the bench on RTL at both levels |
