@@ -11,7 +11,7 @@ CI_RESULTS     := $(CI_OUT)/results.txt
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-bank bench-top early-bank early-top signoff signoff-bank signoff-top \
-        ci ci-function ci-layout ci-summary layout-result-cases
+        ci ci-function ci-layout ci-summary layout-result-cases top-bump-check top-bump-check-case
 
 # ============================================================================
 # Bench on RTL
@@ -56,7 +56,7 @@ signoff-bank: bank
 signoff-top: signoff-bank top-gds
 	status=0; \
 	signoff run signoff/wcb_top.toml -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
-	$(MAKE) --no-print-directory top-halo-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory top-halo-check top-bump-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift || status=1; \
 	exit $$status
@@ -106,6 +106,7 @@ ci-layout:
 	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check)
 	$(call ci_step,floorplan_top_cases,$(MAKE) --no-print-directory top-check-cases)
 	$(call ci_step,halo_top,$(MAKE) --no-print-directory top-halo-check)
+	$(call ci_step,bump_sources_top,$(MAKE) --no-print-directory top-bump-check top-bump-check-case)
 	$(call ci_step,scan_shift_top,$(MAKE) --no-print-directory top-scan-shift)
 	$(call ci_step,scan_shift_top_cases,$(MAKE) --no-print-directory top-scan-shift-bad-case)
 	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out $(CI_OUT)/early_top)
@@ -121,10 +122,23 @@ layout-result-cases:
 	fi
 	@echo "layout-result-cases: rejected as expected"
 
+# The sign-off's supply feed points must be those of the top floorplan's
+# bump map, and a list from a narrower die must be rejected.
+top-bump-check: $(TOP)/floorplan.odb
+	python3 scripts/bump_sources.py $(TOP)/bump_points.toml --check signoff/wcb_top.toml
+
+top-bump-check-case: $(TOP)/floorplan.odb
+	@if python3 scripts/bump_sources.py $(TOP)/bump_points.toml \
+	    --check tests/cases/bump_sources_moved.toml > $(TOP)/bump_case.log; then \
+	  echo "top-bump-check-case: accepted, expected a failure"; exit 1; \
+	fi
+	@grep -q "does not match" $(TOP)/bump_case.log
+	@echo "top-bump-check-case: rejected as expected"
+
 # Every step must have passed; a step that left no verdict fails too.
 CI_STEPS := function_top function_bank four_state four_state_bad_case result_cases halo_top_cases \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
-            flow_top result_top floorplan_top floorplan_top_cases halo_top scan_shift_top \
+            flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
             scan_shift_top_cases early_top equivalence equivalence_bad_case
 
 ci-summary:
