@@ -40,3 +40,30 @@ four-state-bad-case:
 	  FOUR_STATE_CASE=$(FOUR_STATE_BAD) > /dev/null 2>&1; then \
 	  echo "four-state check passed $(FOUR_STATE_BAD)"; exit 1; fi
 	grep -m 3 'unknown control output.* mc_req_valid' $(FOUR_STATE)/bad_case/four_state.log
+
+# ============================================================================
+# Bench bad case
+# ============================================================================
+
+BENCH_CASE     ?= build/bench_case
+BENCH_CASE_RTL := tests/cases/victim_skip/wcb_evict.sv
+
+.PHONY: bench-victim-case
+
+# The bench built with a victim choice that passes over the third way of the
+# pseudo-LRU order must fail its deadlock run.
+bench-victim-case:
+	mkdir -p $(BENCH_CASE)
+	grep -v '^-v\|tb/wcb_tb_proofs.sv' tb/bench.f | sed 's#^rtl/wcb_evict.sv$$#$(BENCH_CASE_RTL)#' > $(BENCH_CASE)/files.f
+	grep -q '$(BENCH_CASE_RTL)' $(BENCH_CASE)/files.f
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(BENCH_CASE)/obj --binary --top-module wcb_tb -o bench \
+	  --x-initial unique --x-assign unique -j 4 -Irtl -Imodels -Itb -f $(BENCH_CASE)/files.f \
+	  $$(sed 's/^-v /-v /' tb/kit.f | envsubst) > $(BENCH_CASE)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_CASE)/build.log; exit 1; }
+	$(BENCH_CASE)/obj/bench +test=deadlock +period_ns=0.7407 > $(BENCH_CASE)/run.log 2>&1 || true
+	@if grep -q 'BENCH PASS' $(BENCH_CASE)/run.log || ! grep -q 'BENCH FAIL' $(BENCH_CASE)/run.log; then \
+	  echo "bench-victim-case: no failure on $(BENCH_CASE_RTL)"; tail -5 $(BENCH_CASE)/run.log; exit 1; \
+	fi
+	@grep -m 2 'eligible line\|fill reads' $(BENCH_CASE)/run.log
+	@echo "bench-victim-case: rejected as expected"

@@ -1519,6 +1519,8 @@ module wcb_tb;
     progress_limit = 1000;
     victim_choice();
     final_check();
+    held_victim();
+    final_check();
 
     // Each bank twice, so that a fill entry that is not freed shows
     for (int round = 0; round < 8; round++) begin
@@ -1624,6 +1626,93 @@ module wcb_tb;
       end
     end
     drain();
+  endtask
+
+  task automatic fill_within(input logic [39:0] addr, input int limit, output bit seen);
+    seen = 1'b0;
+    repeat (limit) begin
+      if (u_mc.fill_count.exists(addr[39:6])) begin
+        seen = 1'b1;
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // A partial store spaced so that the pseudo-LRU touch of the store before
+  // it has been applied at its lookup
+  function automatic void spaced_store(logic [39:0] addr);
+    idle(8);
+    store(FORMAT_RAW, addr, (random_mask(30) | 64'h1) & 64'h7FFF_FFFF_FFFF_FFFF, random.bits512());
+  endfunction
+
+  // Taking the last free way must start the fill of the one partial line of
+  // the set that holds no token and has no fill outstanding. Lines 0 to 3
+  // take ways 0 to 3, and a first fill frees way 0 (round 0) or way 2
+  // (round 1, lines 0 and 1 stored to again). Two lines are then held by a
+  // load and a flush: the pair partner of the free way and the line stored
+  // to last. So the eligible line is third in the pseudo-LRU order and the
+  // held line fourth, and a choice that passes over the third fills a held
+  // line twice.
+  task automatic held_victim();
+    logic [39:0] line [5];
+    int          set;
+    int          victim;
+    int          eligible;
+    int          held [2];
+    bit          filled;
+
+    u_mc.ready_percent = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        victim   = round == 0 ? 0 : 2;
+        eligible = round == 0 ? 2 : 1;
+        held[0]  = round == 0 ? 1 : 0;
+        held[1]  = 3;
+        u_mc.set_latency(4, 8);
+        drain(8);
+        line[0] = fresh_line(bank);
+        set     = int'(line[0][12:8]);
+        for (int i = 1; i < 5; i++) line[i] = address(bank, set, 1 + random.below(1 << 20), 0);
+
+        // Ways 0 to 3, the last one filling the least recently stored line
+        for (int i = 0; i < 3; i++) spaced_store(line[i]);
+        if (round == 1) begin
+          spaced_store(line[0]);
+          spaced_store(line[1]);
+        end
+        spaced_store(line[3]);
+        fill_within(line[victim], 200, filled);
+        if (!filled) begin
+          fail($sformatf("bank %0d set %0d: the last free way started no fill of %010h, the oldest line",
+                         bank, set, line[victim]));
+        end
+        drain();
+        if (round == 1) spaced_store(line[0]);
+
+        // Two held lines with their fills outstanding
+        u_mc.set_latency(200, 220);
+        idle(8);
+        load(line[held[0]] + random.below(64), random_mask(70));
+        flush(line[held[1]]);
+        for (int i = 0; i < 2; i++) wait_fill(line[held[i]], 200);
+
+        // The fifth line takes the last free way
+        spaced_store(line[4]);
+        fill_within(line[eligible], 200, filled);
+        if (!filled) begin
+          fail($sformatf("bank %0d set %0d: the last free way started no fill of %010h, the only eligible line",
+                         bank, set, line[eligible]));
+        end
+        for (int i = 0; i < 2; i++) begin
+          if (u_mc.fill_count[line[held[i]][39:6]] != 1) begin
+            fail($sformatf("bank %0d set %0d: held line %010h had %0d fill reads", bank, set,
+                           line[held[i]], u_mc.fill_count[line[held[i]][39:6]]));
+          end
+        end
+        drain();
+      end
+    end
   endtask
 
   // Both banks of a side send line writes, then line writes and releases,
