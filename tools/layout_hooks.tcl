@@ -7,6 +7,13 @@
 # 30 ps keeps the port registers within the sign-off's ASAP7 window.
 set clock_tree_options {-max_skew 30}
 
+# Setup repair that may only resize cells. With the delay cells free, it
+# swaps the hold repair's surplus delay cells on port paths for smaller ones.
+set resize_options {-sequence size}
+
+# Hold repair at global routing that leaves the ends which already meet.
+set hold_repair_options {-hold_missed_only}
+
 # laypnr's repair leaves the nets of ports under case analysis unbuffered
 # unless asked. scan_en and test_mode are such ports in both modes.
 set repair_design_options {-case_ports}
