@@ -19,7 +19,7 @@ export TOP_ROUTED_REPAIR
 top-route: $(TOP)/route.odb
 
 $(TOP)/route.stamp: FORCE $(TOP)/clock.odb
-	$(call content_stamp,$(TOP)/clock.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/route.tcl,$(TOP_VT))
+	$(call content_stamp,$(TOP)/clock.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/route.tcl tools/layout_hooks.tcl,$(TOP_VT))
 
 $(TOP)/route.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/route.odb: $(TOP)/route.stamp

@@ -9,6 +9,7 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 
 set clock_tree_options {}
+set resize_options     {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -56,13 +57,20 @@ set_propagated_clock [all_clocks]
 # Timing repair
 # ============================================================================
 
-# Most of the hold padding goes to the controller and L2 input registers,
-# which miss hold at the fast corner by up to 130 ps once the tree is built.
+# The controller and L2 input registers miss hold by over 100 ps at the slow
+# corner once the tree is built, since their port paths get no credit for a
+# common clock path. Hold repair pads these inputs far past their need (a
+# path short by 43 ps got 141 ps), and setup repair cannot take the delay
+# cells back while they are barred. Hold is therefore repaired first, and a
+# resizing pass with the delay cells free then trades the surplus for setup.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+bind_to_spine $tree_cells
+detailed_placement
+repair_timing -setup -setup_margin 0 {*}$resize_options
 set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0
 bind_to_spine $tree_cells
 detailed_placement
 check_placement -verbose

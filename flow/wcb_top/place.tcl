@@ -49,6 +49,12 @@ report_scan_chains {scan_in[%d]} 8 $build/reports/scan_chains.rpt 32
 
 global_placement -timing_driven -routability_driven -density $density -incremental
 
+# The timing-driven placement keeps the buffers of its own repair, and they
+# join no region. They are bound to the spine before the port buffers and
+# ties exist, since otherwise they count among the cells that stay free and
+# are legalized into the channel rows over the inner banks.
+bind_to_spine {}
+
 # ============================================================================
 # Port buffers
 # ============================================================================
