@@ -415,7 +415,10 @@ foreach riser $risers {
 
 # Rails on M1 and M2, a mesh of M5 and M6 in the spine and channels, M7 over
 # the whole die (over the banks it lands on their M6 pins), then M8 and M9.
-# M9 offsets put a strap of the right rail under every bump column.
+# M9 offsets put a strap of the right rail under every bump column. The
+# rules allow no M9 shape over 4 um wide, so the straps are 3.8 um wide. A
+# second strap beside it under the same bump was left out by the grid
+# builder, 1.2 and 2 um apart.
 set core_x [lindex [[$block getCoreArea] ll] 0]
 set m9_offset [expr {$bump_x0 - [microns $core_x]}]
 
@@ -427,7 +430,7 @@ add_pdn_stripe -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3   -
 add_pdn_stripe -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0   -nets {VDD VSS}
 add_pdn_stripe -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.0   -nets {VDD VSS} -extend_to_boundary
-add_pdn_stripe -layer M9 -width 6.0   -spacing 14.0  -pitch 40.0 -offset $m9_offset -nets {VDD VSS} -extend_to_boundary
+add_pdn_stripe -layer M9 -width 3.8   -spacing 16.2  -pitch 40.0 -offset $m9_offset -nets {VDD VSS} -extend_to_boundary
 
 # Via arrays above M6 need cut pitches, or the default arrays break the cut
 # spacing rules of V6 and V8.
@@ -556,7 +559,7 @@ proc on_strap {net_name x y} {
 }
 
 proc add_sources {net_name x y across} {
-  foreach dx [list -$across 0.0 $across] {
+  foreach dx $across {
     foreach dy {-6.0 0.0 6.0} {
       set point [list [expr {$x + $dx}] [expr {$y + $dy}]]
       if {![on_strap $net_name {*}$point]} {
@@ -571,11 +574,11 @@ set sources {VDD {} VSS {} VDDA {}}
 for {set row 0} {$row < $bump_rows} {incr row} {
   for {set column 0} {$column < $column_count} {incr column} {
     set net_name [expr {$column % 2 ? "VSS" : "VDD"}]
-    add_sources $net_name [expr {$bump_x0 + $column * $column_pitch}] [expr {$bump_y0 + $row * $row_pitch}] 2.0
+    add_sources $net_name [expr {$bump_x0 + $column * $column_pitch}] [expr {$bump_y0 + $row * $row_pitch}] {-1.5 0.0 1.5}
   }
 }
 foreach x $feed_x {
-  add_sources VDDA $x $feed_y 1.0
+  add_sources VDDA $x $feed_y {-1.0 0.0 1.0}
 }
 
 set channel [open $build/bump_points.toml w]
