@@ -44,17 +44,17 @@ placement cell counts, and sign-off static IR drop. Their results are recorded
 in the runs table. A finding is marked pending until its covering runs have
 passed, and partly where some of them have.
 
-The status column gives the state at commit 461a570. Every bench run passes
+The status column gives the state at commit c9fcdae. Every bench run passes
 at that commit, at both levels, and the gate-level runs from random and
-all-ones starts passed in the first whole top sign-off run (runs/08), so
-DR-04 has passed. DR-08 passed the bank floorplan check and routed with no
-router fault (runs/06). DR-09 passed the sign-off's ir check at both levels,
-the bank on its new grid (runs/05) and the top with the bump points as
-sources on its first route (runs/08); the final top layout has not been
-judged. DR-10 and DR-11 passed on the top routed with the bank of runs/04
-(no router violation, 54 tracks of global-route overflow, all with free
-tracks; runs/07), but the top built with the final bank overflows again at
-the spine's north corners and does not route clean, so both stay partly.
+all-ones starts passed in the top sign-off runs (runs/08, runs/12), so DR-04
+has passed. DR-08 passed the bank floorplan check and routed with no router
+fault (runs/06). DR-09 passed the sign-off's ir check in the bank (runs/09)
+and on the top's first route (runs/08), whose power was 36.9 mW, but the top
+built with the final bank draws 598 mW (each bank 140.9 mW by its own run)
+and drops 6.6% on VDD and 6.1% on VSS (runs/12), so it stays partly. DR-10 and DR-11 passed on the top built with the
+final bank (runs/13): no router violation, no unrouted net, and no global
+route overflow after repair (one gcell in the spine uses 25 of its 26
+tracks).
 
 3. Findings
 ===========
@@ -121,12 +121,12 @@ The findings are listed in the following table.
 |         |           | M6 straps both run horizontally, so they | in a bank and 2.2% at the top.           |                              |          |
 |         |           | meet only by chance.                     |                                          |                              |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
-| DR-10   | serious   | The outer banks' far edges were the die  | An 8 um top-level channel lies outside   | top floorplan and routing    | partly   |
+| DR-10   | serious   | The outer banks' far edges were the die  | An 8 um top-level channel lies outside   | top floorplan and routing    | passed   |
 |         |           | edges, so the tie cells of their up_in   | each outer bank, and the die becomes     | with no unrouted net; pin    |          |
 |         |           | ports and the 163 west-edge ports had no | about 650 x 162.5 um.                    | sides in the floorplan check |          |
 |         |           | top-level area.                          |                                          | (CI)                         |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
-| DR-11   | minor     | About 277 wires turn at each spine       | The north and south channels are 11.25   | top global route, overflow   | partly   |
+| DR-11   | minor     | About 277 wires turn at each spine       | The north and south channels are 11.25   | top global route, overflow   | passed   |
 |         |           | corner of a 9 um channel, against about  | um, about 307 usable tracks on M4 and    | map at the corners           |          |
 |         |           | 245 usable horizontal tracks.            | M6.                                      |                              |          |
 +---------+-----------+------------------------------------------+------------------------------------------+------------------------------+----------+
