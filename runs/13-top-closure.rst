@@ -81,3 +81,9 @@ no longer pads ends that already meet.
 
 The placed picture (doc/images/wcb_top_place.png) shows the channel rows over
 the inner banks nearly empty, where the buffers stood before.
+
+The repair on extracted wires (``TOP_ROUTED_REPAIR=1``) was started on this
+layout for the two hold ends that the sign-off command reads 1.8 ps short
+(runs/12). Its first round resized 727 cells and inserted 564 buffers against
+the flow's slew estimate and 4 hold buffers; the run was stopped before its
+reroute ended, for lack of time, and the option stays off.
