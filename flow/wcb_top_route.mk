@@ -1,6 +1,6 @@
 # ============================================================================
 # wcb_top_route.mk
-# Routing, extraction and GDS of the top level
+# Routing, hold ECO, extraction and GDS of the top level
 # ============================================================================
 
 # Routing steps run on eight threads, pinned so that runs repeat.
@@ -9,6 +9,14 @@ TOP_ROUTE_THREADS ?= 8
 # 1 runs the repair on extracted wires after detailed routing.
 TOP_ROUTED_REPAIR ?= 0
 export TOP_ROUTED_REPAIR
+
+# Hold ECO after detailed routing: ends under the hold margin at the fast
+# corner get a delay cell if their setup slack at the slow corner exceeds
+# the room that the cell takes (all in ps).
+TOP_ECO_HOLD_MARGIN  ?= 6.0
+TOP_ECO_SETUP_MARGIN ?= 5.0
+TOP_ECO_SETUP_ROOM   ?= 40.0
+export TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
 
 .PHONY: top-route top-finish top-gds
 
@@ -26,17 +34,29 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_layout,flow/wcb_top/route.tcl,$(TOP_LOGS)/route.log)
 
 # ============================================================================
-# Detailed routing, fill, extraction and final reports
+# Detailed routing and fill
+# ============================================================================
+
+$(TOP)/detail.stamp: FORCE $(TOP)/route.odb
+	$(call content_stamp,$(TOP)/route.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/finish.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ROUTED_REPAIR))
+
+$(TOP)/detail.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/detail.odb: $(TOP)/detail.stamp
+	$(call run_layout,flow/wcb_top/finish.tcl,$(TOP_LOGS)/finish.log)
+
+# ============================================================================
+# Hold ECO, extraction and final reports
 # ============================================================================
 
 top-finish: $(TOP)/final.odb
 
-$(TOP)/final.stamp: FORCE $(TOP)/route.odb
-	$(call content_stamp,$(TOP)/route.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/finish.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ROUTED_REPAIR))
+$(TOP)/final.stamp: FORCE $(TOP)/detail.odb
+	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
 
 $(TOP)/final.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_layout,flow/wcb_top/finish.tcl,$(TOP_LOGS)/finish.log)
+	$(call run_layout,flow/wcb_top/eco.tcl,$(TOP_LOGS)/eco.log)
+	cat $(TOP)/reports/eco_hold.rpt
 
 # ============================================================================
 # Clock tree reports

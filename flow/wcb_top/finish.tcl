@@ -1,6 +1,6 @@
 # ============================================================================
 # finish.tcl
-# Top detailed routing, fill, extraction and final reports
+# Top detailed routing and fill
 # ============================================================================
 
 set stage_input route
@@ -75,45 +75,4 @@ check_placement -verbose
 # Save
 # ============================================================================
 
-# The database and DEF are written ahead of the final extraction, which
-# would otherwise drop the router's patches from them.
-save_stage $build final
-
-# ============================================================================
-# Extraction and final timing
-# ============================================================================
-
-# One SPEF a corner, each read for its own corner only, so that hold at the
-# fast corner is timed on the fast wires and not on the last file read.
-# Extraction refuses a layout with shorts; the report then falls back to
-# global-route estimates and says so.
-set extracted 1
-foreach corner $corners {
-  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    puts "finish: no extraction ($message), timing from global-route estimates"
-    estimate_parasitics -global_routing
-    set extracted 0
-    break
-  }
-  write_spef $build/final_$corner.spef
-}
-if {$extracted} {
-  foreach corner $corners {
-    read_spef -corner $corner $build/final_$corner.spef
-  }
-}
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-report_stage $build final
-
-report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} > $build/reports/final_setup_slow.rpt
-report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} > $build/reports/final_hold_fast.rpt
-
-# ============================================================================
-# Clock trees
-# ============================================================================
-
-source [file dirname [info script]]/../../scripts/clock_tree_report.tcl
-report_clock_trees $corners $build/reports/final_clock_tree.rpt
+save_stage $build detail

@@ -1,0 +1,244 @@
+# ============================================================================
+# eco.tcl
+# Top hold ECO on the routed design and final reports
+# ============================================================================
+
+set stage_input detail
+source [file dirname [info script]]/setup.tcl
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set rules $platform/rcx_patterns.rules
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# One SPEF a corner, each read for its own corner only, so that hold at the
+# fast corner is timed on the fast wires and not on the last file read.
+# Extraction refuses a layout with shorts; timing then falls back to
+# global-route estimates and says so. The SDC is read again on the new
+# wires, so the port budgets follow the extracted clock arrivals.
+proc annotate_corners {rules build} {
+  foreach corner $::corners {
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+      puts "eco: no extraction ($message), timing from global-route estimates"
+      estimate_parasitics -global_routing
+      return 0
+    }
+    write_spef $build/final_$corner.spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $build/final_$corner.spef
+  }
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  return 1
+}
+
+proc end_slack {pin path_delay corner} {
+  set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $pin]
+  if {![llength $paths]} {
+    return inf
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+set extracted [annotate_corners $rules $build]
+
+# ============================================================================
+# Hold ends under the margin
+# ============================================================================
+
+# The sign-off command reads the port input ends about 2.3 ps worse than
+# this extraction, so every end under 6 ps at the fast corner gets a delay
+# cell. An end whose setup slack at the slow corner is under the room that
+# a delay cell takes is left alone and reported.
+set hold_margin  [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
+set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 5.0]
+set setup_room   [flow_setting TOP_ECO_SETUP_ROOM 40.0]
+
+set ends {}
+set skipped {}
+if {$extracted} {
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    if {[$path check_role] ne "hold"} continue
+    set pin  [get_full_name [$path pin]]
+    set hold [sta::time_sta_ui [$path slack]]
+    set setup [end_slack $pin max slow]
+    if {[$path is_output_delay] || $setup < $setup_room} {
+      lappend skipped [list $pin $hold $setup]
+    } else {
+      lappend ends [list $pin $hold $setup]
+    }
+  }
+}
+puts "eco: [llength $ends] hold ends under $hold_margin ps to mend, [llength $skipped] left for setup or as ports"
+
+# ============================================================================
+# Delay cells
+# ============================================================================
+
+# Each end gets the smallest delay cell that lifts it over the margin
+# without taking setup under its own margin, judged with the new wires
+# still unrouted.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set mended  {}
+set touched {}
+set kept    [unbound_cells]
+set placed  {}
+
+if {[llength $ends]} {
+  remove_fillers
+  foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED"} {
+      lappend placed $instance
+    }
+  }
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+
+  foreach end $ends {
+    lassign $end pin hold setup
+    set net  [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                  -buffer_name eco_hold -net_name eco_hold]
+    set buffer_name [get_full_name $buffer]
+    set cell [lindex $hold_cells 0]
+    foreach larger [lrange $hold_cells 1 end] {
+      if {[end_slack $pin min fast] >= $hold_margin} break
+      replace_cell $buffer_name $larger
+      if {[end_slack $pin max slow] < $setup_margin} {
+        replace_cell $buffer_name $cell
+        break
+      }
+      set cell $larger
+    }
+    lappend mended [list $pin $hold $setup $buffer_name $cell]
+    lappend touched $net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  }
+
+  set_dont_use $hold_cells
+
+  # A delay cell takes the region of the flop that it drives. One that is
+  # left without a region joins the spine, so that the legalizer keeps it
+  # near its flop.
+  bind_to_spine $kept
+
+  # Cells that were there before stay where they are, so that only the new
+  # delay cells move and the routed wires of every other net still fit.
+  foreach instance $placed {
+    $instance setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach instance $placed {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # The report replaces that of the detail stage, since it holds the
+  # violations of the last route, which the layout-result check judges.
+  set iterations [flow_setting TOP_ROUTE_ITERATIONS 20]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $iterations \
+    -output_drc $build/reports/route_drc.rpt -verbose 1
+
+  # ==========================================================================
+  # Fill
+  # ==========================================================================
+
+  # Decaps first, then plain fillers, as in the detail stage
+  set fill_cells {}
+  foreach vt [flow_setting TOP_VT {R L}] {
+    foreach size {10 6 4 2 1} {
+      lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
+
+# ============================================================================
+# Save
+# ============================================================================
+
+# The database and DEF are written ahead of the final extraction, which
+# would otherwise drop the router's patches from them.
+save_stage $build final
+
+# ============================================================================
+# Extraction and final timing
+# ============================================================================
+
+if {[llength $mended]} {
+  set extracted [annotate_corners $rules $build]
+}
+report_stage $build final
+
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $build/reports/final_setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} > $build/reports/final_hold_fast.rpt
+
+# ============================================================================
+# Mended ends
+# ============================================================================
+
+set channel [open $build/reports/eco_hold.rpt w]
+puts $channel [format "hold margin %.1f ps at fast, setup margin %.1f ps at slow" $hold_margin $setup_margin]
+puts $channel [format "%-50s %-22s %9s %9s %9s %9s" end cell hold_was hold_now setup_was setup_now]
+foreach end $mended {
+  lassign $end pin hold setup buffer_name cell
+  set line [format "%-50s %-22s %9.2f %9.2f %9.2f %9.2f" $pin $cell $hold [end_slack $pin min fast] \
+              $setup [end_slack $pin max slow]]
+  puts $channel $line
+  puts "eco: $line"
+}
+foreach end $skipped {
+  lassign $end pin hold setup
+  set line [format "%-50s %-22s %9.2f %9s %9.2f %9s" $pin left $hold - $setup -]
+  puts $channel $line
+  puts "eco: $line"
+}
+close $channel
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+source [file dirname [info script]]/../../scripts/clock_tree_report.tcl
+report_clock_trees $corners $build/reports/final_clock_tree.rpt
+
+# ============================================================================
+# Result
+# ============================================================================
+
+# A failed ECO leaves its reports and netlist for the next try but no
+# database, since make would otherwise take the stage as built.
+set setup_worst [sta::worst_slack -max]
+set hold_worst  [sta::worst_slack -min]
+if {[llength $mended] && ($setup_worst < 0 || $hold_worst < 0)} {
+  file delete $build/final.odb
+  error [format "eco: setup %.2f ps, hold %.2f ps after %d delay cells" $setup_worst $hold_worst [llength $mended]]
+}
