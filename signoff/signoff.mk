@@ -57,6 +57,7 @@ signoff-top: signoff-bank top-gds
 	status=0; \
 	signoff run signoff/wcb_top.toml -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) --no-print-directory top-halo-check top-bump-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory top-ir-check top-ir-check-case || status=1; \
 	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift || status=1; \
 	exit $$status
