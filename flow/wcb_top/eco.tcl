@@ -57,13 +57,17 @@ set extracted [annotate_corners $rules $build]
 # Hold ends under the margin
 # ============================================================================
 
-# The sign-off command reads the port input ends about 2.3 ps worse than
-# this extraction, so every end under 6 ps at the fast corner gets a delay
-# cell. An end whose setup slack at the slow corner is under the room that
-# a delay cell takes is left alone and reported.
+# The sign-off command reads hold at the port input ends up to 4 ps worse
+# than this extraction does, so every end under 6 ps at the fast corner
+# gets a delay cell. An end whose setup slack at the slow corner is under
+# the room that a delay cell takes is left alone and reported.
 set hold_margin  [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
 set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 5.0]
 set setup_room   [flow_setting TOP_ECO_SETUP_ROOM 40.0]
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+puts [format "eco: before the ECO, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
 
 set ends {}
 set skipped {}
@@ -183,8 +187,9 @@ if {[llength $ends]} {
 # Save
 # ============================================================================
 
-# The database and DEF are written ahead of the final extraction, which
-# would otherwise drop the router's patches from them.
+# The database and DEF are written ahead of the final extraction. A stage
+# that mends no end saves after its first extraction, which leaves the DEF
+# unchanged byte for byte.
 save_stage $build final
 
 # ============================================================================
@@ -207,6 +212,8 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
 
 set channel [open $build/reports/eco_hold.rpt w]
 puts $channel [format "hold margin %.1f ps at fast, setup margin %.1f ps at slow" $hold_margin $setup_margin]
+puts $channel [format "worst setup %.2f ps before, %.2f ps after" $setup_before [sta::worst_slack -max]]
+puts $channel [format "worst hold  %.2f ps before, %.2f ps after" $hold_before [sta::worst_slack -min]]
 puts $channel [format "%-50s %-22s %9s %9s %9s %9s" end cell hold_was hold_now setup_was setup_now]
 foreach end $mended {
   lassign $end pin hold setup buffer_name cell
