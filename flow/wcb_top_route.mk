@@ -10,9 +10,10 @@ TOP_ROUTE_THREADS ?= 8
 TOP_ROUTED_REPAIR ?= 0
 export TOP_ROUTED_REPAIR
 
-# Hold ECO after detailed routing: ends under the hold margin at the fast
-# corner get a delay cell if their setup slack at the slow corner exceeds
-# the room that the cell takes (all in ps).
+# ECO after detailed routing: ends under the setup margin at the slow corner
+# are mended by sizing, then ends under the hold margin at the fast corner
+# get a delay cell if their setup slack at the slow corner exceeds the room
+# that the cell takes (all in ps).
 TOP_ECO_HOLD_MARGIN  ?= 6.0
 TOP_ECO_SETUP_MARGIN ?= 5.0
 TOP_ECO_SETUP_ROOM   ?= 40.0
@@ -45,18 +46,41 @@ $(TOP)/detail.odb: $(TOP)/detail.stamp
 	$(call run_layout,flow/wcb_top/finish.tcl,$(TOP_LOGS)/finish.log)
 
 # ============================================================================
-# Hold ECO, extraction and final reports
+# Setup and hold ECO, extraction and final reports
 # ============================================================================
 
 top-finish: $(TOP)/final.odb
 
 $(TOP)/final.stamp: FORCE $(TOP)/detail.odb
-	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
+	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
 
 $(TOP)/final.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_layout,flow/wcb_top/eco.tcl,$(TOP_LOGS)/eco.log)
-	cat $(TOP)/reports/eco_hold.rpt
+	cat $(TOP)/reports/eco_setup.rpt $(TOP)/reports/eco_hold.rpt
+
+.PHONY: top-eco-case
+
+# The ECO stage must stop when hold still misses at its end. The case's SDC
+# adds hold uncertainty, and its margin keeps the stage from mending any
+# end. It runs on a copy of the detail stage in a folder of its own and
+# must leave no final database there.
+TOP_ECO_CASE := $(TOP)/eco_case
+
+top-eco-case: $(TOP)/detail.odb
+	rm -rf $(TOP_ECO_CASE) && mkdir -p $(TOP_ECO_CASE)/reports
+	cp $(TOP)/detail.odb $(TOP_ECO_CASE)/detail.odb
+	expected=$$(sed -n 's/^# expect: //p' tests/cases/eco/hold_short.sdc); \
+	if LAYOUT_HOOKS=tools/layout_hooks.tcl TOP_BUILD=$(TOP_ECO_CASE) TOP_SDC=tests/cases/eco/hold_short.sdc \
+	   TOP_ECO_HOLD_MARGIN=-100 \
+	   $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit -log $(TOP_ECO_CASE)/eco.log \
+	   flow/wcb_top/eco.tcl > /dev/null 2>&1; then \
+	  echo "top-eco-case: accepted, expected a failure"; exit 1; \
+	fi; \
+	grep -F -- "$$expected" $(TOP_ECO_CASE)/eco.log | grep 'eco: setup' || \
+	  { echo "top-eco-case: failed without '$$expected'"; exit 1; }; \
+	test ! -f $(TOP_ECO_CASE)/final.odb
+	@echo "top-eco-case: rejected as expected"
 
 # ============================================================================
 # Clock tree reports

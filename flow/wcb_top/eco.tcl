@@ -1,11 +1,13 @@
 # ============================================================================
 # eco.tcl
-# Top hold ECO on the routed design and final reports
+# Top setup and hold ECO on the routed design
 # ============================================================================
 
 set stage_input detail
 source [file dirname [info script]]/setup.tcl
 
+# Setup repair by sizing alone, unless the hooks name it otherwise
+set resize_options {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -51,7 +53,114 @@ proc end_slack {pin path_delay corner} {
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
+# The unchanged cells stay where they are, so that only new and resized
+# cells move and the routed wires of every other net still fit.
+proc reroute_changes {unchanged nets build} {
+  foreach instance $unchanged {
+    $instance setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach instance $unchanged {
+    $instance setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # The report replaces that of the detail stage, since it holds the
+  # violations of the last route, which the layout-result check judges.
+  set iterations [flow_setting TOP_ROUTE_ITERATIONS 20]
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $iterations \
+    -output_drc $build/reports/route_drc.rpt -verbose 1
+}
+
 set extracted [annotate_corners $rules $build]
+
+set setup_before [sta::worst_slack -max]
+set hold_before  [sta::worst_slack -min]
+puts [format "eco: before the ECO, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Setup ends under the margin
+# ============================================================================
+
+set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 5.0]
+set late {}
+if {$extracted} {
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    if {[$path check_role] ne "setup"} continue
+    lappend late [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+  }
+}
+puts "eco: [llength $late] setup ends under $setup_margin ps to mend by sizing"
+
+# ============================================================================
+# Sizing
+# ============================================================================
+
+# Setup is mended by sizing alone, so that no net is split and only the
+# resized cells' nets are routed again. The delay cells keep their size,
+# since setup repair would otherwise trade away the hold they were put in
+# for, and the clock trees are left as they are.
+set resized {}
+
+if {[llength $late]} {
+  remove_fillers
+  set masters [dict create]
+  foreach instance [$block getInsts] {
+    dict set masters [$instance getName] [[$instance getMaster] getName]
+  }
+  global_route -start_incremental
+
+  set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
+  set_dont_touch $delay_cells
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$resize_options
+  unset_dont_touch $delay_cells
+
+  set unchanged {}
+  set nets {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    set cell [[$instance getMaster] getName]
+    if {[dict exists $masters $name]} {
+      set was [dict get $masters $name]
+    } else {
+      set was -
+    }
+    if {$was eq $cell} {
+      if {[$instance getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $instance
+      }
+      continue
+    }
+    lappend resized [list $name $was $cell]
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "eco: [llength $resized] cells resized for setup, [llength $delay_cells] delay cells kept"
+
+  if {[llength $resized]} {
+    reroute_changes $unchanged $nets $build
+    set extracted [annotate_corners $rules $build]
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+}
 
 # ============================================================================
 # Hold ends under the margin
@@ -61,14 +170,8 @@ set extracted [annotate_corners $rules $build]
 # than this extraction does, so every end under 6 ps at the fast corner
 # gets a delay cell. An end whose setup slack at the slow corner is under
 # the room that a delay cell takes is left alone and reported.
-set hold_margin  [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
-set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 5.0]
-set setup_room   [flow_setting TOP_ECO_SETUP_ROOM 40.0]
-
-set setup_before [sta::worst_slack -max]
-set hold_before  [sta::worst_slack -min]
-puts [format "eco: before the ECO, setup %.2f ps, hold %.2f ps" $setup_before $hold_before]
-
+set hold_margin [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
+set setup_room  [flow_setting TOP_ECO_SETUP_ROOM 40.0]
 set ends {}
 set skipped {}
 if {$extracted} {
@@ -94,15 +197,13 @@ puts "eco: [llength $ends] hold ends under $hold_margin ps to mend, [llength $sk
 # Each end gets the smallest delay cell that lifts it over the margin
 # without taking setup under its own margin, judged with the new wires
 # still unrouted.
-set block   [ord::get_db_block]
-set dbu     [$block getDbUnitsPerMicron]
 set mended  {}
 set touched {}
 set kept    [unbound_cells]
-set placed  {}
 
 if {[llength $ends]} {
   remove_fillers
+  set placed {}
   foreach instance [$block getInsts] {
     if {[$instance getPlacementStatus] eq "PLACED"} {
       lappend placed $instance
@@ -140,37 +241,15 @@ if {[llength $ends]} {
   # near its flop.
   bind_to_spine $kept
 
-  # Cells that were there before stay where they are, so that only the new
-  # delay cells move and the routed wires of every other net still fit.
-  foreach instance $placed {
-    $instance setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach instance $placed {
-    $instance setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  reroute_changes $placed $touched $build
+}
 
-  foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
+# ============================================================================
+# Fill
+# ============================================================================
 
-  # The report replaces that of the detail stage, since it holds the
-  # violations of the last route, which the layout-result check judges.
-  set iterations [flow_setting TOP_ROUTE_ITERATIONS 20]
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter $iterations \
-    -output_drc $build/reports/route_drc.rpt -verbose 1
-
-  # ==========================================================================
-  # Fill
-  # ==========================================================================
-
-  # Decaps first, then plain fillers, as in the detail stage
+# Decaps first, then plain fillers, as in the detail stage
+if {[llength $late] || [llength $ends]} {
   set fill_cells {}
   foreach vt [flow_setting TOP_VT {R L}] {
     foreach size {10 6 4 2 1} {
@@ -188,15 +267,15 @@ if {[llength $ends]} {
 # ============================================================================
 
 # The database and DEF are written ahead of the final extraction. A stage
-# that mends no end saves after its first extraction, which leaves the DEF
-# unchanged byte for byte.
+# that changes nothing saves after its first extraction, which leaves the
+# DEF unchanged byte for byte.
 save_stage $build final
 
 # ============================================================================
 # Extraction and final timing
 # ============================================================================
 
-if {[llength $mended]} {
+if {[llength $resized] || [llength $mended]} {
   set extracted [annotate_corners $rules $build]
 }
 report_stage $build final
@@ -209,6 +288,24 @@ report_checks -corner fast -path_delay min -group_path_count 20 -format full_clo
 # ============================================================================
 # Mended ends
 # ============================================================================
+
+set channel [open $build/reports/eco_setup.rpt w]
+puts $channel [format "setup margin %.1f ps at slow, %d ends under it, %d cells resized" $setup_margin \
+                 [llength $late] [llength $resized]]
+puts $channel [format "%-50s %9s %9s" end setup_was setup_now]
+foreach end $late {
+  lassign $end pin setup
+  set line [format "%-50s %9.2f %9.2f" $pin $setup [end_slack $pin max slow]]
+  puts $channel $line
+  puts "eco: $line"
+}
+puts $channel [format "%-50s %-22s %-22s" instance cell_was cell_now]
+foreach change $resized {
+  set line [format "%-50s %-22s %-22s" {*}$change]
+  puts $channel $line
+  puts "eco: $line"
+}
+close $channel
 
 set channel [open $build/reports/eco_hold.rpt w]
 puts $channel [format "hold margin %.1f ps at fast, setup margin %.1f ps at slow" $hold_margin $setup_margin]
@@ -245,7 +342,8 @@ report_clock_trees $corners $build/reports/final_clock_tree.rpt
 # database, since make would otherwise take the stage as built.
 set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
-if {[llength $mended] && ($setup_worst < 0 || $hold_worst < 0)} {
+if {$setup_worst < 0 || $hold_worst < 0} {
   file delete $build/final.odb
-  error [format "eco: setup %.2f ps, hold %.2f ps after %d delay cells" $setup_worst $hold_worst [llength $mended]]
+  error [format "eco: setup %.2f ps, hold %.2f ps after %d delay cells and %d resized cells" \
+           $setup_worst $hold_worst [llength $mended] [llength $resized]]
 }

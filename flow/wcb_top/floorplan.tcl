@@ -382,6 +382,7 @@ set riser_width   0.544
 set bar_height    1.6
 set feed_width    4.0
 set clearance     1.0
+set riser_gap     0.5
 
 set bar    [list [expr {[lindex $feed_x 0] - $feed_width / 2}] [expr {$feed_y - $bar_height / 2}] \
                  [expr {[lindex $feed_x 1] + $feed_width / 2}] [expr {$feed_y + $bar_height / 2}]]
@@ -405,8 +406,11 @@ set feed_blockages [list [block_layer M8 {*}[grown $bar $clearance]]]
 foreach feed $feeds {
   lappend feed_blockages [block_layer M9 {*}[grown $feed $clearance]]
 }
+# The risers stand between the core M7 straps. A full micron of clearance
+# took out the VSS straps beside them over the whole die height, and with
+# them the only way up from the sensor's VSS strap.
 foreach riser $risers {
-  lappend feed_blockages [block_layer M7 {*}[grown $riser $clearance]]
+  lappend feed_blockages [block_layer M7 {*}[grown $riser $riser_gap]]
 }
 
 # ----------------------------------------------------------------------------
@@ -457,6 +461,7 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name sensor -macro -instances u_tsense -grid_over_boundary -halo $sensor_halo
 add_pdn_stripe -grid sensor -layer M6 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 4.73 -nets {VDDA VSS}
 add_pdn_connect -grid sensor -layers {M5 M6}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
