@@ -44,14 +44,19 @@ placement cell counts, and sign-off static IR drop. Their results are recorded
 in the runs table. A finding is marked pending until its covering runs have
 passed, and partly where some of them have.
 
-The status column gives the state at commit c9fcdae. Every bench run passes
+The status column gives the state at commit 63a66e6. Every bench run passes
 at that commit, at both levels, and the gate-level runs from random and
 all-ones starts passed in the top sign-off runs (runs/08, runs/12), so DR-04
 has passed. DR-08 passed the bank floorplan check and routed with no router
 fault (runs/06). DR-09 passed the sign-off's ir check in the bank (runs/09)
-and on the top's first route (runs/08), whose power was 36.9 mW, but the top
-built with the final bank draws 598 mW (each bank 140.9 mW by its own run)
-and drops 6.6% on VDD and 6.1% on VSS (runs/12), so it stays partly. DR-10 and DR-11 passed on the top built with the
+and on the top's first route (runs/08), whose power was 36.9 mW. The top
+built with the final bank draws 598 mW (each bank 140.9 mW by its own run),
+and the sign-off's check reads 6.6% on VDD and 6.1% on VSS at the bank
+centres, because its solver draws each bank's current at one point of each
+pin strip. The project's own drop check, which draws that current from the
+V6 landings of the top's grid, reads 1.48% (VDD), 1.14% (VSS) and 1.31%
+(VDDA) on the top of runs/14, once the sensor's ground was joined to M7.
+DR-09 stays partly while the sign-off's check fails. DR-10 and DR-11 passed on the top built with the
 final bank (runs/13): no router violation, no unrouted net, and no global
 route overflow after repair (one gcell in the spine uses 25 of its 26
 tracks).

@@ -6,11 +6,12 @@ Each run that decided something is listed below with the stage it reached.
 Times are in ps at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner for hold, with 5% OCV and 22 ps setup uncertainty, as the flow's
 own reports give them after repair, or the sign-off command's for the rows
-at the stage signed. Placement figures use ideal clocks. The records are
+at the stages signed and checked. Placement figures use ideal clocks. The records are
 01-merge-width.rst, 02-top-placement.rst, 03-bank-route.rst,
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
 07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst, 10-top-timing-cause.rst,
-11-top-flat-timing.rst, 12-top-signoff.rst and 13-top-closure.rst.
+11-top-flat-timing.rst, 12-top-signoff.rst, 13-top-closure.rst,
+14-top-eco-supply.rst and 15-top-whole-signoff.rst.
 
 ===  =====  =============================  =========  =====  ========  ====  ========  =====  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC    Area (um2)
@@ -39,4 +40,8 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold  Ove
 13a  top    placement buffers bound        routed     -51.3  -1.67 ns  +8.4  2         0      --
 13b  top    hold first, missing ends only  routed     +11.9  0         +0.7  1         0      16,070
 13c  top    M9 3.8 um, CI of c9fcdae       routed     +11.1  0         +0.5  1         0      16,070
+14a  top    hold ECO after routing         routed     +11.1  0         +6.1  1         0      16,071
+14b  top    sensor ground tie, sizing ECO  routed     +5.1   0         +6.3  2         0      15,541
+14c  top    sign-off slack, power, ir      checks     +14.2  0         +5.9  --        --     15,541
+15   top    whole run after the hold ECO   signed     +11.2  0         +2.2  --        1,187  16,071
 ===  =====  =============================  =========  =====  ========  ====  ========  =====  ==========
