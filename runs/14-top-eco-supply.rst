@@ -186,3 +186,38 @@ the project's check standing in for it.
    top_ir: PASS VDD  1.48 % (10.3 mV) at u_bank3_ir_VDD_11 (632.5400, 88.9170), limit 2.20 %
    top_ir: PASS VSS  1.14 % (8.0 mV) at u_bank0_ir_VSS_272 (17.5400, 83.1330), limit 2.20 %
    top_ir: PASS VDDA 1.31 % (9.2 mV) at u_tsense (311.0880, 11.7960), limit 2.20 %
+
+4. Flat timing of the final top
+===============================
+
+The final top (section 3) was timed flat with ``make flat-timing``: its
+routed netlist and SPEF with the bank's routed netlist linked into the four
+instances and the bank's SPEF read below each, clocks propagated through
+both trees. The func runs at the fast and slow corners were made; the
+scan_shift runs were left out for the machine's memory, beside the whole
+sign-off run. The results are listed in the following table (ps).
+
+==========  =====  ========  ========  =======
+Mode        Check  Flat WNS  Flat TNS  Failing
+==========  =====  ========  ========  =======
+func        hold   +6.1      0         0
+FLAT_SLOW_ROW
+==========  =====  ========  ========  =======
+
+The worst hold paths across each bank's boundary at the fast corner are
+listed in the following table (ps). The outer banks have no path to or from
+the spine in func apart from ``rst_n``, whose hold is not timed.
+
+=======  ===========  ==========  ===========  ============
+Bank     Spine to     Bank to     Bank to      Bank to
+         bank         spine       bank, in     bank, out
+=======  ===========  ==========  ===========  ============
+u_bank0  none         none        80.5         48.0
+u_bank1  22.6         26.9        48.0         80.5
+u_bank2  37.0         15.9        50.7         71.1
+u_bank3  none         none        71.1         50.7
+=======  ===========  ==========  ===========  ============
+
+The clock reaches the banks' clock pins at 144.8 to 152.6 ps (early) and
+164.7 to 174.6 ps (late) at the fast corner. Flat hold (+6.1 ps) agrees with
+the flow's +6.3 ps and the sign-off's +5.9 ps through the bank's views.

@@ -9,7 +9,8 @@ runs/09 and its whole run's report were given beside it, and the run was
 made from a clean clone of that commit with nothing else built in it. Two
 earlier starts of this run were stopped by hand: the first found no bank
 report in its clone, so the banks counted with no power, and the second
-lost three checks to a full disk.
+lost three checks to a full disk. The run took 182 minutes and ended in
+SIGNOFF FAIL: 27 checks passed, drc failed and ir was open.
 
 The verdict of each check is listed in the following table.
 
@@ -41,6 +42,14 @@ gatesim      PASS      24 of 24
 mutants      PASS      2 of 2, survivors 23 (all) and 90, 100, 101 (control)
 drc          FAIL      3 of 5, ``M4.W.3`` (1,155 markers, listed) and
                        ``M4.S.2`` (32 markers, not listed when the run began)
+exceptions   PASS      3 of 3, 13 exceptions over 936 ends
+clocks       PASS      16 of 16, port skew 21.8 ps of 37.0 ps at SS, clock
+                       slew 26.0 ps of 60 ps, skew 44.0 ps
+constrained  PASS      19 of 19
+sdc          PASS      21 of 21
+levels       PASS      the bank's own run says PASS
+goals        PASS      2 of 2, 86.4 GB/s and 8 cycles
+record       N/A       15 figures written to runs/signoff.csv
 ===========  ========  ==========================================================
 
 The following report lines are taken from the run.
@@ -57,6 +66,10 @@ The following report lines are taken from the run.
            fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' at (544.02, 104.86) in wcb_top, (543.99, 104.86) in wcb_top, (544.02, 103.32) in wcb_top and 29 more; stock blocks have none
            fail rule/M4.W.3: 1155 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (186.86, 16.33) in wcb_top, ... [open: tool: ...]
            note: the deck ran on 221 of the die's 1105 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 10891 s
+   PASS  clocks       16 of 16 items passed, 10894 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL wcb_top (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Each finding led to a change or an open item:
 
@@ -72,6 +85,30 @@ Each finding led to a change or an open item:
   as open with these figures; its cause inside the bank is not settled.
 - ``M4.W.3`` was judged again, as a tool fault, and still fails over the
   bank arrays in the same way as in runs/12.
+- With the ``M4.S.2`` item listed, every failure of this run stands in the
+  open items, so the same run would end in SIGNOFF OPEN.
+- The timing audit of the constraints, which the run of runs/12 never
+  reached, passes on this layout, and so does levels.
 - The four surviving mutants are those that the CI trial of commit c2f7f0b
-  leaves as well. The bars are met, and the survivors are listed as a
-  weakness in the README.
+  leaves as well, and the bars are met. No test was added for them, for the
+  reasons below. A differential simulation of the RTL against copies with
+  each mutant, with random traffic, controller stalls and a core reset
+  every 100 to 1,500 cycles (400,000 cycles, four seeds), gave identical
+  port traces for 23, 90 and 101, and the top bench passes every run with
+  each of the four. Its harness was a scratch file and is not in the
+  repository.
+
+  - 23: with ``test_mode`` stuck at 0 at the inverter, the mux output is
+    the gated clock or the clock ANDed with ``test_mode``. The gated clock
+    is never high while the clock is low, so the output equals the RTL's in
+    both modes.
+  - 90 and 101: ``buffer_valid`` and ``touch_held`` reload from terms that
+    are 0 from the first reset edge, and a bank's reset spans at least two
+    edges (the interface's minimum is 32 cycles), so both registers equal
+    the RTL's after reset. The only effect is one tag array write during
+    reset into a way whose valid flag the reset clears.
+  - 100: ``own_idle`` only lets a deferred line write pass start. The pass
+    still sends only when a line write slot and an up credit are free, so
+    the mutant adds passes while the bank has no credit and can move a line
+    write a few cycles. The specification fixes no cycle timing under
+    controller back-pressure.

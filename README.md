@@ -26,13 +26,11 @@ sign-off's ir check fails at the top (6.6% against 2.2%) on its model of a
 hardened block, which draws each bank's 201 mA at one point of each of its
 pin strips. That is listed as a tool fault, and the project's own drop
 check, which draws the banks' current from the grid's landings on their
-pins, passes at 1.48% (VDD), 1.14% (VSS) and 1.31% (VDDA). A whole top sign-off
-run on the layout before the ground tie (commit c2bb7fb) had reported 23
-checks when these figures were written: 21 passed, ir was open as listed,
-and drc failed on 32 `M4.S.2` markers at a tag array's pins, which are now
-listed (runs/15). Its timing audit of the constraints (exceptions,
-constrained, sdc, clocks) and the levels, goals and record checks had not
-reported.
+pins, passes at 1.48% (VDD), 1.14% (VSS) and 1.31% (VDDA). The whole top sign-off
+run on the layout before the ground tie (commit c2bb7fb) ended in SIGNOFF
+FAIL with 27 checks passed, among them the timing audit of the
+constraints, clocks and levels: ir was open as listed, and drc failed on 32
+`M4.S.2` markers at a tag array's pins, which are now listed (runs/15).
 **RTL freeze: commit 523e5f2** (the last RTL change); later RTL changes need
 a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`. Figures come from the run named in each row; "CI" means
@@ -60,7 +58,7 @@ The targets of the specification and the measured results are listed below.
 | Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow after the ECO, +5.9 ps by sign-off | CI, runs/14 |
 | Router faults | none | bank 0, top 0 | CI |
 | Static IR drop | bank 0.8%, top 2.2% | bank 0.33% (VDD), 0.41% (VSS); top by the project's check 1.48% (VDD), 1.14% (VSS), 1.31% (VDDA) at 598 mW; the sign-off's check reads 6.64% and 6.13% on its bank model (listed as a tool fault) | runs/09, runs/14 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: early sign-off passes exceptions, constrained and sdc on the placed design; the whole run's timing audit had not reported | runs/09, CI, runs/15 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: clocks, exceptions, constrained and sdc pass (port skew 21.8 ps of 37.0 ps, clock slew 26.0 ps of 60 ps) on the layout before the ground tie; early sign-off passes on the final placement | runs/09, runs/15, CI |
 | Bank utilization | 62% | 65% after routing (floorplan check at placement passes) | runs/06 |
 | Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI |
 | Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
@@ -69,7 +67,7 @@ The targets of the specification and the measured results are listed below.
 | Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) | `make bank-scan-shift`, `make top-scan-shift`, CI |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 216,000 (four banks of 37,283 and the top's 67,221) at a merge width of 64 | runs/01, runs/06, runs/14 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top: whole run on the layout before the ground tie with ir open (listed) and drc failing on `M4.S.2` (now listed), timing audit not reported at this commit | runs/09, runs/15 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF FAIL on the layout before the ground tie, 27 checks passed, ir open (listed), drc failing on `M4.S.2` (listed since) and `M4.W.3` (listed) | runs/09, runs/15 |
 
 ## Known weaknesses
 
@@ -86,10 +84,10 @@ The targets of the specification and the measured results are listed below.
   to 4 ps worse than the flow's extraction, and the ECO stage's 6 ps margin
   leaves +5.9 ps at sign-off on the final layout (+2.2 ps on the layout
   before the ground tie).
-- No whole top sign-off run has completed. The run of runs/15 judges the
-  layout before the sensor's ground tie; the tie and the setup sizing moved
-  placement and routing, and on the final layout the sign-off command has
-  judged slack, power and ir (runs/14), besides the checks that CI runs.
+- The whole top sign-off run (runs/15) judges the layout before the
+  sensor's ground tie. The tie and the setup sizing moved placement and
+  routing, and on the final layout the sign-off command has judged slack,
+  power and ir (runs/14), besides the checks that CI runs.
 - The drc check at the top reports 32 `M4.S.2` markers (24 nm M4 gaps) at
   the signal pins of one tag array in two banks, on the pitch of the
   array's M4 supply strips, which its LEF places 24 nm from those pins. The
@@ -98,7 +96,11 @@ The targets of the specification and the measured results are listed below.
 - Four mutants survive at the top (23: `test_mode` at the sensor clock mux;
   90 and 101: a lost reset of `buffer_valid` in one bank and of
   `touch_held` in another; 100: a term of the chain's idle flag). The bars
-  are met, but these have no test yet.
+  are met, and no test was added: by the reasoning in runs/15, 23, 90 and
+  101 change no port behaviour, and 100 changes only the cycle timing of
+  line writes under controller back-pressure, which the specification
+  leaves free. A differential simulation that supports this is not in the
+  repository.
 - The drc check at the top reports `M4.W.3` on the M4 landings of the bank
   grid's vias over the bank's arrays, whose layout is empty in the GDS. The
   bank's own run, which takes the arrays' LEF pins, passes there; the top
