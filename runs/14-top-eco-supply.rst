@@ -201,7 +201,7 @@ sign-off run. The results are listed in the following table (ps).
 Mode        Check  Flat WNS  Flat TNS  Failing
 ==========  =====  ========  ========  =======
 func        hold   +6.1      0         0
-FLAT_SLOW_ROW
+func        setup  +5.4      0         0
 ==========  =====  ========  ========  =======
 
 The worst hold paths across each bank's boundary at the fast corner are
@@ -218,6 +218,25 @@ u_bank2  37.0         15.9        50.7         71.1
 u_bank3  none         none        71.1         50.7
 =======  ===========  ==========  ===========  ============
 
+The worst setup paths across each bank's boundary at the slow corner are
+listed in the following table (ps). Only ``rst_n`` enters the outer banks
+from the spine.
+
+=======  ===========  ==========  ===========  ============
+Bank     Spine to     Bank to     Bank to      Bank to
+         bank         spine       bank, in     bank, out
+=======  ===========  ==========  ===========  ============
+u_bank0  592.4        none        208.2        177.6
+u_bank1  135.5        16.9        177.6        208.2
+u_bank2  128.1        48.4        163.4        214.1
+u_bank3  27.9         none        214.1        163.4
+=======  ===========  ==========  ===========  ============
+
 The clock reaches the banks' clock pins at 144.8 to 152.6 ps (early) and
-164.7 to 174.6 ps (late) at the fast corner. Flat hold (+6.1 ps) agrees with
-the flow's +6.3 ps and the sign-off's +5.9 ps through the bank's views.
+164.7 to 174.6 ps (late) at the fast corner, and at 251.5 to 262.5 ps and
+288.4 to 299.2 ps at the slow corner. Flat hold (+6.1 ps) agrees with the
+flow's +6.3 ps and the sign-off's +5.9 ps through the bank's views, and flat
+setup (+5.4 ps) with the flow's +5.1 ps; the sign-off's +14.2 ps through
+the views leaves out the paths inside the banks. The worst path across a
+boundary is ``u_bank1``'s ``up_out_valid`` into the controller arbiter
+(+16.9 ps). The func sessions took 42 and 61 minutes.

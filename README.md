@@ -35,8 +35,8 @@ constraints, clocks and levels: ir was open as listed, and drc failed on 32
 a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`. Figures come from the run named in each row; "CI" means
 the clean-clone CI trial of commit c2f7f0b, in which all 24 steps passed in
-73 minutes. The later commits change the open items, the tools notes and the
-documents.
+73 minutes. The later commits change the open items, the tools notes, the
+run records and the documents.
 
 ## Targets and results
 
@@ -110,11 +110,12 @@ The targets of the specification and the measured results are listed below.
   registers, which the equivalence checker proves; the configuration lists
   the module as restructured, so that the check compares it by simulation.
   The cause of the disagreement has not been found.
-- Flat timing across both levels (runs/11) was made on the layout of runs/07,
-  not on the final top; runs on the final top were ended for memory beside
-  the whole sign-off run. In runs/11 the scan-shift removal of `rst_n` at
-  `u_bank0`'s reset synchronizer (-4.2 ps) was not seen by the bank's timing
-  view.
+- Flat timing of the final top (runs/14) was made in func only: hold +6.1
+  ps at FF and setup +5.4 ps at SS, with no failing end. The scan_shift
+  sessions were left out for memory. In runs/11, on an earlier layout, the
+  scan-shift removal of `rst_n` at `u_bank0`'s reset synchronizer (-4.2 ps)
+  was not seen by the bank's timing view, and that has not been timed flat
+  again.
 - The scan shift simulations cover shift only, not capture.
 - The spine is larger than planned, and the placed total is about 216,000
   cells against the planned 290,000.
