@@ -23,17 +23,17 @@ runs/13 (commit d89b47c, build of the committed scripts from that layout's
 route stage) it mended the ends listed in the following table, each with
 one ``HB1xp67`` (ps, flow extraction).
 
-=========================================  ===========  ==========  ===========  ==========
-End                                        Hold before  Hold after  Setup before Setup after
-=========================================  ===========  ==========  ===========  ==========
-``u_l2_port.port_mask[0]/D``               +0.46        +18.71      +142.13      +105.28
-``u_l2_port.port_mask[11]/D``              +0.85        +19.05      +138.96      +103.89
-``u_mc_arbiter.queue_data[1][6][349]/D``   +5.16        +17.78      +485.39      +449.38
-``u_l2_port.port_mask[5]/D``               +5.22        +24.76      +138.26      +99.71
-``u_mc_arbiter.queue_data[1][6][341]/D``   +5.51        +18.48      +482.29      +445.55
-``u_mc_response.l2_rsp_data[482]/SI``      +5.51        +20.81      +554.70      +519.73
-``u_hold_buffer.held_data[5][306]/SI``     +5.90        +20.18      +592.70      +558.20
-=========================================  ===========  ==========  ===========  ==========
+=========================================  ===========  ==========  ============  ===========
+End                                        Hold before  Hold after  Setup before  Setup after
+=========================================  ===========  ==========  ============  ===========
+``u_l2_port.port_mask[0]/D``               +0.46        +18.71      +142.13       +105.28
+``u_l2_port.port_mask[11]/D``              +0.85        +19.05      +138.96       +103.89
+``u_mc_arbiter.queue_data[1][6][349]/D``   +5.16        +17.78      +485.39       +449.38
+``u_l2_port.port_mask[5]/D``               +5.22        +24.76      +138.26       +99.71
+``u_mc_arbiter.queue_data[1][6][341]/D``   +5.51        +18.48      +482.29       +445.55
+``u_mc_response.l2_rsp_data[482]/SI``      +5.51        +20.81      +554.70       +519.73
+``u_hold_buffer.held_data[5][306]/SI``     +5.90        +20.18      +592.70       +558.20
+=========================================  ===========  ==========  ============  ===========
 
 The incremental route left 3 violations after its first iteration and none
 after the second. The detail stage's route is the one of runs/13 (its DEF
