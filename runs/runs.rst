@@ -11,37 +11,41 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
 07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst, 10-top-timing-cause.rst,
 11-top-flat-timing.rst, 12-top-signoff.rst, 13-top-closure.rst,
-14-top-eco-supply.rst and 15-top-whole-signoff.rst.
+14-top-eco-supply.rst, 15-top-whole-signoff.rst and 16-top-final-signoff.rst.
 
-===  =====  =============================  =========  =====  ========  ====  ========  =====  ==========
-Run  Level  What changed                   Stage      WNS    TNS       Hold  Overflow  DRC    Area (um2)
-===  =====  =============================  =========  =====  ========  ====  ========  =====  ==========
-01   bank   merge width 64                 placement  +29.8  0         -0.0  --        --     6,367
-01   bank   merge width 32                 placement  +5.2   0         -4.1  --        --     6,940
-01   bank   merge width 16                 placement  +9.6   0         -0.4  --        --     6,745
-02a  top    format ahead of port register  placement  -144   -111 ns   +6    --        --     --
-02b  top    raw L2 request registered      placement  -62    -17.8 ns  +6.9  --        --     13,585
-02c  top    up queue stage, skid entry     placement  -78.1  -0.26 ns  +6.7  --        --     14,082
-02d  top    CI run, commit b5b43db         placement  -81.7  -4.42 ns  +9.6  --        --     14,119
-03   bank   CI run, commit b5b43db         placement  +17.5  0         +1.6  --        --     6,367
-03   bank   CI run, commit b5b43db         routed     +6.1   0         +6.0  --        0      6,912
-04a  top    bank views at 5 fF (b8b1bc9)   placement  -81.7  -4.42 ns  +9.6  --        --     --
-04d  top    17 fF, buffers at pins, strip  placement  +29.3  0         +5.4  --        --     14,120
-05   bank   first whole run (b5b43db)      signed     +6.5   0         +4.1  --        0      6,912
-06   bank   port paths, grid (e160348)     routed     +9.5   0         +6.7  --        0      6,995
-07a  top    routed, bank of run 04         routed     +19.3  0         +1.3  54        0      --
-07b  top    final bank (1ea7dcb)           global rt  -84.5  -5.0 ns   +1.5  140       --     16,094
-07c  top    final bank, CI of 461a570      routed     -93.2  -3.47 ns  +8.6  --        159    16,094
-08   top    first whole run, 1st route     signed     -18.0  -70 ps    --    983       9809   16,421
-09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4  --        0      6,995
-10   top    scan chains in leaf order      global rt  -80.3  -7.67 ns  +4.0  4,778     --     15,578
-11   top    flat timing, routed top        flat       -103   -0.33 ns  -3.2  --        --     --
-12   top    whole run, layout of 07c       stopped    -70.2  -0.81 ns  -4.3  --        --     16,094
-13a  top    placement buffers bound        routed     -51.3  -1.67 ns  +8.4  2         0      --
-13b  top    hold first, missing ends only  routed     +11.9  0         +0.7  1         0      16,070
-13c  top    M9 3.8 um, CI of c9fcdae       routed     +11.1  0         +0.5  1         0      16,070
-14a  top    hold ECO after routing         routed     +11.1  0         +6.1  1         0      16,071
-14b  top    sensor ground tie, sizing ECO  routed     +5.1   0         +6.3  2         0      15,541
-14c  top    sign-off slack, power, ir      checks     +14.2  0         +5.9  --        --     15,541
-15   top    whole run after the hold ECO   signed     +11.2  0         +2.2  --        1,187  16,071
-===  =====  =============================  =========  =====  ========  ====  ========  =====  ==========
+===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
+Run  Level  What changed                   Stage      WNS    TNS       Hold   Overflow  DRC    Area (um2)
+===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
+01   bank   merge width 64                 placement  +29.8  0         -0.0   --        --     6,367
+01   bank   merge width 32                 placement  +5.2   0         -4.1   --        --     6,940
+01   bank   merge width 16                 placement  +9.6   0         -0.4   --        --     6,745
+02a  top    format ahead of port register  placement  -144   -111 ns   +6     --        --     --
+02b  top    raw L2 request registered      placement  -62    -17.8 ns  +6.9   --        --     13,585
+02c  top    up queue stage, skid entry     placement  -78.1  -0.26 ns  +6.7   --        --     14,082
+02d  top    CI run, commit b5b43db         placement  -81.7  -4.42 ns  +9.6   --        --     14,119
+03   bank   CI run, commit b5b43db         placement  +17.5  0         +1.6   --        --     6,367
+03   bank   CI run, commit b5b43db         routed     +6.1   0         +6.0   --        0      6,912
+04a  top    bank views at 5 fF (b8b1bc9)   placement  -81.7  -4.42 ns  +9.6   --        --     --
+04d  top    17 fF, buffers at pins, strip  placement  +29.3  0         +5.4   --        --     14,120
+05   bank   first whole run (b5b43db)      signed     +6.5   0         +4.1   --        0      6,912
+06   bank   port paths, grid (e160348)     routed     +9.5   0         +6.7   --        0      6,995
+07a  top    routed, bank of run 04         routed     +19.3  0         +1.3   54        0      --
+07b  top    final bank (1ea7dcb)           global rt  -84.5  -5.0 ns   +1.5   140       --     16,094
+07c  top    final bank, CI of 461a570      routed     -93.2  -3.47 ns  +8.6   --        159    16,094
+08   top    first whole run, 1st route     signed     -18.0  -70 ps    --     983       9809   16,421
+09   bank   final bank, whole sign-off     signed     +11.9  0         +6.4   --        0      6,995
+10   top    scan chains in leaf order      global rt  -80.3  -7.67 ns  +4.0   4,778     --     15,578
+11   top    flat timing, routed top        flat       -103   -0.33 ns  -3.2   --        --     --
+12   top    whole run, layout of 07c       stopped    -70.2  -0.81 ns  -4.3   --        --     16,094
+13a  top    placement buffers bound        routed     -51.3  -1.67 ns  +8.4   2         0      --
+13b  top    hold first, missing ends only  routed     +11.9  0         +0.7   1         0      16,070
+13c  top    M9 3.8 um, CI of c9fcdae       routed     +11.1  0         +0.5   1         0      16,070
+14a  top    hold ECO after routing         routed     +11.1  0         +6.1   1         0      16,071
+14b  top    sensor ground tie, sizing ECO  routed     +5.1   0         +6.3   2         0      15,541
+14c  top    sign-off slack, power, ir      checks     +14.2  0         +5.9   --        --     15,541
+15   top    whole run after the hold ECO   signed     +11.2  0         +2.2   --        1,187  16,071
+16a  top    whole run on the final layout  signed     +14.2  0         +5.9   --        1,187  15,541
+16b  bank   array grid of three pairs      routed     +6.2   0         +5.2   --        0      7,012
+16c  top    on the bank of 16b             routed     +6.4   0         +5.5   --        262    16,053
+16d  top    flat timing, scan shift        flat       +1221  0         -10.2  --        --     --
+===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========

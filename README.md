@@ -27,16 +27,19 @@ hardened block, which draws each bank's 201 mA at one point of each of its
 pin strips. That is listed as a tool fault, and the project's own drop
 check, which draws the banks' current from the grid's landings on their
 pins, passes at 1.48% (VDD), 1.14% (VSS) and 1.31% (VDDA). The whole top sign-off
-run on the layout before the ground tie (commit c2bb7fb) ended in SIGNOFF
-FAIL with 27 checks passed, among them the timing audit of the
-constraints, clocks and levels: ir was open as listed, and drc failed on 32
-`M4.S.2` markers at a tag array's pins, which are now listed (runs/15).
+run on this final layout ended in **SIGNOFF OPEN** (runs/16): every check but ir
+and drc passed, among them slack, clocks, the timing audit of the
+constraints and levels, and ir and drc fail only on listed items. The drc
+item `M4.S.2` comes from a fourth M5 strap that the bank grid lays across
+each tag array's pin edge. A grid of three pairs removes it, but the top
+built on that bank did not route clean, so the change is not applied.
 **RTL freeze: commit 523e5f2** (the last RTL change); later RTL changes need
 a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`. Figures come from the run named in each row; "CI" means
 the clean-clone CI trial of commit c2f7f0b, in which all 24 steps passed in
-73 minutes. The later commits change the open items, the tools notes, the
-run records and the documents.
+73 minutes, and whose routed top is the final layout. The later commits
+change the open items, the sign-off configuration's reasons, the tools
+notes, the run records and the documents.
 
 ## Targets and results
 
@@ -47,7 +50,7 @@ The targets of the specification and the measured results are listed below.
 | Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, CI |
 | Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, CI |
 | Bench runs on RTL | all 12 pass | 12 of 12 at both levels | CI |
-| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 on the layout of runs/14 (hold ECO) | runs/15 |
+| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 on the final layout | runs/16 |
 | Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | CI |
 | Mutants | 26 of 30, and 14 of 20 in control | top 29 / 17, bank 28 / 18 | CI |
 | Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
@@ -58,7 +61,7 @@ The targets of the specification and the measured results are listed below.
 | Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow after the ECO, +5.9 ps by sign-off | CI, runs/14 |
 | Router faults | none | bank 0, top 0 | CI |
 | Static IR drop | bank 0.8%, top 2.2% | bank 0.33% (VDD), 0.41% (VSS); top by the project's check 1.48% (VDD), 1.14% (VSS), 1.31% (VDDA) at 598 mW; the sign-off's check reads 6.64% and 6.13% on its bank model (listed as a tool fault) | runs/09, runs/14 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: clocks, exceptions, constrained and sdc pass (port skew 21.8 ps of 37.0 ps, clock slew 26.0 ps of 60 ps) on the layout before the ground tie; early sign-off passes on the final placement | runs/09, runs/15, CI |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: clocks, exceptions, constrained and sdc pass (port skew 22.4 ps of 37.0 ps, clock slew 33.7 ps of 60 ps) on the final layout; early sign-off passes on the final placement | runs/09, runs/16, CI |
 | Bank utilization | 62% | 65% after routing (floorplan check at placement passes) | runs/06 |
 | Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI |
 | Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
@@ -67,7 +70,7 @@ The targets of the specification and the measured results are listed below.
 | Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) | `make bank-scan-shift`, `make top-scan-shift`, CI |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
 | Size | about 290,000 placed cells | about 216,000 (four banks of 37,283 and the top's 67,221) at a merge width of 64 | runs/01, runs/06, runs/14 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF FAIL on the layout before the ground tie, 27 checks passed, ir open (listed), drc failing on `M4.S.2` (listed since) and `M4.W.3` (listed) | runs/09, runs/15 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF OPEN on the final layout, 27 checks passed, ir and drc failing only on listed items (`M4.W.3` and ir as tool faults, `M4.S.2` open) | runs/09, runs/16 |
 
 ## Known weaknesses
 
@@ -84,15 +87,14 @@ The targets of the specification and the measured results are listed below.
   to 4 ps worse than the flow's extraction, and the ECO stage's 6 ps margin
   leaves +5.9 ps at sign-off on the final layout (+2.2 ps on the layout
   before the ground tie).
-- The whole top sign-off run (runs/15) judges the layout before the
-  sensor's ground tie. The tie and the setup sizing moved placement and
-  routing, and on the final layout the sign-off command has judged slack,
-  power and ir (runs/14), besides the checks that CI runs.
 - The drc check at the top reports 32 `M4.S.2` markers (24 nm M4 gaps) at
-  the signal pins of one tag array in two banks, on the pitch of the
-  array's M4 supply strips, which its LEF places 24 nm from those pins. The
-  bank's own drc runs did not report the rule in their sampled windows, and
-  the cause inside the bank is not settled (listed).
+  the pin column of one tag array in two banks. The bank grid repeats its
+  M5 strap pairs over each tag array to the array's edge, so a fourth strap
+  crosses the pin column, and its M4 landings end 24 nm from the bank's
+  wires on the pins. The bank's own run takes the arrays' LEF there and
+  reports nothing. A grid of three pairs closes the bank, but the top built
+  on it left 262 router violations in the spine (runs/16), so the layout
+  keeps the fourth strap (listed).
 - Four mutants survive at the top (23: `test_mode` at the sensor clock mux;
   90 and 101: a lost reset of `buffer_valid` in one bank and of
   `touch_held` in another; 100: a term of the chain's idle flag). The bars
@@ -107,15 +109,21 @@ The targets of the specification and the measured results are listed below.
   run takes LEF pins only for black boxes placed at the top (listed as a
   tool fault).
 - The rtl check's proof fails on `u_mc_arbiter`'s request payload and skid
-  registers, which the equivalence checker proves; the configuration lists
-  the module as restructured, so that the check compares it by simulation.
-  The cause of the disagreement has not been found.
-- Flat timing of the final top (runs/14) was made in func only: hold +6.1
-  ps at FF and setup +5.4 ps at SS, with no failing end. The scan_shift
-  sessions were left out for memory. In runs/11, on an earlier layout, the
-  scan-shift removal of `rst_n` at `u_bank0`'s reset synchronizer (-4.2 ps)
-  was not seen by the bank's timing view, and that has not been timed flat
-  again.
+  registers, which the equivalence checker proves. The proof pairs flops by
+  name, and its RTL reader numbers the inner index of the 1-bit arrays
+  `queue_hop`, `queue_error` and `empty_copy` from the other end, so each
+  of their flops is compared with its mirror element (runs/16). The
+  configuration lists the module as restructured, so that the check
+  compares it by simulation. Why the check also leaves four vector
+  registers without bit pairs is not known.
+- Flat timing of the final top meets setup and hold in func (runs/14) and
+  setup in scan_shift, but misses hold in scan_shift by 10.2 ps at one end
+  (runs/16): the removal check of `rst_n` at the first stage of
+  `u_bank0`'s reset synchronizer. The top's constraints time `rst_n` as an
+  ordinary input in scan shift, the bank's constraints give it no hold
+  requirement, and the bank's timing views carry no hold arc on it, so
+  neither the sign-off's slack check nor the top's hold repair sees the
+  end. `make signoff` fails on it.
 - The scan shift simulations cover shift only, not capture.
 - The spine is larger than planned, and the placed total is about 216,000
   cells against the planned 290,000.
