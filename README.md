@@ -36,10 +36,10 @@ built on that bank did not route clean, so the change is not applied.
 **RTL freeze: commit 523e5f2** (the last RTL change); later RTL changes need
 a reason from a report, a review or a failing test. Open items stand in
 `signoff/pending`. Figures come from the run named in each row; "CI" means
-the clean-clone CI trial of commit c2f7f0b, in which all 24 steps passed in
-73 minutes, and whose routed top is the final layout. The later commits
-change the open items, the sign-off configuration's reasons, the tools
-notes, the run records and the documents.
+the clean-clone CI trial of commit 818ba41, in which all 24 steps passed in
+75 minutes, and whose routed bank and top are byte-identical in their DEF
+to the final layouts judged in runs/09 and runs/16. The later commits
+change only the documents.
 
 ## Targets and results
 
