@@ -27,3 +27,11 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Bank outline at 62% utilization, set at RTL freeze: the placed cells,
+# taps and arrays (61.7% of the 16,164 um2 core at placement) over 0.62
+# give a 16,086 um2 core and a 16,640 um2 die with its 1.08 um margins;
+# the width's rounding to the arrays' pin grid adds under 1%
+[[goal]]
+figure = "die_area_um2"
+max = 16800

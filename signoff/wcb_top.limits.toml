@@ -84,3 +84,11 @@ min = 86.4
 [[goal]]
 figure = "bench_load_pass_cycles"
 max = 8
+
+# Top outline, set at RTL freeze: four banks at the 62% outline (116.7 x
+# 142.6 um), six 8 um channels, the top level's own cells (15,541 um2) at
+# 62% over the die height, and 11.25 um channels north and south, which is
+# about 667 x 165 um
+[[goal]]
+figure = "die_area_um2"
+max = 110100
