@@ -280,7 +280,10 @@ add_pdn_connect -grid bank_grid -layers {M5 M6}
 # pin edge, and join every M4 bar and M6 strap that they cross. The tag
 # arrays draw twice the current density of the register files, so their
 # pairs stand closer. The core straps keep only 1 um from an array, not the
-# row halo, so the pairs that close the rows stay.
+# row halo, so the pairs that close the rows stay. The count is given,
+# because the grid otherwise repeats the pairs to the array's edge and lays
+# a fourth across the tag array's pin column, where its M4 landings end
+# 24 nm from the wires on the pins (M4.S.2).
 set array_strap_width   0.408
 set array_strap_spacing 0.192
 set array_pair_width    [expr {2 * $array_strap_width + $array_strap_spacing}]
@@ -292,7 +295,7 @@ foreach {grid master pitch} [list regfile_grid $regfile 2.4 tag_grid $tagram 1.6
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells [$master getName] \
     -halo [list $grid_halo_x $row_halo_y $grid_halo_x $row_halo_y]
   add_pdn_stripe -grid $grid -layer M5 -width $array_strap_width \
-    -spacing $array_strap_spacing -pitch $pitch -offset $offset
+    -spacing $array_strap_spacing -pitch $pitch -offset $offset -number_of_straps 3
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
