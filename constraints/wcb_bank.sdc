@@ -151,4 +151,11 @@ if {$mode eq "func"} {
 set_max_delay $reset_max_delay -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer absorbs the release, so rst_n has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
+# In scan shift test_mode makes the bypass select rst_n, so the
+# synchronizer's output is unused and only its own release is exempt.
+if {$mode eq "func"} {
+  set_false_path -hold -from [get_ports rst_n]
+} else {
+  set_false_path -hold -from [get_ports rst_n] \
+    -to [get_pins u_sync_reset.sync_stage*/RESETN]
+}

@@ -190,6 +190,16 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 }
 
+# In scan shift test_mode makes each bank's reset bypass select rst_n, so
+# the bank's synchronizer drives nothing and the removal check at its
+# stages is exempt. Its pins are seen only when the banks are timed flat.
+if {$mode eq "scan_shift"} {
+  set bank_sync_resets [get_pins -quiet u_bank*/u_sync_reset.sync_stage*/RESETN]
+  if {[llength $bank_sync_resets] > 0} {
+    set_false_path -hold -from [get_ports rst_n] -to $bank_sync_resets
+  }
+}
+
 # ============================================================================
 # Register port crossings
 # ============================================================================
