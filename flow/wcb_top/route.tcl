@@ -7,6 +7,8 @@ set stage_input clock
 source [file dirname [info script]]/setup.tcl
 
 set hold_repair_options {}
+set resize_options {}
+set few_cell_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -42,9 +44,13 @@ set_propagated_clock [all_clocks]
 # the spine rows could take. Hold repair mends only the ends that miss: on
 # all ends below the margin it padded the port inputs of the clock stage
 # again, 8,535 buffers for 88 missing ends, and cost them their setup.
+# Setup repair sizes cells first and then mends what is left a few cells at
+# a time. In one pass, 15 ends left after sizing drew 3,807 buffers, which
+# crowded the spine centre past what the router could clear.
 set routed_cells [unbound_cells]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$resize_options
+repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$few_cell_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 set_dont_use $hold_cells
