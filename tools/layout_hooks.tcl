@@ -11,6 +11,10 @@ set clock_tree_options {-max_skew 30}
 # swaps the hold repair's surplus delay cells on port paths for smaller ones.
 set resize_options {-sequence size}
 
+# Setup repair at global routing that changes a few cells at a time, each
+# timed, for the ends that sizing leaves.
+set few_cell_options {-few_cells}
+
 # Hold repair at global routing that leaves the ends which already meet.
 set hold_repair_options {-hold_missed_only}
 
