@@ -243,3 +243,60 @@ flat-timing-case:
 	  || status=$$?; \
 	echo "$$status" > $(FLAT_TIMING)/cases/$(FLAT_CASE)/status; \
 	exit $$status
+
+# ============================================================================
+# ECO margins
+# ============================================================================
+
+# Every end's slack as the top ECO times it, one corner a session, set
+# against the sign-off command's own table of the same layout. The sign-off
+# run must be one of the final layout in $(TOP).
+ECO_MARGIN         ?= build/eco_margin
+ECO_MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/wcb_top
+ECO_MARGIN_LIMIT   ?= 20
+ECO_MARGIN_RUNS    := func_slow func_fast scan_shift_slow scan_shift_fast
+ECO_MARGIN_CASES   := tests/cases/eco_margin
+
+# $(call eco_margin_compare,FLOW,SIGNOFF,MODE,CHECK,ENDS)
+eco_margin_compare = python3 scripts/slack_difference.py --flow $(1) --signoff $(2) \
+	--mode $(3) --check $(4) --limit $(ECO_MARGIN_LIMIT) $(if $(5),--ends $(5))
+
+.PHONY: eco-margin eco-margin-cases
+
+eco-margin: $(ECO_MARGIN_RUNS:%=$(ECO_MARGIN)/%.tsv)
+	status=0; \
+	for run in $(ECO_MARGIN_RUNS); do \
+	  mode=$${run%_*}; corner=$${run##*_}; \
+	  case $$corner in slow) code=SS; check=setup ;; *) code=FF; check=hold ;; esac; \
+	  $(call eco_margin_compare,$(ECO_MARGIN)/$$run.tsv,$(ECO_MARGIN_SIGNOFF)/timing/$$mode/$$code/sta.tsv,$$mode,$$check,$(ECO_MARGIN)/$${run}_ends.tsv) \
+	    || status=1; \
+	done > $(ECO_MARGIN)/summary.txt; \
+	cat $(ECO_MARGIN)/summary.txt; \
+	exit $$status
+
+# A run is named MODE_CORNER; setup is read at the slow corner and hold at
+# the fast one.
+$(ECO_MARGIN)/%.tsv: private TOOL_THREADS := 1
+$(ECO_MARGIN)/%.tsv: FORCE
+	export SIGNOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	  TOP_CORNERS=$(lastword $(subst _, ,$*)) ECO_SLACK_OUTPUT=$@.part \
+	  ECO_SLACK_CHECKS=$(lastword $(subst _, ,$*)):$(if $(filter %_slow,$*),max,min); \
+	$(call run_layout,scripts/eco_slack.tcl,$(ECO_MARGIN)/logs/$*.log)
+	mv $@.part $@
+
+# The comparison must fail on an end that the sign-off's table lacks, on a
+# slack that is not a number and on an end under the limit that the flow's
+# listing lacks, and pass on the same ends in full.
+eco-margin-cases:
+	$(call eco_margin_compare,$(ECO_MARGIN_CASES)/flow.tsv,$(ECO_MARGIN_CASES)/signoff.tsv,func,hold,)
+	@for case in missing_end:'not in the sign-off' garbled:'is not a number' flow_short:'absent in the flow'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  flow=$(ECO_MARGIN_CASES)/flow.tsv; signoff=$(ECO_MARGIN_CASES)/signoff.tsv; \
+	  case $$name in flow_short) flow=$(ECO_MARGIN_CASES)/$$name.tsv ;; *) signoff=$(ECO_MARGIN_CASES)/$$name.tsv ;; esac; \
+	  if output=$$($(call eco_margin_compare,$$flow,$$signoff,func,hold,)); then \
+	    echo "$$name: accepted, expected a failure"; exit 1; \
+	  fi; \
+	  echo "$$output"; \
+	  echo "$$output" | grep -qF "$$expected" || { echo "$$name: failed without '$$expected'"; exit 1; }; \
+	  echo "$$name: failed ($$expected)"; \
+	done
