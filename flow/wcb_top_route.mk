@@ -15,7 +15,7 @@ export TOP_ROUTED_REPAIR
 # get a delay cell if their setup slack at the slow corner exceeds the room
 # that the cell takes (all in ps).
 TOP_ECO_HOLD_MARGIN  ?= 6.0
-TOP_ECO_SETUP_MARGIN ?= 5.0
+TOP_ECO_SETUP_MARGIN ?= 3.7
 TOP_ECO_SETUP_ROOM   ?= 40.0
 export TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
 

@@ -94,7 +94,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # Setup ends under the margin
 # ============================================================================
 
-set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 5.0]
+# Sign-off read setup at the slow corner up to 2.44 ps worse than this
+# extraction. The margin adds 1.2 ps for ends with more slack, whose
+# difference grows, and is rounded up.
+set setup_margin [flow_setting TOP_ECO_SETUP_MARGIN 3.7]
 set late {}
 if {$extracted} {
   foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
@@ -166,10 +169,11 @@ if {[llength $late]} {
 # Hold ends under the margin
 # ============================================================================
 
-# The sign-off command reads hold at the port input ends up to 4 ps worse
-# than this extraction does, so every end under 6 ps at the fast corner
-# gets a delay cell. An end whose setup slack at the slow corner is under
-# the room that a delay cell takes is left alone and reported.
+# Sign-off read hold at the fast corner up to 4.76 ps worse than this
+# extraction. The margin adds 1.2 ps for ends with more slack, whose
+# difference grows, and is rounded up. An end whose setup slack at the slow
+# corner is under the room that a delay cell takes is left alone and
+# reported.
 set hold_margin [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
 set setup_room  [flow_setting TOP_ECO_SETUP_ROOM 40.0]
 set ends {}
