@@ -20,11 +20,14 @@ set_propagated_clock [all_clocks]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Another SPEF, such as sign-off's own, can stand in for the stage's files
-# to time the same layout on other wires. % stands for the corner.
-set spef_pattern [flow_setting ECO_SLACK_SPEF $build/final_%.spef]
+# Other wires of the same layout, such as sign-off's own SPEF, can stand in
+# for the stage's files, given as pairs of corner and file.
+set spef_files [flow_setting ECO_SLACK_SPEF {}]
 foreach corner $corners {
-  set spef [string map [list % $corner] $spef_pattern]
+  set spef $build/final_$corner.spef
+  if {[dict exists $spef_files $corner]} {
+    set spef [dict get $spef_files $corner]
+  }
   if {![file readable $spef]} {
     error "eco_slack: cannot read $spef"
   }

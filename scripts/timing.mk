@@ -257,6 +257,12 @@ ECO_MARGIN_LIMIT   ?= 20
 ECO_MARGIN_RUNS    := func_slow func_fast scan_shift_slow scan_shift_fast
 ECO_MARGIN_CASES   := tests/cases/eco_margin
 
+# ECO_MARGIN_WIRES = signoff times the flow's sessions on the sign-off's own
+# SPEF of the layout, which leaves the part of the difference that is not
+# in the wires.
+ECO_MARGIN_WIRES   ?= flow
+eco_margin_spef     = $(if $(filter signoff,$(ECO_MARGIN_WIRES)),ECO_SLACK_SPEF="slow $(ECO_MARGIN_SIGNOFF)/parasitics/SS.spef fast $(ECO_MARGIN_SIGNOFF)/parasitics/FF.spef")
+
 # $(call eco_margin_compare,FLOW,SIGNOFF,MODE,CHECK,ENDS)
 eco_margin_compare = python3 scripts/slack_difference.py --flow $(1) --signoff $(2) \
 	--mode $(3) --check $(4) --limit $(ECO_MARGIN_LIMIT) $(if $(5),--ends $(5))
@@ -280,7 +286,7 @@ $(ECO_MARGIN)/%.tsv: private TOOL_THREADS := 1
 $(ECO_MARGIN)/%.tsv: FORCE
 	export SIGNOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
 	  TOP_CORNERS=$(lastword $(subst _, ,$*)) ECO_SLACK_OUTPUT=$@.part \
-	  ECO_SLACK_CHECKS=$(lastword $(subst _, ,$*)):$(if $(filter %_slow,$*),max,min); \
+	  ECO_SLACK_CHECKS=$(lastword $(subst _, ,$*)):$(if $(filter %_slow,$*),max,min) $(eco_margin_spef); \
 	$(call run_layout,scripts/eco_slack.tcl,$(ECO_MARGIN)/logs/$*.log)
 	mv $@.part $@
 
