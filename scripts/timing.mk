@@ -254,6 +254,10 @@ flat-timing-case:
 ECO_MARGIN         ?= build/eco_margin
 ECO_MARGIN_SIGNOFF ?= $(SIGNOFF_OUT)/wcb_top
 ECO_MARGIN_LIMIT   ?= 20
+
+# The sessions list ends up to this slack, which must exceed the limit by
+# more than any difference, or the comparison fails on the ends it lacks.
+ECO_MARGIN_LISTING ?= 100
 ECO_MARGIN_RUNS    := func_slow func_fast scan_shift_slow scan_shift_fast
 ECO_MARGIN_CASES   := tests/cases/eco_margin
 
@@ -265,7 +269,7 @@ eco_margin_spef     = $(if $(filter signoff,$(ECO_MARGIN_WIRES)),ECO_SLACK_SPEF=
 
 # $(call eco_margin_compare,FLOW,SIGNOFF,MODE,CHECK,ENDS)
 eco_margin_compare = python3 scripts/slack_difference.py --flow $(1) --signoff $(2) \
-	--mode $(3) --check $(4) --limit $(ECO_MARGIN_LIMIT) $(if $(5),--ends $(5))
+	--mode $(3) --check $(4) --limit $(ECO_MARGIN_LIMIT) --flow-limit $(ECO_MARGIN_LISTING) $(if $(5),--ends $(5))
 
 .PHONY: eco-margin eco-margin-cases
 
@@ -285,7 +289,7 @@ eco-margin: $(ECO_MARGIN_RUNS:%=$(ECO_MARGIN)/%.tsv)
 $(ECO_MARGIN)/%.tsv: private TOOL_THREADS := 1
 $(ECO_MARGIN)/%.tsv: FORCE
 	export SIGNOFF_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
-	  TOP_CORNERS=$(lastword $(subst _, ,$*)) ECO_SLACK_OUTPUT=$@.part \
+	  TOP_CORNERS=$(lastword $(subst _, ,$*)) ECO_SLACK_OUTPUT=$@.part ECO_SLACK_LIMIT=$(ECO_MARGIN_LISTING) \
 	  ECO_SLACK_CHECKS=$(lastword $(subst _, ,$*)):$(if $(filter %_slow,$*),max,min) $(eco_margin_spef); \
 	$(call run_layout,scripts/eco_slack.tcl,$(ECO_MARGIN)/logs/$*.log)
 	mv $@.part $@
