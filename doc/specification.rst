@@ -662,6 +662,30 @@ Each output keeps at least that much delay behind its register, and a joined
 path meets the 8 ps hold uncertainty without help from the other side.
 In ``scan_shift`` the bank ports have 4.0 ns of the 10 ns period.
 
+8.3 Layout margins
+------------------
+
+The top's routed ECO stage judges every end on the flow's own extraction,
+while sign-off extracts the layout again with its own rules and reads some
+ends worse. The stage therefore mends every end whose flow slack is under a
+margin, and each margin is the worst such difference on the final top plus a
+guard. The differences were taken over every end under 20 ps in the flow or
+by sign-off, in both modes (runs/20). They are listed in the following table.
+
+=====  ======  ==================  ====== ======
+Check  Corner  Sign-off worse by   Guard  Margin
+=====  ======  ==================  ====== ======
+setup  SS      2.44 ps             1.2 ps 3.7 ps
+hold   FF      4.76 ps             1.2 ps 6.0 ps
+=====  ======  ==================  ====== ======
+
+The difference grows on ends with more slack, so an end that comes near the
+margin on another layout may differ more. Register and port ends with 20 to
+50 ps of hold read up to 5.93 ps worse, 1.17 ps more than those under 20 ps,
+and the guard covers that step at both corners. Setup showed no such step.
+Each margin is rounded up to 0.1 ps. Bank input pins with 20 to 50 ps of hold
+read up to 7.67 ps worse, which the hold margin does not cover.
+
 9. Power and IR Drop
 ====================
 
