@@ -3,7 +3,7 @@
 # Floorplan and scan check of the placed top level
 # ============================================================================
 
-.PHONY: top-check top-check-cases top-ir-check top-ir-check-case
+.PHONY: top-check top-check-cases top-ir-check top-ir-check-case top-drc-pins top-drc-pins-case
 
 top-check: top-place
 	mkdir -p $(TOP)/reports
@@ -58,3 +58,47 @@ top-ir-check-case:
 	fi
 	@grep '^top_ir: FAIL VDD ' $(TOP_IR_OUT)/case/top_ir.log
 	@echo "top-ir-check-case: rejected as expected"
+
+# ============================================================================
+# DRC markers on the arrays' supply pins
+# ============================================================================
+
+# Every marker of the rule must lie on a supply pin of an array inside a
+# bank. The inputs are those of the layout that the sign-off run judged, so
+# the target has no prerequisites.
+TOP_DRC_MARKERS  ?= $(SIGNOFF_OUT)/wcb_top/drc
+TOP_DRC_RULE     ?= M4.W.3
+TOP_DRC_BANK_DEF ?= $(TOP_BANK_VIEWS)/final.def
+TOP_DRC_TOP_DEF  ?= $(TOP)/final.def
+ARRAY_LEFS       := $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+DRC_PINS_CASES   := tests/cases/drc_pins
+
+# $(call run_drc_pins,MARKERS,RULE,BANK_DEF,TOP_DEF)
+run_drc_pins = python3 scripts/check_drc_pins.py $(1) --rule $(2) $(ARRAY_LEFS:%=--lef %) \
+	  --bank-def $(3) --top-def $(4)
+
+top-drc-pins:
+	mkdir -p $(TOP)/reports
+	$(call run_drc_pins,$(TOP_DRC_MARKERS),$(TOP_DRC_RULE),$(TOP_DRC_BANK_DEF),$(TOP_DRC_TOP_DEF)) \
+	  | tee $(TOP)/reports/drc_pins_$(TOP_DRC_RULE).rpt
+
+# The markers of the case lie on the pins of two banks, one of them
+# mirrored, and must pass. The same list with one marker moved between two
+# supply strips, and a rule without markers, must fail.
+top-drc-pins-case:
+	mkdir -p $(TOP)/drc_pins_case
+	$(call run_drc_pins,$(DRC_PINS_CASES)/on_pins.txt,M4.W.3,$(DRC_PINS_CASES)/bank.def,$(DRC_PINS_CASES)/top.def) \
+	  > $(TOP)/drc_pins_case/on_pins.log || { cat $(TOP)/drc_pins_case/on_pins.log; exit 1; }
+	grep -x 'drc_pins: PASS 12 of 12 M4.W.3 markers on the arrays.* supply pins' $(TOP)/drc_pins_case/on_pins.log
+	@if $(call run_drc_pins,$(DRC_PINS_CASES)/one_off.txt,M4.W.3,$(DRC_PINS_CASES)/bank.def,$(DRC_PINS_CASES)/top.def) \
+	    > $(TOP)/drc_pins_case/one_off.log; then \
+	  echo "top-drc-pins-case: one_off.txt accepted, expected a failure"; exit 1; \
+	fi
+	grep -F 'outside M4.W.3 (104.248, 100.764) (104.248, 100.86) in u_bank0 over u_tag0.u_array' $(TOP)/drc_pins_case/one_off.log
+	grep -F 'FAIL 1 of 12' $(TOP)/drc_pins_case/one_off.log
+	@if $(call run_drc_pins,$(DRC_PINS_CASES)/on_pins.txt,M4.W.4,$(DRC_PINS_CASES)/bank.def,$(DRC_PINS_CASES)/top.def) \
+	    > $(TOP)/drc_pins_case/no_rule.log; then \
+	  echo "top-drc-pins-case: a rule without markers accepted, expected a failure"; exit 1; \
+	fi
+	grep -F 'no marker of rule M4.W.4' $(TOP)/drc_pins_case/no_rule.log
+	@echo "top-drc-pins-case: rejected as expected"
