@@ -58,6 +58,7 @@ signoff-top: signoff-bank top-gds
 	signoff run signoff/wcb_top.toml -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) --no-print-directory top-halo-check top-bump-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory top-ir-check top-ir-check-case || status=1; \
+	$(MAKE) --no-print-directory top-drc-pins top-drc-pins-case || status=1; \
 	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift || status=1; \
 	exit $$status
@@ -96,6 +97,7 @@ ci-function:
 	$(call ci_step,result_cases,$(MAKE) --no-print-directory layout-result-cases)
 	$(call ci_step,halo_top_cases,$(MAKE) --no-print-directory top-halo-check-cases)
 	$(call ci_step,eco_margin_cases,$(MAKE) --no-print-directory eco-margin-cases)
+	$(call ci_step,drc_pins_case,$(MAKE) --no-print-directory top-drc-pins-case)
 
 ci-layout:
 	$(call ci_step,flow_bank,$(MAKE) --no-print-directory bank)
@@ -140,7 +142,7 @@ top-bump-check-case: $(TOP)/floorplan.odb
 
 # Every step must have passed; a step that left no verdict fails too.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
-            result_cases halo_top_cases eco_margin_cases \
+            result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
             flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
             scan_shift_top_cases early_top equivalence equivalence_bad_case
