@@ -35,3 +35,4 @@ tb/wcb_tb_mc.sv
 tb/wcb_tb_reg.sv
 tb/wcb_tb.sv
 tb/wcb_tb_proofs.sv
+tb/wcb_tb_reset_bypass.sv

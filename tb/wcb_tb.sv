@@ -557,6 +557,7 @@ module wcb_tb;
       "column":        test_column();
       "fill_race":     test_fill_race();
       "formats_regs":  test_formats_regs();
+      "test_mode":     test_test_mode();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2157,6 +2158,158 @@ module wcb_tb;
       random_store(addr);
     end
     final_check();
+
+    // The run ends in test mode
+    test_test_mode();
+  endtask
+
+  // ==========================================================================
+  // test_mode: resets and sensor clock with the synchronizers bypassed
+  // ==========================================================================
+
+  // Distance of a time from the nearest rising clk edge
+  function automatic real clk_edge_distance(real time_ns);
+    real position;
+    position = time_ns - period_ns / 2.0;
+    position = position - period_ns * $floor(position / period_ns);
+    return (position < period_ns / 2.0) ? position : period_ns - position;
+  endfunction
+
+  // A read of ID presented as reg_rst_n rises, with the core held in reset,
+  // is ended by the front end alone, once it has left its own reset
+  task automatic front_end_release(output int ack_cycles);
+    ack_cycles = -1;
+    drain();
+    fork
+      core_reset_pulse(4 * MIN_CORE_RESET_CYCLES);
+      begin
+        wait (!rst_n);
+        reg_reset_pulse(MIN_REG_RESET_CYCLES);
+        host(1'b0, 10'h000, '0, 1'b1);
+        if (!u_reg.completed || rst_n !== 1'b0) begin
+          fail("read presented as reg_rst_n rose did not complete inside the core reset");
+        end else if (u_reg.read_data !== '0) begin
+          fail($sformatf("read during a core reset returned %08h", u_reg.read_data));
+        end else begin
+          ack_cycles = u_reg.ack_cycles;
+        end
+      end
+    join
+  endtask
+
+  // A read of ID presented as rst_n rises, at a falling reg_clk edge clear
+  // of the rising clk edges
+  task automatic core_alive_release(output logic [31:0] data);
+    drain();
+    @(negedge clk);
+    while (reg_edge_distance($realtime) < 0.3) @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_fall = $realtime;
+    repeat (MIN_CORE_RESET_CYCLES + 8) @(negedge clk);
+    do @(negedge reg_clk); while (clk_edge_distance($realtime) < 0.15);
+    rst_n = 1'b1;
+    core_reset_rise     = $realtime;
+    reset_release_cycle = board.cycle;
+    host(1'b0, 10'h000, '0, 1'b1);
+    data = u_reg.completed ? u_reg.read_data : 'x;
+  endtask
+
+  // Each conversion takes a count of falling clk edges as its code, so two
+  // successive codes differ by the spacing of the conversions. Reads are
+  // more frequent than conversions, so each code is seen.
+  task automatic sensor_code_steps(output int steps [$]);
+    logic [31:0] temperature;
+    logic [11:0] count;
+    logic [11:0] last;
+    bit          stamping;
+    int          seen;
+
+    steps.delete();
+    count    = '0;
+    stamping = 1'b1;
+    seen     = 0;
+    fork
+      while (stamping) begin
+        @(negedge clk);
+        count++;
+        tsense_env_pkg::code = count;
+      end
+      begin
+        for (int read = 0; read < 60 && steps.size() < 3; read++) begin
+          register_read(10'h008, temperature);
+          if (temperature[31] && (seen == 0 || temperature[11:0] != last)) begin
+            if (seen >= 2) steps.push_back(int'(12'(temperature[11:0] - last)));
+            last = temperature[11:0];
+            seen++;
+          end
+        end
+        stamping = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_test_mode();
+    localparam int SENSOR_TEST_SPACING = 64;
+    int          ack_func;
+    int          ack_test;
+    logic [31:0] data;
+    int          steps [$];
+    logic [39:0] addr;
+
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(8, 20);
+
+    // Front end release in functional operation, for reference
+    front_end_release(ack_func);
+    core_alive_release(data);
+    note($sformatf("functional operation: front end ack after %0d reg_clk cycles, read at rst_n rising returned %08h",
+                   ack_func, data));
+
+    // Test mode is entered between clk edges with the design idle. The
+    // controller model stops driving responses as soon as rst_n rises.
+    drain();
+    @(negedge clk);
+    test_mode            = 1'b1;
+    u_mc.reset_bypassed  = 1'b1;
+
+    // Without the synchronizer the front end leaves its reset two reg_clk
+    // edges sooner
+    front_end_release(ack_test);
+    note($sformatf("test mode: front end ack after %0d reg_clk cycles", ack_test));
+    if (ack_func < 0 || ack_test < 0 || ack_func - ack_test != 2) begin
+      fail($sformatf("front end ack after %0d reg_clk cycles in test mode and %0d in functional operation, expected 2 fewer",
+                     ack_test, ack_func));
+    end
+
+    // The core counts as out of reset as soon as rst_n rises
+    core_alive_release(data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("read presented as rst_n rose in test mode returned %08h, expected the ID", data));
+    end
+
+    // Traffic to every bank
+    for (int b = 0; b < 4; b++) begin
+      addr = address(b, random.below(32), 1 + random.below(1 << 20), 0);
+      store_full(addr, random.bits512());
+      load(addr + random.below(64), random_mask(60));
+    end
+    make_pool(16, 4);
+    random_traffic(200, 65, 15, 8);
+    final_check();
+    check_registers();
+
+    // The sensor domain runs on clk, so conversions are 64 clk cycles apart
+    // instead of 512
+    sensor_code_steps(steps);
+    note($sformatf("%0d sensor code steps in test mode, the first %0d clk cycles", steps.size(),
+                   steps.size() > 0 ? steps[0] : 0));
+    if (steps.size() < 3) fail($sformatf("only %0d sensor code steps seen in test mode", steps.size()));
+    foreach (steps[i]) begin
+      if (steps[i] != SENSOR_TEST_SPACING) begin
+        fail($sformatf("sensor codes %0d clk cycles apart in test mode, conversions are %0d apart",
+                       steps[i], SENSOR_TEST_SPACING));
+      end
+    end
   endtask
 
 endmodule

@@ -80,8 +80,10 @@ module wcb_tb_mc
 
   // Responses are ignored while the core is in reset, which lasts until its
   // synchronizer releases two edges after rst_n rises. The bench drives
-  // random responses over that time.
+  // random responses over that time. In test mode the synchronizer is
+  // bypassed, so the noise stops when rst_n rises.
   random_source noise;
+  bit           reset_bypassed;
   bit           noise_on;
   bit           noise_valid;
   int unsigned  release_edges;
@@ -93,6 +95,7 @@ module wcb_tb_mc
     random           = new(64'd2);
     noise            = new(64'd3);
     noise_on         = 1'b0;
+    reset_bypassed   = 1'b0;
     noise_valid      = 1'b0;
     release_edges    = 0;
     armed            = 1'b0;
@@ -246,7 +249,7 @@ module wcb_tb_mc
   function automatic void sample();
     if (!rst_n) release_edges = 0;
     else if (release_edges < 3) release_edges++;
-    noise_on = !rst_n || release_edges < 3;
+    noise_on = !rst_n || (!reset_bypassed && release_edges < 3);
     if (noise_on) begin
       noise_valid   = noise.chance(50);
       mc_rsp_id     = noise.next32();
