@@ -4,6 +4,7 @@
 # ============================================================================
 
 include tools/four_state.mk
+include tools/bench.mk
 
 FOUR_STATE       ?= build/four_state
 FOUR_STATE_SEED  ?= 1
@@ -67,3 +68,44 @@ bench-victim-case:
 	fi
 	@grep -m 2 'eligible line\|fill reads' $(BENCH_CASE)/run.log
 	@echo "bench-victim-case: rejected as expected"
+
+# ============================================================================
+# Test mode bench run
+# ============================================================================
+
+BENCH_TEST_MODE     ?= build/bench_test_mode
+BENCH_TEST_MODE_RUN := +test=test_mode +period_ns=0.7407
+BENCH_TEST_MODE_BAD := tests/cases/reset_bypass/wcb_reset_mux.sv
+
+# Four bank resets and three spine resets carry the bypass assertions
+RESET_BYPASS_CHECKS := 7
+
+.PHONY: bench-test-mode bench-test-mode-case
+
+# The bench with the reset bypass assertions bound in. Every bypassed reset
+# must have been checked in some cycle of test mode.
+bench-test-mode:
+	mkdir -p $(BENCH_TEST_MODE)
+	cat tb/bench.f tb/kit.f > $(BENCH_TEST_MODE)/files.f
+	$(call run_bench,$(BENCH_TEST_MODE)/files.f,$(BENCH_TEST_MODE)/run.log,$(BENCH_TEST_MODE_RUN)) \
+	  || { grep -m 10 'ERROR' $(BENCH_TEST_MODE)/run.log; tail -5 $(BENCH_TEST_MODE)/run.log; exit 1; }
+	grep -q '^BENCH PASS' $(BENCH_TEST_MODE)/run.log
+	test $$(grep -c 'wcb_tb_reset_bypass: .* checked in [1-9][0-9]* cycles of test mode' \
+	  $(BENCH_TEST_MODE)/run.log) -eq $(RESET_BYPASS_CHECKS)
+	grep 'test mode' $(BENCH_TEST_MODE)/run.log
+
+# With the bypass select held on the synchronizers, the assertions must
+# fire for the banks and for the spine's core reset.
+bench-test-mode-case:
+	mkdir -p $(BENCH_TEST_MODE)/bad_case
+	sed 's#^rtl/wcb_reset_mux.sv$$#$(BENCH_TEST_MODE_BAD)#' tb/bench.f > $(BENCH_TEST_MODE)/bad_case/files.f
+	grep -q '$(BENCH_TEST_MODE_BAD)' $(BENCH_TEST_MODE)/bad_case/files.f
+	cat tb/kit.f >> $(BENCH_TEST_MODE)/bad_case/files.f
+	@if $(call run_bench,$(BENCH_TEST_MODE)/bad_case/files.f,$(BENCH_TEST_MODE)/bad_case/run.log,$(BENCH_TEST_MODE_RUN)); then \
+	  echo "bench-test-mode-case: no failure on $(BENCH_TEST_MODE_BAD)"; exit 1; \
+	fi
+	@for bank in 0 1 2 3; do \
+	  grep -m 1 "reset bypass of .*u_bank$$bank.u_bank_reset_check" $(BENCH_TEST_MODE)/bad_case/run.log || exit 1; \
+	done
+	@grep -m 1 'reset bypass of .*u_core_reset_check' $(BENCH_TEST_MODE)/bad_case/run.log
+	@echo "bench-test-mode-case: rejected as expected"
