@@ -109,3 +109,49 @@ bench-test-mode-case:
 	done
 	@grep -m 1 'reset bypass of .*u_core_reset_check' $(BENCH_TEST_MODE)/bad_case/run.log
 	@echo "bench-test-mode-case: rejected as expected"
+
+# ============================================================================
+# Mutant proofs
+# ============================================================================
+
+# Each job is NAME:TEMPLATE:MUTANT, where the mutant file replaces the RTL
+# unit of its name in a copy of the template. The bank's reset properties
+# are proved first, because the tag proofs assume them.
+MUTANT_PROOFS    ?= build/mutant_proofs
+MUTANT_FORMAL    := tests/cases/mutants/formal
+MUTANT_PROOF_JOBS := top_23:sensor_if:tests/cases/mutants/top_23/wcb_clock_mux.sv \
+                     top_101:tag:tests/cases/mutants/top_101/wcb_tag.sv
+MUTANT_PROOF_BAD  := clock_mux_lost:sensor_if:tests/cases/mutants/clock_mux_lost/wcb_clock_mux.sv \
+                     bank_95:tag:tests/cases/mutants/bank_95/wcb_tag.sv
+
+.PHONY: mutant-proofs mutant-proofs-bad-case
+
+# Only a proof counts: a counterexample, an error or a time-out fails.
+mutant-proofs:
+	mkdir -p $(MUTANT_PROOFS)
+	sby -f -d $(MUTANT_PROOFS)/bank_reset $(MUTANT_FORMAL)/bank_reset.sby > $(MUTANT_PROOFS)/bank_reset.log 2>&1 \
+	  || { tail -5 $(MUTANT_PROOFS)/bank_reset.log; exit 1; }
+	grep -q 'DONE (PASS' $(MUTANT_PROOFS)/bank_reset.log
+	@echo "bank_reset: proved"
+	@for job in $(MUTANT_PROOF_JOBS); do \
+	  IFS=: read -r name template mutant <<< "$$job"; \
+	  sed "s#@MUTANT@#$$mutant#" $(MUTANT_FORMAL)/$$template.sby > $(MUTANT_PROOFS)/$$name.sby; \
+	  timeout 1200 sby -f -d $(MUTANT_PROOFS)/$$name $(MUTANT_PROOFS)/$$name.sby > $(MUTANT_PROOFS)/$$name.log 2>&1 \
+	    || { tail -5 $(MUTANT_PROOFS)/$$name.log; exit 1; }; \
+	  grep -q 'DONE (PASS' $(MUTANT_PROOFS)/$$name.log || exit 1; \
+	  echo "$$name: proved"; \
+	done
+
+# Mutants that do change an output must end in a counterexample.
+mutant-proofs-bad-case:
+	mkdir -p $(MUTANT_PROOFS)
+	@for job in $(MUTANT_PROOF_BAD); do \
+	  IFS=: read -r name template mutant <<< "$$job"; \
+	  sed "s#@MUTANT@#$$mutant#" $(MUTANT_FORMAL)/$$template.sby > $(MUTANT_PROOFS)/$$name.sby; \
+	  if timeout 1200 sby -f -d $(MUTANT_PROOFS)/$$name $(MUTANT_PROOFS)/$$name.sby > $(MUTANT_PROOFS)/$$name.log 2>&1; then \
+	    echo "$$name: proved, expected a counterexample"; exit 1; \
+	  fi; \
+	  grep -q 'DONE (FAIL' $(MUTANT_PROOFS)/$$name.log || { tail -5 $(MUTANT_PROOFS)/$$name.log; exit 1; }; \
+	  grep -m 1 'failed assertion' $(MUTANT_PROOFS)/$$name.log; \
+	  echo "$$name: counterexample as expected"; \
+	done

@@ -96,6 +96,8 @@ ci-function:
 	$(call ci_step,bench_victim_case,$(MAKE) --no-print-directory bench-victim-case)
 	$(call ci_step,bench_test_mode,$(MAKE) --no-print-directory bench-test-mode)
 	$(call ci_step,bench_test_mode_case,$(MAKE) --no-print-directory bench-test-mode-case)
+	$(call ci_step,mutant_proofs,$(MAKE) --no-print-directory mutant-proofs)
+	$(call ci_step,mutant_proofs_bad_case,$(MAKE) --no-print-directory mutant-proofs-bad-case)
 	$(call ci_step,result_cases,$(MAKE) --no-print-directory layout-result-cases)
 	$(call ci_step,halo_top_cases,$(MAKE) --no-print-directory top-halo-check-cases)
 	$(call ci_step,eco_margin_cases,$(MAKE) --no-print-directory eco-margin-cases)
@@ -144,7 +146,7 @@ top-bump-check-case: $(TOP)/floorplan.odb
 
 # Every step must have passed; a step that left no verdict fails too.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
-            bench_test_mode bench_test_mode_case \
+            bench_test_mode bench_test_mode_case mutant_proofs mutant_proofs_bad_case \
             result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
             flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
