@@ -55,7 +55,7 @@ BENCH_CASE_RTL := tests/cases/victim_skip/wcb_evict.sv
 # pseudo-LRU order must fail its deadlock run.
 bench-victim-case:
 	mkdir -p $(BENCH_CASE)
-	grep -v '^-v\|tb/wcb_tb_proofs.sv' tb/bench.f | sed 's#^rtl/wcb_evict.sv$$#$(BENCH_CASE_RTL)#' > $(BENCH_CASE)/files.f
+	grep -v '^-v\|tb/wcb_tb_proofs.sv\|tb/wcb_tb_reset_bypass.sv' tb/bench.f | sed 's#^rtl/wcb_evict.sv$$#$(BENCH_CASE_RTL)#' > $(BENCH_CASE)/files.f
 	grep -q '$(BENCH_CASE_RTL)' $(BENCH_CASE)/files.f
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(BENCH_CASE)/obj --binary --top-module wcb_tb -o bench \
