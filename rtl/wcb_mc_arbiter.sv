@@ -49,12 +49,12 @@ module wcb_mc_arbiter
   localparam int MASK        = WORDS + 1;
 
   // Queue storage
-  logic         queue_hop   [2][QUEUE_DEPTH];
-  logic [1:0]   queue_op    [2][QUEUE_DEPTH];
-  logic [31:0]  queue_line  [2][QUEUE_DEPTH];
-  logic [3:0]   queue_token [2][QUEUE_DEPTH];
-  logic [511:0] queue_data  [2][QUEUE_DEPTH];
-  logic         queue_error [2][QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_hop   [2];
+  logic [1:0]             queue_op    [2][QUEUE_DEPTH];
+  logic [31:0]            queue_line  [2][QUEUE_DEPTH];
+  logic [3:0]             queue_token [2][QUEUE_DEPTH];
+  logic [511:0]           queue_data  [2][QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_error [2];
 
   // Queue state
   logic [2:0]   read_pointer  [2];
@@ -70,10 +70,10 @@ module wcb_mc_arbiter
 
   // Select copies, one per 64-bit slice of mc_req_data, one for type, id
   // and address, and one for the mask
-  logic              empty_copy   [2][SLICES];
-  logic              prefer_copy  [SLICES];
-  logic [TOKENS-1:0] release_row  [2][SLICES];
-  logic [QUEUE_DEPTH-1:0] data_entry [2][WORDS];
+  logic [SLICES-1:0]      empty_copy  [2];
+  logic                   prefer_copy [SLICES];
+  logic [TOKENS-1:0]      release_row [2][SLICES];
+  logic [QUEUE_DEPTH-1:0] data_entry  [2][WORDS];
 
   // Next queue state for pop = 0 and pop = 1. The candidates are kept as
   // nets, so that the late pop only selects between them at the registers
