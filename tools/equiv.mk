@@ -12,7 +12,7 @@ EQUIV_NLDM     := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_KIT_LIBS := $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                     $(wildcard $(EQUIV_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
 
-.PHONY: equiv equiv-bank equiv-top equiv-bad-case
+.PHONY: equiv equiv-bank equiv-top equiv-bad-case equiv-revision equiv-revision-bad-case
 
 # The levels run one after the other, to keep make -j within TOOL_THREADS.
 .NOTPARALLEL: equiv
@@ -107,3 +107,52 @@ equiv-top: top-$(subst final,finish,$(EQUIV_STAGE))
 	$(call write_equiv_reference,$(EQUIV)/top,wcb_top,$(EQUIV_TOP_LIBS),$(EQUIV_TOP_RTL))
 	$(call write_equiv_job,$(EQUIV)/top,tools/equiv/wcb_top.yaml,$(EQUIV_TOP_LIBS))
 	$(call run_equiv,$(EQUIV)/top,wcb_top)
+
+# ============================================================================
+# One unit against an earlier revision of its RTL
+# ============================================================================
+
+# A change of form in one unit is proved both ways: the netlist synthesized
+# from the current text against the reference of the text at EQUIV_BASE,
+# and the netlist of the old text against the reference of the current one.
+# The registers keep their names and polarity, so that the hints pair them.
+EQUIV_UNIT      ?= wcb_mc_arbiter
+EQUIV_BASE      ?= 523e5f2
+EQUIV_UNIT_RTL  ?= rtl/wcb_pkg.sv rtl/$(EQUIV_UNIT).sv
+EQUIV_REVISION   = $(EQUIV)/revision
+
+# $(call synthesize_unit,FOLDER,SOURCES)
+define synthesize_unit
+	$(SYNTH_TOOL) --top $(EQUIV_UNIT) $(addprefix --lib ,$(EQUIV_KIT_LIBS)) --threads $(TOOL_THREADS) \
+	  --same-polarity --registers keep --stages $(1)/inputs/hints -o $(1)/inputs/net.v $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# $(call prove_revision,FOLDER,REFERENCE_SOURCES,NETLIST_SOURCES,NAME,EXPECTED_EXIT)
+define prove_revision
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	$(call synthesize_unit,$(1),$(3))
+	$(call write_equiv_reference,$(1),$(EQUIV_UNIT),$(EQUIV_KIT_LIBS),$(2))
+	$(call write_equiv_job,$(1),tools/equiv/$(EQUIV_UNIT).yaml,$(EQUIV_KIT_LIBS))
+	$(call run_equiv,$(1),$(4),$(5))
+endef
+
+EQUIV_BASE_RTL   = $(addprefix $(EQUIV_REVISION)/base/,$(EQUIV_UNIT_RTL))
+
+equiv-revision:
+	rm -rf $(EQUIV_REVISION)/base
+	for file in $(EQUIV_UNIT_RTL); do \
+	  mkdir -p $(EQUIV_REVISION)/base/$$(dirname $$file); \
+	  git show $(EQUIV_BASE):$$file > $(EQUIV_REVISION)/base/$$file; \
+	done
+	$(call prove_revision,$(EQUIV_REVISION)/current,$(EQUIV_BASE_RTL),$(EQUIV_UNIT_RTL),$(EQUIV_UNIT) at $(EQUIV_BASE) against the current netlist)
+	$(call prove_revision,$(EQUIV_REVISION)/earlier,$(EQUIV_UNIT_RTL),$(EQUIV_BASE_RTL),$(EQUIV_UNIT) against the netlist of $(EQUIV_BASE))
+
+# One AND2 of the current netlist becomes an OR2, and the check must find
+# the difference (exit 1).
+equiv-revision-bad-case: equiv-revision
+	rm -rf $(EQUIV_REVISION)/bad
+	cp -r $(EQUIV_REVISION)/current $(EQUIV_REVISION)/bad
+	tests/cases/change_one_gate.sh $(EQUIV_REVISION)/current/inputs/net.v $(EQUIV_REVISION)/bad/inputs/net.v
+	$(call run_equiv,$(EQUIV_REVISION)/bad,$(EQUIV_UNIT) with one gate changed,1)
