@@ -62,17 +62,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
-# The register-by-register proof pairs flops by name. In the 1-bit arrays
-# queue_hop, queue_error and empty_copy its RTL reader numbers the inner
-# index from the other end, so each flop is paired with its mirror element,
-# and every register that reads a queue entry or a slice copy through them
-# fails. Paired in element order, no register differed in a random
-# comparison of 2,125 of the module's 10,629 registers (runs/16), and the
-# equivalence checker in CI proves the final netlist equal to the RTL.
-[[retimed]]
-registers = ["u_mc_arbiter.*"]
-reason    = "the proof pairs flops by name, and its RTL reader numbers the inner index of the 1-bit arrays queue_hop, queue_error and empty_copy from the other end, so each of their flops meets its mirror element (runs/16); the equivalence checker in CI proves the final netlist equal to the RTL"
-
 # ============================================================================
 # Crossings
 # ============================================================================
