@@ -39,7 +39,10 @@ signoff/wcb_top.toml.
 (commit 523e5f2) and from the changed text, and proves each netlist against
 the reference written from the other text (tools/README.rst, section 4).
 Both netlists have 29,216 cells with 10,192 registers and are identical
-byte for byte. Both proofs passed, and the bad case
+byte for byte. Synthesis of the whole top is not: with the bank of the
+three-pair grid, the frozen text gave 54,394 cells and the changed text
+54,823 cells (the same 27,354 registers), so the top was laid out again
+from the changed text (runs/22). Both proofs passed, and the bad case
 (``make equiv-revision-bad-case``), in which one AND2 of the current
 netlist becomes an OR2, failed as it must. The last lines of the two
 targets were the following.
