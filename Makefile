@@ -21,6 +21,7 @@ include flow/wcb_top.mk
 include flow/wcb_top_route.mk
 include model/model.mk
 include flow/wcb_top_check.mk
+include flow/wcb_top_handoff.mk
 include tools/equiv.mk
 include signoff/signoff.mk
 include scripts/timing.mk
