@@ -1,6 +1,6 @@
 # ============================================================================
 # wcb_top_handoff.mk
-# Hand-off views of the top level
+# Hand-off views of the top level and their check
 # ============================================================================
 
 # The views are made from the final databases where they lie. No flow
@@ -30,7 +30,7 @@ HANDOFF_VIEWS    := $(HANDOFF_TOP_LIBS) \
                     $(HANDOFF_SENSOR)/tsense_env_pkg.sv \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SENSOR)/thermal_sensor_$(call sensor_corner,$(corner)).lib)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -123,3 +123,50 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_ALL)
 	cd $(HANDOFF) && find wcb_top wcb_bank thermal_sensor -type f | sort | \
 	  while read -r file; do printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16) $$file; done > manifest.txt
 	cat $@
+
+# ============================================================================
+# Check
+# ============================================================================
+
+# Flat port timing of each mode and corner, with the routed bank netlist
+# below each bank instance, for the check of the timing models.
+HANDOFF_CHECK    := $(HANDOFF)/check
+HANDOFF_FLAT     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(mode)_$(corner)/ports.tsv))
+
+# $(call handoff_flat,MODE,CORNER)
+define handoff_flat
+$(HANDOFF_CHECK)/flat_$(1)_$(2)/ports.tsv: $(HANDOFF)/manifest.txt scripts/handoff_port_timing.tcl
+	rm -rf $$(@D)
+	export SIGNOFF_MODE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_OUTPUT=$$(@D) \
+	  PORT_TIMING_TOP_NETLIST=$(HANDOFF_TOP)/wcb_top.v PORT_TIMING_TOP_SPEF=$(HANDOFF_TOP)/wcb_top_$(2).spef \
+	  PORT_TIMING_BANK_NETLIST=$(HANDOFF_BANK)/wcb_bank.v PORT_TIMING_BANK_SPEF=$(HANDOFF_BANK)/wcb_bank_$(2).spef \
+	  PORT_TIMING_SDC=$(HANDOFF_SDC) PORT_TIMING_FULL_SDC=$(TOP_SDC); \
+	$$(call run_layout,scripts/handoff_port_timing.tcl,$(HANDOFF_LOGS)/port_timing_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
+
+# Port delays of the models may differ from the flat figures by at most
+# HANDOFF_TOLERANCE ps; the integration notes derive it. The outputs are
+# compared at the top's port load.
+HANDOFF_TOLERANCE    ?= 8.0
+HANDOFF_PORT_LOAD    ?= 5.0
+
+# Ports whose constraints a timing model cannot hold are listed with their
+# figures and not compared. The false path to the scan outputs in func
+# names no start point, and a model keeps only exceptions that start at its
+# inputs, so their arcs stay in the model while the flat timing has no
+# path. The resets are bounded by set_max_delay without clock latency in
+# func, and in scan shift reach the crossings' set_max_delay and the
+# banks' reset synchronizers, which the bank's views time by the bank's
+# own budget and without a hold arc.
+HANDOFF_NOT_COMPARED ?= func:scan_out[*] func:rst_n func:reg_rst_n scan_shift:rst_n scan_shift:reg_rst_n
+
+# $(call check_handoff,VIEWS,REPORT)
+define check_handoff
+python3 scripts/check_handoff.py --views $(1) --def $(TOP)/final.def --flat $(HANDOFF_CHECK) \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --sdc $(HANDOFF_SDC) --tolerance $(HANDOFF_TOLERANCE) --load $(HANDOFF_PORT_LOAD) \
+	  $(foreach entry,$(HANDOFF_NOT_COMPARED),--not-compared '$(entry)') --report $(2)
+endef
+
+handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_FLAT)
+	$(call check_handoff,$(HANDOFF),$(HANDOFF_CHECK)/delays.txt)
