@@ -30,7 +30,7 @@ HANDOFF_VIEWS    := $(HANDOFF_TOP_LIBS) \
                     $(HANDOFF_SENSOR)/tsense_env_pkg.sv \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SENSOR)/thermal_sensor_$(call sensor_corner,$(corner)).lib)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-cases
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -170,3 +170,26 @@ endef
 
 handoff-check: $(HANDOFF)/manifest.txt $(HANDOFF_FLAT)
 	$(call check_handoff,$(HANDOFF),$(HANDOFF_CHECK)/delays.txt)
+
+# Each case edits a copy of one view, and the check must reject the copy
+# with the reason that the case's "expect" comment names. Every other view
+# of the case is a link to the real one.
+HANDOFF_CASES := $(HANDOFF)/cases
+
+handoff-check-cases: $(HANDOFF)/manifest.txt $(HANDOFF_FLAT)
+	for case in tests/cases/handoff/*.py; do \
+	  name=$$(basename $$case .py); folder=$(HANDOFF_CASES)/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  for block in wcb_top wcb_bank thermal_sensor; do \
+	    mkdir -p $$folder/$$block; \
+	    for file in $(HANDOFF)/$$block/*; do ln -s $$(realpath $$file) $$folder/$$block/; done; \
+	  done; \
+	  python3 $$case $$folder; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(call check_handoff,$$folder,$$folder/delays.txt) > $$folder/check.log 2>&1; then \
+	    echo "$$name: accepted, expected a failure"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$folder/check.log | grep -qF -- "$$expected" || \
+	    { tail -5 $$folder/check.log; echo "$$name: rejected without '$$expected'"; exit 1; }; \
+	  echo "$$name: rejected ($$expected)"; \
+	done
