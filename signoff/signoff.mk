@@ -144,6 +144,18 @@ top-bump-check-case: $(TOP)/floorplan.odb
 	@grep -q "does not match" $(TOP)/bump_case.log
 	@echo "top-bump-check-case: rejected as expected"
 
+# Hand-off views of the routed top and their check, run after flow_top and
+# its GDS. The names in HANDOFF_CI_STEPS join CI_STEPS where this target is
+# called.
+HANDOFF_CI_STEPS := handoff handoff_check handoff_check_cases
+
+.PHONY: ci-handoff
+
+ci-handoff:
+	$(call ci_step,handoff,$(MAKE) --no-print-directory handoff)
+	$(call ci_step,handoff_check,$(MAKE) --no-print-directory handoff-check)
+	$(call ci_step,handoff_check_cases,$(MAKE) --no-print-directory handoff-check-cases)
+
 # Every step must have passed; a step that left no verdict fails too.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
             bench_test_mode bench_test_mode_case mutant_proofs mutant_proofs_bad_case \
