@@ -99,6 +99,17 @@ top-picture: $(TOP)/place.png
 $(TOP)/%.png: $(TOP)/%.odb flow/wcb_top/picture.tcl
 	export TOP_PICTURE_STAGE=$*; $(call run_picture,flow/wcb_top/picture.tcl,$(TOP_LOGS)/picture_$*.log)
 
+# The routed top with the banks' own wiring, from the merged GDS. M4 to M7
+# are drawn, since the M8 and M9 straps cover the die.
+PYTHON_EXE ?= python3
+
+.PHONY: top-layout-picture
+top-layout-picture: $(TOP)/final_layout.png
+
+$(TOP)/final_layout.png: $(TOP)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --width 1400 --show 40/0,50/0,60/0,70/0
+
 # Constraints and taps of the placed top, judged before routing.
 top-early: $(TOP)/place.odb
 	signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out build/signoff_early_top \
