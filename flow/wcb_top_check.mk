@@ -61,6 +61,7 @@ top-ir-check-case:
 
 # ============================================================================
 # DRC markers on the arrays' supply pins
+# =====================================================================
 # ============================================================================
 
 # Every marker of the rule must lie on a supply pin of an array inside a
@@ -102,3 +103,27 @@ top-drc-pins-case:
 	fi
 	grep -F 'no marker of rule M4.W.4' $(TOP)/drc_pins_case/no_rule.log
 	@echo "top-drc-pins-case: rejected as expected"
+=======
+# Pin table
+# ============================================================================
+
+# The pin table of the integration notes is written from the routed top's
+# DEF. TOP_PIN_SOURCE names that layout in the generated file. The target
+# has no prerequisites, so that it never rebuilds the layout it reads.
+TOP_PIN_TABLE  ?= doc/top_pins.rst
+TOP_PIN_SOURCE ?= $(TOP)/final.def
+
+.PHONY: top-pin-table top-pin-table-case
+
+top-pin-table:
+	python3 scripts/top_pin_table.py $(TOP)/final.def --source "$(TOP_PIN_SOURCE)" --output $(TOP_PIN_TABLE)
+
+# The table must refuse a layout with a signal pin on no die edge.
+top-pin-table-case:
+	@mkdir -p $(TOP_LOGS)
+	@if python3 scripts/top_pin_table.py tests/cases/pin_table/pin_inside.def --source case \
+	    > /dev/null 2> $(TOP_LOGS)/pin_table_case.log; then \
+	  echo "top-pin-table-case: accepted, expected a failure"; exit 1; \
+	fi
+	@grep -qF "$$(sed -n 's/^# expect: //p' tests/cases/pin_table/pin_inside.def)" $(TOP_LOGS)/pin_table_case.log
+	@echo "top-pin-table-case: rejected as expected"
