@@ -11,8 +11,9 @@ into 512 lines held in four line-interleaved banks, holds loads and atomics
 behind the pending stores to their line, and writes only full lines to the DRAM
 controller. A partial line is completed by a read from memory and a merge under
 its nibble-valid mask before it is written. The kit is ASAP7, and the clock is
-1.35 GHz at the SS corner (0.63 V, 100 C). The planned size is about 290,000
-placed cells and 61 macros.
+1.35 GHz at the SS corner (0.63 V, 100 C). The design places at about 216,000
+cells and 61 macros, against an estimate of about 290,000 placed cells
+(section 12).
 
 The design has two levels. The bank partition ``wcb_bank`` is hardened once and
 placed four times. The top level ``wcb_top`` contains the spine logic, the four
@@ -447,31 +448,40 @@ because the shipped models have other ports.
 7.1 Placement
 -------------
 
-The blocks are placed west to east in the order listed in the following table.
+The blocks are placed west to east in the order listed in the following
+table. The widths are those of the final layout (floorplan check, runs/19).
 
 =====================  ===========  ===========  ================================
 Block                  Width (um)   Orientation  Role
 =====================  ===========  ===========  ================================
-top channel            8                         tie cells of ``u_bank0`` ``up_in``, west-edge wiring
-``u_bank0``            118          MY           outer, west
-channel                8
-``u_bank1``            118          MY           inner, west
-channel                8
-spine                  130          (top level)  steering, arbitration, registers, sensor
-channel                8
-``u_bank2``            118          R0           inner, east
-channel                8
-``u_bank3``            118          R0           outer, east
-top channel            8                         tie cells of ``u_bank3`` ``up_in``
+top channel            8.21                      tie cells of ``u_bank0`` ``up_in``, west-edge wiring
+``u_bank0``            117.288      MY           outer, west
+channel                7.99
+``u_bank1``            117.288      MY           inner, west
+channel                7.90
+spine                  130.0        (top level)  steering, arbitration, registers, sensor
+channel                7.90
+``u_bank2``            117.288      R0           inner, east
+channel                7.99
+``u_bank3``            117.288      R0           outer, east
+top channel            8.05                      tie cells of ``u_bank3`` ``up_in``
 =====================  ===========  ===========  ================================
 
-The width adds up to 4 x 118 + 130 + 6 x 8 = 650 um. The height is the bank
-height of 140 um plus north and south top-level channels of 11.25 um each, so
-the die is about 650 x 162.5 um, four times as long as it is tall. The channels
-are 8 um wide, within the 10 um limit. The hardened bank adds a 1.08 um margin
-on each side of its core (120.3 x 142.56 um with the current outline), and the
-same sums then give 4 x 120.3 + 130 + 48 = 659.2 um by 142.56 + 22.5 = 165.06
-um.
+The bank outline of 117.288 x 142.56 um follows from its placed size (section
+7.2). The width adds up to 4 x 117.288 + 130.0 + 48.04 = 647.19 um. The height
+is the bank's 142.56 um plus a north channel of 11.07 um and a south channel
+of 11.34 um (the planned 11.25 um, with the bank origin and the die height
+snapped to the rows), so the die is
+647.19 x 164.97 um (106,767 um2), four times as long as it is tall. The
+channels are 7.90 to 8.21 um wide, within the 10 um limit.
+
+The lock's goal for the top outline, at most 110,100 um2, is derived from
+measured figures in the same way. Four banks at the 62% outline (116.7 x
+142.56 um, section 7.2) and six 8 um channels take 514.8 um of the width. The
+top level's own cells cover 15,541 um2 after routing (runs/14), which at 62%
+over the 165 um die height needs 151.9 um. The sum is about 667 x 165 um, or
+110,000 um2. The spine of the final layout keeps the planned 130 um, and the
+die lies 3% inside the goal.
 
 Rows stop four sites (0.216 um) short of each bank's sides, and the supply
 grid of the channels keeps the same distance, so that no rail or strap meets a
@@ -481,13 +491,35 @@ ended 1 nm inside it.
 7.2 Bank size
 -------------
 
-The bank outline is derived from about 60,000 placed cells, of which about
-6,200 are flops. At an estimated mean of 0.115 um2 per cell (flops near 0.29
-um2), the cells cover about 6,900 um2. With the macros' 3,362 um2 the total is
-about 10,260 um2, and at 62% utilization the bank needs 10,260 / 0.62 = 16,550
-um2. The core outline is 118 x 140 um (16,520 um2). Its height is fixed at 520
-rows, and its width follows the synthesized area. The outline in use and the
-first placed bank's figures are recorded in the runs table.
+The bank's floorplan derives its outline from the synthesized netlist. The
+core height is fixed at 520 rows by the two array rows and the logic band
+between them, and the width follows from the area at 62% utilization. The
+figures of the final bank (runs/09) are listed in the following table.
+
+===================================================  ================================
+Item                                                 Value
+===================================================  ================================
+Synthesized cell area, scan flops included           5,364 um2
+Growth to placement, measured, and taps              x 1.23, plus 1%
+Arrays (11 x 280.9 + 4 x 68.1)                       3,362 um2
+Core at 62% utilization                              16,151 um2
+Core height, 520 rows                                140.4 um
+Core width, rounded up to the arrays' 144 nm grid    115.128 um
+Die, with a 1.08 um margin on each side              117.288 x 142.56 um (16,720.6 um2)
+===================================================  ================================
+
+The placed bank confirms the figure. It holds 37,283 cells with 6,508.6 um2
+of cell area beside 3,300 tap cells (96.2 um2) and the arrays, 9,967 um2 in
+all, which is 61.7% of the 16,164 um2 core (runs/06). The lock's goal for the
+bank outline, at most 16,800 um2, is derived from that measurement. Taken to
+62%, the placed content needs a core of 16,086 um2 and, with the margins, a die
+of 16,640 um2. The goal leaves under 1% above that for rounding the width to
+the arrays' pin grid. After routing the cells cover 65% of the core (runs/06).
+
+The plan derived an outline of 118 x 140 um from about 60,000 placed cells at a
+mean of 0.115 um2. The placed bank has fewer cells (37,283) at a larger mean of
+0.175 um2, because 10,414 of them are registers (runs/09) against about 6,200
+planned.
 
 Inside the bank, the tag arrays and the chain registers sit at the spine-side
 edge. The data and mask arrays stand upright (pins on their 33.6 um edge) in
@@ -775,34 +807,41 @@ buffer levels.
 12. Size
 ========
 
-The planned sizes are listed in the following table with their stage. Scan,
-repair and the clock tree add about 20% from synthesis to placement.
+The measured sizes are listed in the following table with the plan's
+estimates beside them. The synthesized counts are those of the sign-off's
+record (``runs/signoff.csv``), and the placed and routed counts are the flow's
+(runs/06 and runs/14).
 
-============  =============  ========  ========================  ======
-Level         Synthesized    Placed    Locked ``cells`` limit    Macros
-============  =============  ========  ========================  ======
-``wcb_bank``  about 50,000   60,000    120,000                   15
-spine         about 40,000   50,000    100,000                   1
-design        about 240,000  290,000                             61
-============  =============  ========  ========================  ======
+============  =========  ===========  ========  ========  ========================  ======
+Level         Estimate,  Synthesized  Placed    Routed    Locked ``cells`` limit    Macros
+              placed
+============  =========  ===========  ========  ========  ========================  ======
+``wcb_bank``  60,000     32,494       37,283    43,200    120,000                   15
+top level     50,000     54,847       67,221    82,557    100,000                   1
+design        290,000    184,823      216,353   255,357                             61
+============  =========  ===========  ========  ========  ========================  ======
 
-The locked ``cells`` limits are ceilings at twice the placed estimates, because
-synthesis settings alone move the count by half. Trial synthesis at
-``MERGE_BYTES`` = 64 is counted, the growth to placement is measured on the
-first placed bank, and ``MERGE_BYTES`` is then set to 16, 32 or 64 to come
-nearest 290,000 placed cells. A merge datapath narrower than 64 bytes does not
-make the bank smaller, because the merge stage is then busy for several cycles
-while fills must still be taken in every cycle, which needs a fill queue of
-four entries and a register for the corrected line. The counts of both stages
-are recorded in the runs table. SLVT cells are held to at most 32% of the
-cells.
+The design places at about 216,000 cells, 25% under the estimate of about
+290,000. Placement adds 15% to the bank's synthesized cells and 23% to the top
+level's, against about 20% planned. ``MERGE_BYTES`` was to be set to 16, 32 or
+64 to come nearest 290,000 placed cells. Trial placements of the bank at the
+three widths put the design at 208,340 to 214,188 cells, within 1.2% of one
+another (runs/01), so no width comes near the estimate, and ``MERGE_BYTES``
+stays at 64, the top of its range. A merge datapath narrower than 64 bytes
+does not make the bank smaller, because the merge stage is then busy for
+several cycles while fills must still be taken in every cycle, which needs a
+fill queue of four entries and a register for the corrected line. Every unit
+and macro is at its full size, and no logic is added or taken out to reach
+the estimate. The outlines of sections 7.1 and 7.2 are derived from the
+measured sizes. The locked ``cells`` limits are ceilings at twice the placed
+estimates. SLVT cells are held to at most 32% of the cells.
 
 Most of the spine's flops are in two structures whose size follows from
 ``TOKENS`` and ``UP_CREDITS``. The hold buffer keeps 16 tokens of 629 bits
 (10,064 flops), and the two side queues of the arbiter keep 2 x 8 entries of
 552 bits (8,832 flops). These alone hold about 18,900 flops, so the spine's
-synthesized count is expected above the planned 40,000 cells. Its count is
-compared with the locked ceiling in the runs table.
+synthesized count was expected above the planned 40,000 cells. The top
+level synthesizes to 54,847 cells, within its locked ceiling of 100,000.
 
 13. Protocol Models
 ===================
