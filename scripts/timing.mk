@@ -310,3 +310,50 @@ eco-margin-cases:
 	  echo "$$output" | grep -qF "$$expected" || { echo "$$name: failed without '$$expected'"; exit 1; }; \
 	  echo "$$name: failed ($$expected)"; \
 	done
+
+# ============================================================================
+# Sensor interface
+# ============================================================================
+
+# START and the code capture of the routed top in func, with the bank
+# views. The sensor's slow view holds the data sheet's figures (150 ps
+# setup, code 1.6 ns after the edge), and its fast view scales them, so the
+# fast corner is also timed with the slow view's figures.
+SENSOR_TIMING     ?= build/sensor_timing
+SENSOR_RUNS       := slow fast fast_sheet
+SENSOR_CASE_VIEW  := $(SENSOR_TIMING)/cases/late_code.lib
+
+# $(call run_sensor_timing,CORNER,SENSOR_VIEW,OUTPUT)
+define run_sensor_timing
+rm -rf $(3) && mkdir -p $(3) && \
+	SIGNOFF_MODE=func SENSOR_CORNER=$(1) SENSOR_VIEW=$(2) SENSOR_OUTPUT=$(3) SENSOR_SDC=$(TOP_SDC) \
+	SENSOR_TOP_NETLIST=$(TOP)/final.v SENSOR_TOP_SPEF=$(TOP)/final_$(1).spef \
+	SENSOR_BANK_VIEW=$(TOP_BANK_VIEWS)/wcb_bank_$(1).lib \
+	sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/sensor_timing.tcl > $(3)/session.log 2>&1
+endef
+
+# $(call sensor_run_settings,RUN) gives the corner and the sensor view
+sensor_run_settings = $(if $(filter slow,$(1)),slow $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib,$(if $(filter fast,$(1)),fast $(TOP_SENSOR_VIEWS)/thermal_sensor_ff.lib,fast $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib))
+
+.PHONY: sensor-timing sensor-timing-case
+
+# A run passes only with its summary ending in PASS.
+sensor-timing:
+	@failed=0; \
+	$(foreach run,$(SENSOR_RUNS),\
+	  $(call run_sensor_timing,$(word 1,$(call sensor_run_settings,$(run))),$(word 2,$(call sensor_run_settings,$(run))),$(SENSOR_TIMING)/$(run)) || true; \
+	  grep -E '^(run|sensor_view|clk_sensor_period_ps|start_[a-z]+|code_worst_[a-z]+|code_capture_registers|done_[a-z]+|FAIL|result) ' $(SENSOR_TIMING)/$(run)/summary.txt \
+	    || { echo "$(run): no summary"; tail -5 $(SENSOR_TIMING)/$(run)/session.log; }; \
+	  grep -q '^result  *PASS$$' $(SENSOR_TIMING)/$(run)/summary.txt 2>/dev/null || failed=1;) \
+	exit $$failed
+
+# The check must fail on a sensor view whose code comes 6 ns after the
+# edge, beyond the sensor clock period less the capture setup.
+sensor-timing-case:
+	mkdir -p $(SENSOR_TIMING)/cases
+	tests/cases/sensor/late_code.sh $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib $(SENSOR_CASE_VIEW)
+	@if $(call run_sensor_timing,slow,$(SENSOR_CASE_VIEW),$(SENSOR_TIMING)/cases/late_code); then \
+	  echo "sensor-timing-case: accepted, expected a failure"; exit 1; \
+	fi
+	@grep '^FAIL .*u_tsense/CODE\[0\] setup slack' $(SENSOR_TIMING)/cases/late_code/summary.txt
+	@echo "sensor-timing-case: rejected as expected"
