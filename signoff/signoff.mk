@@ -59,6 +59,7 @@ signoff-top: signoff-bank top-gds
 	$(MAKE) --no-print-directory top-halo-check top-bump-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory top-ir-check top-ir-check-case || status=1; \
 	$(MAKE) --no-print-directory top-drc-pins top-drc-pins-case || status=1; \
+	$(MAKE) --no-print-directory sensor-timing sensor-timing-case || status=1; \
 	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift || status=1; \
 	exit $$status
