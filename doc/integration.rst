@@ -248,7 +248,7 @@ draws 0.4 mA. Its two M9 feed straps are joined by an M8 bar, from which M7
 risers drop to the sensor's own M6 straps. VDDA must be present whenever the
 sensor is enabled, which it is from reset (``CONTROL.sensor_enable`` = 1).
 
-The static IR drop budget is 3.0% on VDD, VSS and VDDA, shared between the
+The static IR drop budget is 3.0% on VDD, VSS and VDDA, divided between the
 levels because their drops add. The drop in the package and in the chip grid
 outside the block is not part of it. The shares and the drops read on the
 final layout are listed in the following table.

@@ -190,9 +190,10 @@ machine, and left no summary, so the run check failed on it as it must::
     .../func_slow: FAIL session killed by signal 9; no summary.txt; missing setup_worst_slack_ps; ...
     .../func_fast: PASS
 
-The setup figures of the integration notes are therefore those of runs/14,
-section 4, on the same layout and scripts: setup +5.4 ps, and the crossings
-of that record.
+A second start of the SS session on two threads was stopped after about 40
+minutes, before its crossings, and was not made again. The setup figures of the integration notes are
+therefore those of runs/14, section 4, on the same layout and scripts: setup
++5.4 ps, and the crossings of that record.
 
 6. Not run
 ==========
