@@ -56,6 +56,9 @@ reports.
 
 .. code-block:: text
 
+   ok    die size 647.2 x 165.0 um (-0.4%, +1.5%)
+   ok    channels 8.21, 7.99, 7.90, 7.90, 7.99, 8.05 um
+   ok    north and south channels 11.07 and 11.34 um
    ok    u_tsense in the spine, 5.94 um from the south edge
    ok    no cell within 4.0 um of u_tsense
    ok    routing blockages on M1, M2, M3, M4 over the halo, open on 15 pin tracks
@@ -64,9 +67,9 @@ reports.
    check_sensor_halo: .../final.def keeps the sensor halo clear
 
 The floorplan check was made for the placed top, and every other line of it
-passes on the routed DEF as well (die 647.2 x 165.0 um, channels 7.90 to
-8.21 um, 2,477 signal pins on their planned edges, spine chains of
-3,899, 3,900 and 47 flops).
+passes on the routed DEF as well, among them 2,477 signal pins on their
+planned edges and spine chains of 3,899, 3,900 and 47 flops. The die and
+channel lines give the widths of *Sablefish-WCB Specification*, section 7.1.
 
 3. VDDA
 =======
