@@ -61,7 +61,6 @@ top-ir-check-case:
 
 # ============================================================================
 # DRC markers on the arrays' supply pins
-# =====================================================================
 # ============================================================================
 
 # Every marker of the rule must lie on a supply pin of an array inside a
@@ -103,7 +102,8 @@ top-drc-pins-case:
 	fi
 	grep -F 'no marker of rule M4.W.4' $(TOP)/drc_pins_case/no_rule.log
 	@echo "top-drc-pins-case: rejected as expected"
-=======
+
+# ============================================================================
 # Pin table
 # ============================================================================
 
