@@ -91,6 +91,88 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Test mode net
+# ============================================================================
+
+# Wire estimates leave out nets that case analysis holds constant, so no
+# repair sees the length of test_mode's net, which runs from the west edge
+# to every bank and to the spine's reset and clock muxes. Unbuffered, its
+# slew reached 2.1 ns at the east banks. The net gets a chain of repeaters,
+# one beside each bank's pin from east to west and one for the spine's
+# muxes, driven from the port's own buffer.
+set repeater_cell BUFx4_ASAP7_75t_R
+set port_net      [[$block findBTerm test_mode] getNet]
+set port_buffer   [[lindex [$port_net getITerms] 0] getInst]
+set trunk         [[$port_buffer findITerm Y] getNet]
+
+set bank_pins  {}
+set spine_pins {}
+set spine_x    0.0
+set spine_y    0.0
+foreach iterm [$trunk getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set instance [$iterm getInst]
+  set pin [$instance getName]/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$instance getMaster] isBlock] && [string match u_bank* [$instance getName]]} {
+    lappend bank_pins [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  } else {
+    lappend spine_pins $pin
+    set spine_x [expr {$spine_x + double($x) / $dbu}]
+    set spine_y [expr {$spine_y + double($y) / $dbu}]
+  }
+}
+if {[llength $bank_pins] != 4 || ![llength $spine_pins]} {
+  error "eco: test_mode reaches [llength $bank_pins] bank pins and [llength $spine_pins] spine pins"
+}
+set bank_pins [lsort -real -index 1 $bank_pins]
+set spine_x [expr {$spine_x / [llength $spine_pins]}]
+set spine_y [expr {$spine_y / [llength $spine_pins]}]
+
+remove_fillers
+set placed {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED"} {
+    lappend placed $instance
+  }
+}
+set unbound [unbound_cells]
+global_route -start_incremental
+
+proc insert_repeater {cell loads x y} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+                -buffer_name eco_test_mode -net_name eco_test_mode]
+  return [get_full_name $buffer]/A
+}
+
+# East banks, then the spine's muxes, then the west banks towards the port
+lassign [lindex $bank_pins 3] pin x y
+set east [insert_repeater $repeater_cell [list $pin] $x $y]
+lassign [lindex $bank_pins 2] pin x y
+set east [insert_repeater $repeater_cell [list $pin $east] $x $y]
+set spine [insert_repeater $repeater_cell $spine_pins $spine_x $spine_y]
+lassign [lindex $bank_pins 1] pin x y
+set west [insert_repeater $repeater_cell [list $pin $east $spine] $x $y]
+lassign [lindex $bank_pins 0] pin x y
+insert_repeater $repeater_cell [list $pin $west] $x $y
+
+set touched [list $trunk]
+foreach instance [$block getInsts] {
+  if {[string match eco_test_mode* [$instance getName]]} {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+}
+bind_to_spine $unbound
+reroute_changes $placed $touched $build
+set extracted [annotate_corners $rules $build]
+puts "eco: test_mode net buffered by 5 repeaters"
+
+# ============================================================================
 # Setup ends under the margin
 # ============================================================================
 
@@ -252,19 +334,18 @@ if {[llength $ends]} {
 # Fill
 # ============================================================================
 
-# Decaps first, then plain fillers, as in the detail stage
-if {[llength $late] || [llength $ends]} {
-  set fill_cells {}
-  foreach vt [flow_setting TOP_VT {R L}] {
-    foreach size {10 6 4 2 1} {
-      lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-    }
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+# Decaps first, then plain fillers, as in the detail stage. The test mode
+# repeaters always take the fill out.
+set fill_cells {}
+foreach vt [flow_setting TOP_VT {R L}] {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
   }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # ============================================================================
 # Save
