@@ -3,7 +3,7 @@
 # Scan shift simulation of the routed netlists
 # ============================================================================
 
-SCAN_THREADS   ?= 4
+SCAN_THREADS   := 4
 
 .PHONY: bank-scan-shift bank-scan-enable top-scan-shift scan-shift-bad-case top-scan-shift-bad-case
 
@@ -26,42 +26,51 @@ top-scan-shift: $(TOP)/final.odb
 
 # The check must reject a bank netlist with one chain link cut and one with
 # a clock gate held closed, each for the reason that its "expect" comment
-# names.
-SCAN_CASES     := $(BANK)/scan_cases
+# names. Each case is a target of its own, so that make -j2 runs them side
+# by side.
+SCAN_CASES          := $(BANK)/scan_cases
+SCAN_CASE_NAMES     := $(basename $(notdir $(filter-out tests/cases/scan_top_%,$(wildcard tests/cases/scan_*.sh))))
+SCAN_CASE_TARGETS   := $(SCAN_CASE_NAMES:%=scan-shift-case-%)
 
-scan-shift-bad-case: $(BANK)/final.odb
+.PHONY: $(SCAN_CASE_TARGETS)
+
+scan-shift-bad-case: $(SCAN_CASE_TARGETS)
+	test -n "$(SCAN_CASE_NAMES)"
+
+$(SCAN_CASE_TARGETS): scan-shift-case-%: $(BANK)/final.odb
 	mkdir -p $(SCAN_CASES)
-	for case in $(filter-out tests/cases/scan_top_%,$(wildcard tests/cases/scan_*.sh)); do \
-	  name=$$(basename $$case .sh); \
-	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  $$case $(BANK)/final.v $(SCAN_CASES)/$$name.v; \
-	  if python3 scripts/scan_shift.py $(SCAN_CASES)/$$name.v --top wcb_bank \
-	       --report $(BANK)/reports/scan_chains.rpt --work $(SCAN_CASES)/$$name \
-	       --threads $(SCAN_THREADS) > $(SCAN_CASES)/$$name.log; then \
-	    echo "$$case: accepted, expected a failure"; exit 1; \
-	  fi; \
-	  grep -q "FAIL .*$$expected" $(SCAN_CASES)/$$name.log \
-	    || { echo "$$case: rejected without '$$expected'"; exit 1; }; \
-	  echo "$$case: rejected ($$expected)"; \
-	done
+	expected=$$(sed -n 's/^# expect: //p' tests/cases/$*.sh); \
+	tests/cases/$*.sh $(BANK)/final.v $(SCAN_CASES)/$*.v; \
+	if python3 scripts/scan_shift.py $(SCAN_CASES)/$*.v --top wcb_bank \
+	     --report $(BANK)/reports/scan_chains.rpt --work $(SCAN_CASES)/$* \
+	     --threads $(SCAN_THREADS) > $(SCAN_CASES)/$*.log; then \
+	  echo "tests/cases/$*.sh: accepted, expected a failure"; exit 1; \
+	fi; \
+	grep -q "FAIL .*$$expected" $(SCAN_CASES)/$*.log \
+	  || { echo "tests/cases/$*.sh: rejected without '$$expected'"; exit 1; }; \
+	echo "tests/cases/$*.sh: rejected ($$expected)"
 
 # The check must reject a top netlist with the link into one bank chain cut
 # and one with the sensor clock mux closed on its test input, each for the
 # reason that its "expect" comment names.
-TOP_SCAN_CASES := $(TOP)/scan_cases
+TOP_SCAN_CASES        := $(TOP)/scan_cases
+TOP_SCAN_CASE_NAMES   := $(basename $(notdir $(wildcard tests/cases/scan_top_*.sh)))
+TOP_SCAN_CASE_TARGETS := $(TOP_SCAN_CASE_NAMES:%=top-scan-shift-case-%)
 
-top-scan-shift-bad-case: $(TOP)/final.odb
+.PHONY: $(TOP_SCAN_CASE_TARGETS)
+
+top-scan-shift-bad-case: $(TOP_SCAN_CASE_TARGETS)
+	test -n "$(TOP_SCAN_CASE_NAMES)"
+
+$(TOP_SCAN_CASE_TARGETS): top-scan-shift-case-%: $(TOP)/final.odb
 	mkdir -p $(TOP_SCAN_CASES)
-	for case in tests/cases/scan_top_*.sh; do \
-	  name=$$(basename $$case .sh); \
-	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  $$case $(TOP)/final.v $(TOP_SCAN_CASES)/$$name.v; \
-	  if python3 scripts/scan_shift.py $(TOP_SCAN_CASES)/$$name.v --top wcb_top \
-	       --bank-netlist $(TOP_BANK_VIEWS)/final.v --report $(TOP)/reports/scan_chains.rpt \
-	       --work $(TOP_SCAN_CASES)/$$name --threads $(SCAN_THREADS) > $(TOP_SCAN_CASES)/$$name.log; then \
-	    echo "$$case: accepted, expected a failure"; exit 1; \
-	  fi; \
-	  grep -q "FAIL .*$$expected" $(TOP_SCAN_CASES)/$$name.log \
-	    || { echo "$$case: rejected without '$$expected'"; exit 1; }; \
-	  echo "$$case: rejected ($$expected)"; \
-	done
+	expected=$$(sed -n 's/^# expect: //p' tests/cases/$*.sh); \
+	tests/cases/$*.sh $(TOP)/final.v $(TOP_SCAN_CASES)/$*.v; \
+	if python3 scripts/scan_shift.py $(TOP_SCAN_CASES)/$*.v --top wcb_top \
+	     --bank-netlist $(TOP_BANK_VIEWS)/final.v --report $(TOP)/reports/scan_chains.rpt \
+	     --work $(TOP_SCAN_CASES)/$* --threads $(SCAN_THREADS) > $(TOP_SCAN_CASES)/$*.log; then \
+	  echo "tests/cases/$*.sh: accepted, expected a failure"; exit 1; \
+	fi; \
+	grep -q "FAIL .*$$expected" $(TOP_SCAN_CASES)/$*.log \
+	  || { echo "tests/cases/$*.sh: rejected without '$$expected'"; exit 1; }; \
+	echo "tests/cases/$*.sh: rejected ($$expected)"
