@@ -52,14 +52,17 @@ BENCH_CASE_RTL := tests/cases/victim_skip/wcb_evict.sv
 .PHONY: bench-victim-case
 
 # The bench built with a victim choice that passes over the third way of the
-# pseudo-LRU order must fail its deadlock run.
+# pseudo-LRU order must fail its deadlock run. It is compiled without
+# optimization, because its single run takes seconds while the optimized
+# compile of the bench model took nine minutes.
 bench-victim-case:
 	mkdir -p $(BENCH_CASE)
 	grep -v '^-v\|tb/wcb_tb_proofs.sv\|tb/wcb_tb_reset_bypass.sv' tb/bench.f | sed 's#^rtl/wcb_evict.sv$$#$(BENCH_CASE_RTL)#' > $(BENCH_CASE)/files.f
 	grep -q '$(BENCH_CASE_RTL)' $(BENCH_CASE)/files.f
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(BENCH_CASE)/obj --binary --top-module wcb_tb -o bench \
-	  --x-initial unique --x-assign unique -j 4 -Irtl -Imodels -Itb -f $(BENCH_CASE)/files.f \
+	  --x-initial unique --x-assign unique -j $(TOOL_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Irtl -Imodels -Itb -f $(BENCH_CASE)/files.f \
 	  $$(sed 's/^-v /-v /' tb/kit.f | envsubst) > $(BENCH_CASE)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_CASE)/build.log; exit 1; }
 	$(BENCH_CASE)/obj/bench +test=deadlock +period_ns=0.7407 > $(BENCH_CASE)/run.log 2>&1 || true
