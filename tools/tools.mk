@@ -13,7 +13,9 @@ SIM_TOOL       := poppy
 EQUIV_TOOL     := eqcheck
 PICTURE_TOOL   := openroad
 
-TOOL_THREADS   ?= 4
+# Pinned and never read from the environment, because layout results may
+# change with the thread count.
+TOOL_THREADS   := 4
 
 # ============================================================================
 # Synthesis
