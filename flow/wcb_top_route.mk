@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Routing steps run on eight threads, pinned so that runs repeat.
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS := 8
 
 # 1 runs the repair on extracted wires after detailed routing.
 TOP_ROUTED_REPAIR ?= 0
