@@ -11,7 +11,7 @@ CI_RESULTS     := $(CI_OUT)/results.txt
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-bank bench-top early-bank early-top signoff signoff-bank signoff-top \
-        ci ci-function ci-layout ci-summary layout-result-cases top-bump-check top-bump-check-case
+        ci ci-summary layout-result-cases top-bump-check top-bump-check-case
 
 # ============================================================================
 # Bench on RTL
@@ -68,60 +68,208 @@ signoff-top: signoff-bank top-gds
 # Continuous integration
 # ============================================================================
 
-# Each step records its verdict, and the summary fails if any step failed.
+# The steps run in three lanes of 8, 3 and 4 threads, 15 in all. A lane is
+# a chain of steps in a fixed order, and a step also waits for the layout
+# stages that it reads. The check and function lanes run one step at a
+# time. The layout lane runs the flow on 4 threads with one step of up to 4
+# beside it, and the top's routing on 8 waits until that step is done. The
+# layout stages keep the flow's own thread counts, so their results do not
+# depend on this schedule. Make runs at most one recipe per lane and the
+# step beside the flow, four in all.
+CI_JOBS             := 4
+CI_BESIDE_THREADS   := 4
+CI_CHECK_THREADS    := 3
+CI_FUNCTION_THREADS := 4
+CI_TIMES            := $(CI_OUT)/times.txt
+
+# Checks read the layouts as the flow left them. Their sub-makes take these
+# files as built (make -o), so that no check starts a stage or rewrites a
+# stamp while a flow step works on the same level.
+CI_BUILT       := $(BANK)/place.odb $(BANK)/final.odb $(TOP_BANK_LIBS) \
+                  $(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/final.odb
+CI_FLOW        := $(MAKE) --no-print-directory -j1
+CI_TOP_FLOW    := $(CI_FLOW) $(addprefix -o ,$(TOP_BANK_LIBS))
+CI_CHECK       := $(CI_FLOW) $(addprefix -o ,$(CI_BUILT))
+
+# The check lane's steps run their simulators, builds and proofs on the
+# lane's threads. None of their verdicts depends on the count.
+CI_CHECK_LANE  := $(CI_CHECK) TOOL_THREADS=$(CI_CHECK_THREADS) SCAN_THREADS=$(CI_CHECK_THREADS)
+
+# Each step records its verdict and its times, and the summary fails if any
+# step failed or left no verdict.
 # $(call ci_step,NAME,COMMAND)
 define ci_step
-	@mkdir -p $(CI_OUT)
-	@echo "ci: $(1) started $$(date +%T)"
-	@if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
-	  echo "$(1) PASS" >> $(CI_RESULTS); echo "ci: $(1) passed"; \
+	@mkdir -p $(CI_OUT); start=$$(date +%s); echo "ci: $(1) started $$(date +%T)"; \
+	if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1) $$verdict" >> $(CI_RESULTS); \
+	echo "$(1) $$start $$(date +%s)" >> $(CI_TIMES); \
+	if [ $$verdict = PASS ]; then \
+	  echo "ci: $(1) passed after $$(( $$(date +%s) - start )) s"; tail -3 $(CI_OUT)/$(1).log; \
 	else \
-	  echo "$(1) FAIL" >> $(CI_RESULTS); echo "ci: $(1) failed"; tail -40 $(CI_OUT)/$(1).log; \
+	  echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; tail -40 $(CI_OUT)/$(1).log; \
 	fi
-	@tail -3 $(CI_OUT)/$(1).log
 endef
 
-# The checks that need only the sources and the layout flow run side by
-# side, each in its own order.
+# A flow stage that later steps wait for. It has no verdict of its own,
+# because the flow step of its level judges the whole flow. When it fails,
+# make skips the steps that need it, and those are left without a verdict.
+# $(call ci_stage,NAME,COMMAND)
+define ci_stage
+	@mkdir -p $(CI_OUT); start=$$(date +%s); echo "ci: $(1) started $$(date +%T)"; \
+	if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then \
+	  echo "$(1) $$start $$(date +%s)" >> $(CI_TIMES); \
+	  echo "ci: $(1) built after $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: $(1) failed, so the steps that need it do not run"; tail -40 $(CI_OUT)/$(1).log; exit 1; \
+	fi
+endef
+
 ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
-	-$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@date +%s > $(CI_OUT)/started
+	-$(MAKE) --no-print-directory -j$(CI_JOBS) -k --output-sync=target ci-lanes
 	@$(MAKE) --no-print-directory ci-summary
 
-ci-function:
-	$(call ci_step,function_top,signoff run signoff/wcb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top)
-	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_bank)
-	$(call ci_step,four_state,$(MAKE) --no-print-directory four-state)
-	$(call ci_step,four_state_bad_case,$(MAKE) --no-print-directory four-state-bad-case)
-	$(call ci_step,bench_victim_case,$(MAKE) --no-print-directory bench-victim-case)
-	$(call ci_step,bench_test_mode,$(MAKE) --no-print-directory bench-test-mode)
-	$(call ci_step,bench_test_mode_case,$(MAKE) --no-print-directory bench-test-mode-case)
-	$(call ci_step,mutant_proofs,$(MAKE) --no-print-directory mutant-proofs)
-	$(call ci_step,mutant_proofs_bad_case,$(MAKE) --no-print-directory mutant-proofs-bad-case)
-	$(call ci_step,result_cases,$(MAKE) --no-print-directory layout-result-cases)
-	$(call ci_step,halo_top_cases,$(MAKE) --no-print-directory top-halo-check-cases)
-	$(call ci_step,eco_margin_cases,$(MAKE) --no-print-directory eco-margin-cases)
-	$(call ci_step,drc_pins_case,$(MAKE) --no-print-directory top-drc-pins-case)
+.PHONY: ci-lanes ci-bank-place ci-bank-views ci-top-place ci-top-clock ci-top-final
 
-ci-layout:
-	$(call ci_step,flow_bank,$(MAKE) --no-print-directory bank)
-	$(call ci_step,result_bank,python3 scripts/check_layout_result.py --level wcb_bank --report $(BANK)/reports/final.rpt --drc $(BANK)/reports/route_drc.rpt)
-	$(call ci_step,floorplan_bank_cases,$(MAKE) --no-print-directory bank-check-cases)
-	$(call ci_step,early_bank,signoff run signoff/wcb_bank.toml --early $(BANK)/place.def --out $(CI_OUT)/early_bank)
-	$(call ci_step,scan_shift_bank,$(MAKE) --no-print-directory bank-scan-shift)
-	$(call ci_step,scan_shift_bank_cases,$(MAKE) --no-print-directory scan-shift-bad-case)
-	$(call ci_step,flow_top,$(MAKE) --no-print-directory top-finish top-gds)
+ci-lanes: ci-handoff_check_cases ci-handoff ci-equivalence_bad_case
+
+# ============================================================================
+# Layout lane, 8 threads
+# ============================================================================
+
+ci-bank-place:
+	$(call ci_stage,bank_place,$(CI_FLOW) bank-place)
+
+ci-bank-views: ci-bank-place
+	$(call ci_stage,bank_views,$(CI_FLOW) bank-abstract)
+
+ci-top-place: ci-bank-views
+	$(call ci_stage,top_place,$(CI_TOP_FLOW) top-place)
+
+ci-top-clock: ci-top-place
+	$(call ci_stage,top_clock,$(CI_TOP_FLOW) top-clock)
+
+# Routing takes the lane's eight threads, so it waits for the two steps that
+# run beside the flow until then.
+ci-top-final: ci-top-clock ci-early_bank ci-flow_bank
+	$(call ci_stage,top_final,$(CI_TOP_FLOW) top-finish)
+
+ci-scan_shift_top_cases: ci-top-final
+	$(call ci_step,scan_shift_top_cases,$(CI_CHECK) -j2 top-scan-shift-bad-case)
+
+# Two sessions of four threads at a time
+ci-handoff_check: ci-scan_shift_top_cases ci-handoff
+	$(call ci_step,handoff_check,$(CI_CHECK) -j2 handoff-check)
+
+ci-handoff_check_cases: ci-handoff_check
+	$(call ci_step,handoff_check_cases,$(CI_CHECK) handoff-check-cases)
+
+# Beside the flow
+ci-early_bank: ci-bank-place
+	$(call ci_step,early_bank,signoff run signoff/wcb_bank.toml -j $(CI_BESIDE_THREADS) --early $(BANK)/place.def --out $(CI_OUT)/early_bank)
+
+ci-flow_bank: ci-bank-views ci-early_bank
+	$(call ci_step,flow_bank,$(CI_FLOW) bank)
+
+# ============================================================================
+# Check lane, 3 threads
+# ============================================================================
+
+# Steps that need only the sources come first, so that a failed layout stage
+# leaves them their verdicts.
+ci-bench_victim_case:
+	$(call ci_step,bench_victim_case,$(CI_CHECK_LANE) bench-victim-case)
+
+ci-four_state: ci-bench_victim_case
+	$(call ci_step,four_state,$(CI_CHECK_LANE) four-state)
+
+ci-four_state_bad_case: ci-four_state
+	$(call ci_step,four_state_bad_case,$(CI_CHECK_LANE) four-state-bad-case)
+
+ci-bench_test_mode: ci-four_state_bad_case
+	$(call ci_step,bench_test_mode,$(CI_CHECK_LANE) bench-test-mode)
+
+ci-bench_test_mode_case: ci-bench_test_mode
+	$(call ci_step,bench_test_mode_case,$(CI_CHECK_LANE) bench-test-mode-case)
+
+ci-mutant_proofs: ci-bench_test_mode_case
+	$(call ci_step,mutant_proofs,$(CI_CHECK_LANE) mutant-proofs)
+
+ci-mutant_proofs_bad_case: ci-mutant_proofs
+	$(call ci_step,mutant_proofs_bad_case,$(CI_CHECK_LANE) mutant-proofs-bad-case)
+
+ci-scan_shift_bank: ci-mutant_proofs_bad_case ci-bank-views
+	$(call ci_step,scan_shift_bank,$(CI_CHECK_LANE) bank-scan-shift)
+
+ci-scan_shift_bank_cases: ci-scan_shift_bank
+	$(call ci_step,scan_shift_bank_cases,$(CI_CHECK_LANE) scan-shift-bad-case)
+
+ci-early_top: ci-scan_shift_bank_cases ci-top-place
+	$(call ci_step,early_top,signoff run signoff/wcb_top.toml -j $(CI_CHECK_THREADS) --early $(TOP)/place.def --out $(CI_OUT)/early_top)
+
+# The top's GDS is the only stage left for this step, on one thread.
+ci-flow_top: ci-early_top ci-top-final ci-flow_bank
+	$(call ci_step,flow_top,$(CI_TOP_FLOW) top-finish top-gds)
+
+ci-result_top: ci-flow_top
 	$(call ci_step,result_top,python3 scripts/check_layout_result.py --level wcb_top --report $(TOP)/reports/final.rpt --drc $(TOP)/reports/route_drc.rpt)
-	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check)
-	$(call ci_step,floorplan_top_cases,$(MAKE) --no-print-directory top-check-cases)
-	$(call ci_step,halo_top,$(MAKE) --no-print-directory top-halo-check)
-	$(call ci_step,bump_sources_top,$(MAKE) --no-print-directory top-bump-check top-bump-check-case)
-	$(call ci_step,scan_shift_top,$(MAKE) --no-print-directory top-scan-shift)
-	$(call ci_step,scan_shift_top_cases,$(MAKE) --no-print-directory top-scan-shift-bad-case)
-	$(call ci_step,early_top,signoff run signoff/wcb_top.toml --early $(TOP)/place.def --out $(CI_OUT)/early_top)
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory equiv)
-	$(call ci_step,equivalence_bad_case,$(MAKE) --no-print-directory equiv-bad-case)
+
+ci-halo_top: ci-result_top
+	$(call ci_step,halo_top,$(CI_CHECK_LANE) top-halo-check)
+
+# The hand-off views are written on the lane's threads, one session at a
+# time.
+ci-handoff: ci-halo_top
+	$(call ci_step,handoff,$(CI_CHECK_LANE) handoff)
+
+# ============================================================================
+# Function lane, 4 threads
+# ============================================================================
+
+ci-function_bank:
+	$(call ci_step,function_bank,signoff run signoff/wcb_bank.toml -j $(CI_FUNCTION_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_bank)
+
+ci-function_top: ci-function_bank
+	$(call ci_step,function_top,signoff run signoff/wcb_top.toml -j $(CI_FUNCTION_THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function_top)
+
+ci-result_cases: ci-function_top
+	$(call ci_step,result_cases,$(CI_CHECK) layout-result-cases)
+
+ci-eco_margin_cases: ci-result_cases
+	$(call ci_step,eco_margin_cases,$(CI_CHECK) eco-margin-cases)
+
+ci-drc_pins_case: ci-eco_margin_cases
+	$(call ci_step,drc_pins_case,$(CI_CHECK) top-drc-pins-case)
+
+ci-floorplan_bank_cases: ci-drc_pins_case
+	$(call ci_step,floorplan_bank_cases,$(CI_CHECK) bank-check-cases)
+
+# The top's halo and floorplan cases read the bank's abstract.
+ci-halo_top_cases: ci-floorplan_bank_cases ci-bank-views
+	$(call ci_step,halo_top_cases,$(CI_CHECK) top-halo-check-cases)
+
+ci-floorplan_top_cases: ci-halo_top_cases
+	$(call ci_step,floorplan_top_cases,$(CI_CHECK) top-check-cases)
+
+ci-result_bank: ci-floorplan_top_cases
+	$(call ci_step,result_bank,python3 scripts/check_layout_result.py --level wcb_bank --report $(BANK)/reports/final.rpt --drc $(BANK)/reports/route_drc.rpt)
+
+ci-floorplan_top: ci-result_bank ci-top-place
+	$(call ci_step,floorplan_top,$(CI_CHECK) top-check)
+
+ci-bump_sources_top: ci-floorplan_top
+	$(call ci_step,bump_sources_top,$(CI_CHECK) top-bump-check top-bump-check-case)
+
+ci-scan_shift_top: ci-bump_sources_top ci-top-final
+	$(call ci_step,scan_shift_top,$(CI_CHECK) top-scan-shift SCAN_THREADS=$(CI_FUNCTION_THREADS))
+
+ci-equivalence: ci-scan_shift_top
+	$(call ci_step,equivalence,$(CI_CHECK) equiv TOOL_THREADS=$(CI_FUNCTION_THREADS))
+
+ci-equivalence_bad_case: ci-equivalence
+	$(call ci_step,equivalence_bad_case,$(CI_CHECK) equiv-bad-case TOOL_THREADS=$(CI_FUNCTION_THREADS))
 
 # The layout result check must reject a report with negative slack and a
 # router fault that no open item lists.
@@ -145,30 +293,32 @@ top-bump-check-case: $(TOP)/floorplan.odb
 	@grep -q "does not match" $(TOP)/bump_case.log
 	@echo "top-bump-check-case: rejected as expected"
 
-# Hand-off views of the routed top and their check, run after flow_top and
-# its GDS. The names in HANDOFF_CI_STEPS join CI_STEPS where this target is
-# called.
+# Hand-off views of the routed top and their check, after the top's GDS
 HANDOFF_CI_STEPS := handoff handoff_check handoff_check_cases
 
-.PHONY: ci-handoff
-
-ci-handoff:
-	$(call ci_step,handoff,$(MAKE) --no-print-directory handoff)
-	$(call ci_step,handoff_check,$(MAKE) --no-print-directory handoff-check)
-	$(call ci_step,handoff_check_cases,$(MAKE) --no-print-directory handoff-check-cases)
-
-# Every step must have passed; a step that left no verdict fails too.
+# Every step must have passed; a step that left no verdict fails too. The
+# times are seconds from the start of the run.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
             bench_test_mode bench_test_mode_case mutant_proofs mutant_proofs_bad_case \
             result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
             flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
-            scan_shift_top_cases early_top equivalence equivalence_bad_case
+            scan_shift_top_cases early_top equivalence equivalence_bad_case \
+            $(HANDOFF_CI_STEPS)
+
+.PHONY: $(CI_STEPS:%=ci-%)
 
 ci-summary:
-	@touch $(CI_RESULTS); cat $(CI_RESULTS); failed=0; \
+	@touch $(CI_RESULTS) $(CI_TIMES); cat $(CI_RESULTS); failed=0; \
 	for step in $(CI_STEPS); do \
-	  grep -qx "$$step PASS" $(CI_RESULTS) || { echo "ci: $$step did not pass"; failed=$$((failed + 1)); }; \
+	  grep -qx "$$step PASS" $(CI_RESULTS) && continue; \
+	  if grep -qx "$$step FAIL" $(CI_RESULTS); then echo "ci: $$step failed"; \
+	  else echo "ci: $$step has no verdict"; fi; \
+	  failed=$$((failed + 1)); \
 	done; \
+	started=$$(cat $(CI_OUT)/started 2>/dev/null || echo 0); \
+	sort -n -k2 $(CI_TIMES) | awk -v started=$$started \
+	  '{ printf "ci: %-22s from %5d s for %5d s\n", $$1, $$2 - started, $$3 - $$2 }'; \
+	echo "ci: run took $$(( $$(date +%s) - started )) s"; \
 	echo "ci: $$(grep -c ' PASS$$' $(CI_RESULTS) || true) of $(words $(CI_STEPS)) steps passed"; \
 	test "$$failed" -eq 0
