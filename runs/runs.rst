@@ -11,7 +11,11 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 04-top-placement-timing.rst, 05-bank-signoff.rst, 06-bank-port-timing.rst,
 07-top-route.rst, 08-top-signoff.rst, 09-bank-signoff.rst, 10-top-timing-cause.rst,
 11-top-flat-timing.rst, 12-top-signoff.rst, 13-top-closure.rst,
-14-top-eco-supply.rst, 15-top-whole-signoff.rst and 16-top-final-signoff.rst.
+14-top-eco-supply.rst, 15-top-whole-signoff.rst, 16-top-final-signoff.rst,
+17-arbiter-arrays.rst, 18-mutant-tests.rst, 19-sensor-datasheet.rst,
+20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst and
+23-handoff-views.rst. Runs 17, 18 and 21 change no layout and have no
+row.
 
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold   Overflow  DRC    Area (um2)
@@ -48,4 +52,12 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 16b  bank   array grid of three pairs      routed     +6.2   0         +5.2   --        0      7,012
 16c  top    on the bank of 16b             routed     +6.4   0         +5.5   --        262    16,053
 16d  top    flat timing, scan shift        flat       +1221  0         -10.2  --        --     --
+19   top    sensor data sheet, flat hold   checks     --     --        +6.1   --        --     --
+20   top    ECO margins, sign-off diff     checks     +14.2  0         +5.9   --        --     15,541
+22a  bank   three-pair grid, rebuilt       routed     +6.2   0         +5.2   --        0      7,012
+22b  top    on 22a, sizing first at GR     routed     +10.4  0         +6.3   2         0      15,885
+22c  top    spine 148 um                   global rt  -20.7  -20.7 ps  +4.9   --        --     15,593
+22d  top    packed arbiter arrays          routed     +17.2  0         +6.3   8         0      15,507
+22e  top    test_mode repeaters, final     routed     +17.2  0         +6.3   8         0      15,507
+23   top    hand-off views, model check    flat       +5.1   0         +5.8   --        --     --
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
