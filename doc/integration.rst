@@ -14,9 +14,12 @@ south edge, and the clock, reset, register port and scan pins the west edge.
 The block uses M1 to M7 for signals and M8 and M9 for power. Its ports and
 their behaviour are defined in *Sablefish-WCB Interface Specification*.
 
-Figures in these notes come from the final layout: the bank of runs/09 and the
-top of runs/16, whose DEF is that of the clean-clone CI run of commit 818ba41.
-Each figure names its run, and a rebuilt layout needs those runs made again.
+Figures in these notes name their run. Those of runs/09 to runs/19 come from
+the bank of runs/09 and the top of runs/16. The layout was built again in
+runs/22 (a bank grid of three strap pairs over each array, the packed arbiter
+arrays of runs/17 and repeaters on ``test_mode``), and the figures of runs/22
+are of that layout, which is the final one. A figure of the earlier layout is
+kept where runs/22 did not measure it again.
 
 2. Hand-off Views
 =================
@@ -37,13 +40,21 @@ SDC                    ``constraints/wcb_top.sdc``, modes ``func``    (source)
 Sensor views           LEF and SS, TT and FF Liberty of               (source, ``views/``)
                        ``thermal_sensor``
 Bank views             LEF abstract and Liberty of ``wcb_bank``       ``make bank``
+Hand-off set           all of the above in ``build/handoff/``, with   ``make handoff``
+                       the LEF abstract of ``wcb_top`` and its
+                       Liberty models of both modes at SS, TT, FF
 =====================  =============================================  ===========================
 
 The GDS holds no layout for the sensor, which comes as a data sheet and an
-abstract, nor for the bank's arrays, whose kit cells have none. The Makefile
-builds no LEF abstract and no Liberty timing model of ``wcb_top`` itself
-(section 10). The views count as signed off only when the runs table records
-a passing sign-off at both levels.
+abstract, nor for the bank's arrays, whose kit cells have none.
+``make handoff-check`` holds the hand-off views to one another, to the layout
+and to flat port timing within 8 ps (runs/23). The models' setup and hold arcs
+carry the 5% derates but not the clock uncertainty, and their delay arcs
+carry no derate, so a timer that reads them must apply the boundary SDC's
+22 ps and 8 ps uncertainty and 5% derate. In scan shift the models are wrong
+for ``rst_n``, whose shift timing must come from flat timing (runs/23). The
+views count as signed off only when the runs table records a passing
+sign-off at both levels.
 
 3. Pins
 =======

@@ -126,9 +126,10 @@ The schedule was run once from a clean clone of its commit, as CI runs it
 whole sign-off run at normal priority and other layout runs, with a load
 average of 14 to 28 on the 15 cores. Its times are therefore far longer
 than on an idle machine, and they do not measure the schedule's length.
-The run had not ended when this record was written. The steps and stages
-that had ended are listed in the following table, in seconds from the
-start of the run.
+The run ended after 4,385 s with all 33 steps passed (``ci: 33 of 33
+steps passed``). The steps and stages that had ended when this record was
+first written are listed in the following table, in seconds from the start
+of the run, and the rest below it.
 
 =======================  =====  ======  ========  ==========================
 Step or stage            Start  Length  Verdict   Trial of 818ba41
@@ -151,6 +152,22 @@ top_place                483    226     built     part of flow_top, 1,187
 top_clock                709    2,323   built     part of flow_top, 1,187
 top_final                3,032  443     built     part of flow_top, 1,187
 =======================  =====  ======  ========  ==========================
+
+The remaining steps ended as in the following lines of the run's log.
+
+.. code-block:: text
+
+   ci: function_top           from   546 s for  3207 s
+   ci: early_top              from   754 s for  3098 s
+   ci: scan_shift_top_cases   from  3475 s for   546 s
+   ci: scan_shift_top         from  3779 s for   404 s
+   ci: handoff                from  3931 s for   199 s
+   ci: handoff_check          from  4130 s for   133 s
+   ci: equivalence            from  4183 s for    73 s
+   ci: equivalence_bad_case   from  4256 s for   110 s
+   ci: handoff_check_cases    from  4263 s for   122 s
+   ci: run took 4385 s
+   ci: 33 of 33 steps passed
 
 The top's clock stage took 2,323 s against about 132 s in the trial: at
 the lowest priority it waited for the cores that the sign-off run and the
@@ -184,9 +201,8 @@ pair of runs.
   381 s), the top to its ECO (1,132 s) and the top's scan shift (488 s),
   about 2,000 s in all, before the hand-off views and their check, which
   the trial did not have. This is an estimate, not a run.
-- The run's remaining steps (function_top, early_top, the top's checks,
-  scan shifts, equivalence and hand-off steps) and its summary had not
-  ended when this record was written.
+- The run's 4,385 s were taken at the lowest priority on a loaded machine
+  and are not the schedule's length.
 - The threads pinned at each moment were not measured. A sample of the
   run's running threads every 10 s was taken; it counts threads that were
   running, not those that were pinned.
