@@ -231,10 +231,11 @@ are timed as ordinary inputs. The synchronizer flops are on no chain. In
 ``func``, ``scan_en`` and ``test_mode`` must be 0, and the chain ports are not
 timed.
 
-The flat timing in ``scan_shift`` meets setup (+1220.9 ps) but misses the
-removal check of ``rst_n`` at ``u_bank0``'s first synchronizer stage by 10.2 ps
-(runs/16), so ``rst_n`` must not change while the chains shift. Only shift
-is simulated, not capture.
+In ``scan_shift`` the removal checks of ``rst_n`` at the banks' reset
+synchronizers are exempt, because the bypass selects ``rst_n`` and the
+synchronizers drive nothing while ``test_mode`` is 1 (runs/22). The flat
+timing in ``scan_shift`` on the final layout misses hold at port inputs by up
+to 7.4 ps at FF (section 10). Only shift is simulated, not capture.
 
 8. Power
 ========
@@ -318,25 +319,29 @@ The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
 ==============
 
 The block is not signed off. The bank's whole sign-off run ended in SIGNOFF
-PASS (runs/09), and the top's in SIGNOFF OPEN (runs/16). The items that keep
-it open are listed in the following table with their row in
+PASS on the final bank (runs/22). The top's whole run was made on the top
+before its ``test_mode`` repeaters and stays open, and the final top was
+judged again by the checks that the repeaters touch (runs/22). The items
+that keep it open are listed in the following table with their row in
 ``signoff/pending`` where they have one.
 
 ==============================  ===========================================================
 Pending row                     Item
 ==============================  ===========================================================
 ``wcb_top:ir``                  The sign-off's ir check draws each bank's current at one
-                                point of each of its 26 pin strips and reads 6.64% and
-                                6.13% against 2.2% (listed as a tool fault). The project's
-                                drop check stands in for it (section 8).
-``wcb_top:drc:rule/M4.W.3``     1,155 markers on the M4 landings of the bank grid's vias
-                                over the arrays, which have no layout in the GDS (listed
-                                as a tool fault, runs/16).
-``wcb_top:drc:rule/M4.S.2``     32 markers of 24 nm M4 gaps at the pin column of one tag
-                                array in ``u_bank0`` and ``u_bank3``, from a fourth M5
-                                strap of the bank grid (open, runs/16).
-(none)                          Hold in ``scan_shift`` misses by 10.2 ps at ``u_bank0``'s
-                                reset synchronizer (section 7, runs/16). ``make signoff``
-                                fails on it.
-(none)                          No LEF abstract or Liberty model of ``wcb_top`` is built.
+                                point of each of its 26 pin strips and reads 6.67% and
+                                6.15% against 2.2% (listed as a tool fault). The project's
+                                drop check stands in for it at 1.48%, 1.15% and 1.31%
+                                (runs/22).
+``wcb_top:drc:rule/M4.W.3``     877 markers on the M4 landings of the bank grid's vias
+                                over the arrays, which have no layout in the GDS, every
+                                one on an array's supply pin (listed as a tool fault,
+                                runs/22).
+(none)                          Flat timing misses hold at FF at port inputs, by 2.0 ps
+                                in func and 7.4 ps in scan_shift, where the flat view
+                                times the port budgets from a register inside a bank
+                                (runs/22). ``make signoff`` fails on it.
+(none)                          No whole top sign-off has been run as one run on the
+                                final top, and the hand-off views were made on the
+                                layout of runs/16 (runs/23).
 ==============================  ===========================================================
