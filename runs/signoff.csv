@@ -1,19 +1,19 @@
 name,figure,value
 wcb_bank,bench_load_pass_cycles,8
 wcb_bank,bench_store_gbytes_per_s,86.4
-wcb_bank,cell_area_um2,6994.73
+wcb_bank,cell_area_um2,7012.15
 wcb_bank,core_area_um2,16164
 wcb_bank,die_area_um2,16720.6
-wcb_bank,excepted_endpoints,1406
-wcb_bank,exceptions,5
-wcb_bank,hold_slack_ns,0.006405
+wcb_bank,excepted_endpoints,708
+wcb_bank,exceptions,6
+wcb_bank,hold_slack_ns,0.004265
 wcb_bank,max_delays_ns,4.7407
 wcb_bank,period_ns,0.7407
-wcb_bank,power_mw,140.861
-wcb_bank,setup_slack_ns,0.011853
+wcb_bank,power_mw,141.438
+wcb_bank,setup_slack_ns,0.00839
 wcb_bank,synth_cells,32494
 wcb_bank,timed_endpoints,58431
-wcb_bank,wire_length_um,428572
+wcb_bank,wire_length_um,425793
 wcb_top,bench_load_pass_cycles,8
 wcb_top,bench_store_gbytes_per_s,86.4
 wcb_top,cell_area_um2,15541
