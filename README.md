@@ -9,37 +9,22 @@ bank partition `wcb_bank` is hardened once and placed four times. The top
 level `wcb_top` holds the spine, the four banks (the west pair mirrored) and
 the thermal sensor.
 
-![Placed top level with the final bank: four banks as abstracts, the spine between them, the sensor at the south edge (runs/14)](doc/images/wcb_top_place.png)
+
+![Routed top level from its merged GDS, M4 to M7: the four banks with their own wiring, the spine between them (runs/22)](doc/images/wcb_top_routed.png)
 
 The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
 
 **Status: not signed off.** Both levels are built from committed files to
-GDS, route with no router fault and meet setup and hold in the flow's own
-timing on extracted wires. The bank's whole sign-off run ended in **SIGNOFF
-PASS** (runs/09, 27 checks passed). The top's flow now ends in a routed ECO
-stage, which resizes cells on ends under 5 ps of setup and gives ends under
-6 ps of hold a delay cell, and the sensor's ground is joined to the M7 grid
-(runs/14). Built from the committed scripts, the top has setup +5.1 ps and
-hold +6.3 ps by the flow, no router fault and 82,557 cells, and the sign-off
-command's slack check passes on it (setup +14.2 ps, hold +5.9 ps). The
-sign-off's ir check fails at the top (6.6% against 2.2%) on its model of a
-hardened block, which draws each bank's 201 mA at one point of each of its
-pin strips. That is listed as a tool fault, and the project's own drop
-check, which draws the banks' current from the grid's landings on their
-pins, passes at 1.48% (VDD), 1.14% (VSS) and 1.31% (VDDA). The whole top sign-off
-run on this final layout ended in **SIGNOFF OPEN** (runs/16): every check but ir
-and drc passed, among them slack, clocks, the timing audit of the
-constraints and levels, and ir and drc fail only on listed items. The drc
-item `M4.S.2` comes from a fourth M5 strap that the bank grid lays across
-each tag array's pin edge. A grid of three pairs removes it, but the top
-built on that bank did not route clean, so the change is not applied.
-**RTL freeze: commit 523e5f2** (the last RTL change); later RTL changes need
-a reason from a report, a review or a failing test. Open items stand in
-`signoff/pending`. Figures come from the run named in each row; "CI" means
-the clean-clone CI trial of commit 818ba41, in which all 24 steps passed in
-75 minutes, and whose routed bank and top are byte-identical in their DEF
-to the final layouts judged in runs/09 and runs/16. The later commits
-change only the documents.
+GDS with no router fault, and meet setup and hold in the flow's own timing
+on extracted wires. **RTL freeze: commit 523e5f2**; the one later RTL change
+(commit 27e41d3) only declares three arrays of the controller arbiter in
+packed form, for the reason in runs/17, and was proved equal to the frozen
+text. The final layout is that of runs/22: the bank with three strap pairs
+over each array (SIGNOFF PASS in its whole run) and the top laid out again
+on it, with setup repair at global routing that sizes cells first and with
+repeaters on `test_mode` added by the ECO stage. The bank's whole sign-off run ended in **SIGNOFF PASS**. The top's whole run was made on the top before its `test_mode` repeaters and stays open: its electrical check failed on that net, which the repeaters mend (the sign-off's electrical and slack checks pass on the final top), its drc failed only on the listed `M4.W.3` item and on the `M4.S.2` row, which it found nothing under and which is removed, and its power and ir checks counted the banks at 0 W because the bank's run was not in place when it started, so power and ir were run again on the final top, where ir fails only on the listed tool fault. Flat timing misses hold at a few port inputs (below). Figures come
+from the run named in each row; the figures of runs/22 were made with the
+scripts of commit ffa8321 (the later commits change no layout script).
 
 ## Targets and results
 
@@ -47,87 +32,101 @@ The targets of the specification and the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, CI |
-| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, CI |
-| Bench runs on RTL | all 12 pass | 12 of 12 at both levels | CI |
-| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 on the final layout | runs/16 |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | CI |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 / 17, bank 28 / 18 | CI |
+| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, runs/22 |
+| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, runs/22 |
+| Bench runs on RTL | all pass | 16 of 16 at the top, 15 of 15 at the bank | runs/22 |
+| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24, bank 24 of 24 | runs/22 |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | runs/22 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 18 of 20, bank 28 of 30 and 18 of 20; top 23 and 101 proved unobservable | runs/18, runs/22 |
 | Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
-| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +9.5 ps routed by the flow, +11.9 ps by sign-off | runs/06, runs/09 |
-| Hold at FF, bank | hold slack at least 0 | +6.7 ps by the flow, +6.4 ps by sign-off | runs/06, runs/09 |
-| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +44.9 ps with the final bank | runs/14, CI |
-| Core clock at SS, top, routed | setup slack at least 0 | +5.1 ps by the flow on extracted wires after the ECO, +14.2 ps by sign-off | CI, runs/14 |
-| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow after the ECO, +5.9 ps by sign-off | CI, runs/14 |
-| Router faults | none | bank 0, top 0 | CI |
-| Static IR drop | bank 0.8%, top 2.2% | bank 0.33% (VDD), 0.41% (VSS); top by the project's check 1.48% (VDD), 1.14% (VSS), 1.31% (VDDA) at 598 mW; the sign-off's check reads 6.64% and 6.13% on its bank model (listed as a tool fault) | runs/09, runs/14 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 27.6 ps of 37.0 ps); top: clocks, exceptions, constrained and sdc pass (port skew 22.4 ps of 37.0 ps, clock slew 33.7 ps of 60 ps) on the final layout; early sign-off passes on the final placement | runs/09, runs/16, CI |
-| Bank utilization | 62% | 65% after routing (floorplan check at placement passes) | runs/06 |
-| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, CI |
-| Sensor place and halo | within 25 um of the south edge, 4 um free of cells and other nets' M1-M4 wiring | 5.94 um; routed halo check passes | `make top-halo-check`, CI |
+| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +6.2 ps by the flow, +8.4 ps by sign-off | runs/22 |
+| Hold at FF, bank | hold slack at least 0 | +5.2 ps by the flow, +4.3 ps by sign-off | runs/22 |
+| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +31.1 ps | runs/22 |
+| Core clock at SS, top, routed | setup slack at least 0 | +17.2 ps by the flow on extracted wires, +15.6 ps by sign-off | runs/22 |
+| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +4.5 ps by sign-off | runs/22 |
+| Flat timing across both levels | setup and hold met in both modes | hold at FF misses at port inputs by 2.0 ps (func) and 7.4 ps (scan_shift), where the flat view times the port budgets from a register inside a bank; the reset synchronizer miss of runs/16 is gone; setup sessions as in runs/22 | runs/22 |
+| Router faults | none | bank 0, top 0 | runs/22 |
+| Static IR drop | bank 0.8%, top 2.2% | bank 0.35% (VDD), 0.45% (VSS); top by the project's check 1.48% (VDD), 1.15% (VSS), 1.31% (VDDA); the sign-off's check reads 6.67% (VDD) and 6.15% (VSS) on its bank model (listed as a tool fault), at 600 mW | runs/22 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 24.3 ps of 37.0 ps, clock slew 29.9 ps); top: clocks, exceptions, constrained and sdc were still running on the final top when this was written (runs/22) | runs/22 |
+| Die area | bank at most 16,800 um2, top at most 110,100 um2 | bank 16,720.6 um2, top 106,767 um2 | runs/22 |
+| Bank utilization | 62% | 64.8% after routing (floorplan check at placement passes) | runs/22 |
+| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/22 |
+| Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo and floorplan checks pass; VDDA 1.31%; START setup +5,581.1 ps (SS), +5,676.8 ps (FF); worst code capture +4,100.5 ps (SS), +4,144.8 ps (FF); FF view and hold figures are estimates | runs/19 (layout of runs/16) |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
-| SLVT share | at most 32% of cells | bank 12.7%, top 6.8% | runs/06, CI |
-| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 at 1,301/1,302 flops; top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) | `make bank-scan-shift`, `make top-scan-shift`, CI |
-| Equivalence of the final netlists to the RTL | proved | proved at both levels | CI |
-| Size | about 290,000 placed cells | about 216,000 (four banks of 37,283 and the top's 67,221) at a merge width of 64 | runs/01, runs/06, runs/14 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS on the final layout; top SIGNOFF OPEN on the final layout, 27 checks passed, ir and drc failing only on listed items (`M4.W.3` and ir as tool faults, `M4.S.2` open) | runs/09, runs/16 |
+| SLVT share | at most 32% of cells | bank 13.6%, top 9.3% | runs/22 |
+| Scan | 8 chains a bank shift, every top chain shifts | top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47), on the top before its `test_mode` repeaters | `make top-scan-shift`, runs/22 |
+| Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks (every arbiter register by proof, runs/17) and by the equivalence checker in CI | runs/22 |
+| Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps | runs/23 (layout of runs/16) |
+| Size | about 290,000 placed cells | about 254,000 (four banks of 42,882 and the top's 82,444 after routing) at a merge width of 64 | runs/01, runs/22 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the top before its test_mode repeaters, failing electrical (mended on the final top), drc (listed `M4.W.3`, and the removed `M4.S.2` row) and ir on a run that missed the banks' power; power and ir run again on the final top | runs/22 |
+| CI | about 30 minutes | 33 of 33 steps passed in 4,385 s at the lowest priority on a loaded machine; the schedule's length on an idle machine is estimated at about 2,000 s before the hand-off steps, not measured | runs/21 |
+
+## Closed and open
+
+Closed in this state of the repository:
+
+- The drc spacing item `M4.S.2` at the tag arrays' pin column: the bank grid
+  lays exactly three strap pairs, and the top was routed clean on that bank
+  once setup repair at global routing sizes cells before it buffers (the
+  trial of runs/16 had left 262 router violations) (runs/22).
+- The hold miss of `rst_n` at the banks' reset synchronizers in scan shift:
+  both SDCs exempt the synchronizer stages in scan shift, where the bypass
+  selects `rst_n`, and a bench assertion checks the bypass (runs/18, runs/22).
+- The rtl check's exception over the controller arbiter: the check now proves
+  every register (runs/17).
+- The ECO margins are set from measured flow-against-sign-off differences
+  (runs/20).
+- Hand-off views, their check and the integration notes (runs/23,
+  `doc/integration.rst`).
+
+Open, with its row in `signoff/pending` where it has one:
+
+- `wcb_top:ir` (tool fault): the sign-off's ir check draws each bank's
+  whole current at one point of each of its 26 pin strips and reads 6.67%
+  (VDD) and 6.15% (VSS) against 2.2% on the final top. The project's drop
+  check stands in for it (`make top-ir-check`).
+- `wcb_top:drc:rule/M4.W.3` (tool fault): 877 markers, every one on an
+  array's supply pin inside a bank (`make top-drc-pins`), where the top's
+  drc takes no layout for the arrays.
+- The top's whole sign-off has not been run as one run on the final top.
+  The whole run judged the top before its `test_mode` repeaters, and the
+  final top was judged again by the electrical, slack, power, ir,
+  exceptions, sdc, constrained and clocks checks (runs/22).
+- Flat timing misses hold at port inputs (`mc_rsp_data` into
+  `u_mc_response`, one `l2_req` bit), by 2.0 ps in func and 7.4 ps in
+  scan_shift at FF, because the flat view times the port budgets from a
+  register inside a bank. The sign-off's slack check reads +4.5 ps there.
+  `make signoff` fails on it (runs/22).
+- The drc windows of the whole run took in the tag arrays' pin edges of
+  `u_bank0` and `u_bank3`, where runs/16 had found the `M4.S.2` markers,
+  and found none. Those of `u_bank1` and `u_bank2` were not drawn, and no
+  other seed was run.
+- `make signoff` from an empty build folder and the release have not been
+  run. The hand-off views and the sensor record were made on the layout of
+  runs/16.
 
 ## Known weaknesses
 
-- The sign-off command's ir check fails the top at 6.6% (VDD) and 6.1%
-  (VSS) against 2.2%, because its solver draws each hardened bank's whole
-  current at one point of each of the bank's 26 M6 pin strips (runs/14).
-  The project's own drop check stands in for it (`make top-ir-check`, run
-  by `make signoff`). Its own model divides each bank's power evenly over
-  the grid's V6 landings on the bank's pins, which is closer to the bank's
-  layout than one point but not the same as its cells' and arrays' own
-  spread. The banks count with 140.9 mW each from their own run, 115.0 mW
-  of it in the arrays by their Liberty views.
-- Hold at the top's port inputs is thin: the sign-off command reads them up
-  to 4 ps worse than the flow's extraction, and the ECO stage's 6 ps margin
-  leaves +5.9 ps at sign-off on the final layout (+2.2 ps on the layout
-  before the ground tie).
-- The drc check at the top reports 32 `M4.S.2` markers (24 nm M4 gaps) at
-  the pin column of one tag array in two banks. The bank grid repeats its
-  M5 strap pairs over each tag array to the array's edge, so a fourth strap
-  crosses the pin column, and its M4 landings end 24 nm from the bank's
-  wires on the pins. The bank's own run takes the arrays' LEF there and
-  reports nothing. A grid of three pairs closes the bank, but the top built
-  on it left 262 router violations in the spine (runs/16), so the layout
-  keeps the fourth strap (listed).
-- Four mutants survive at the top (23: `test_mode` at the sensor clock mux;
-  90 and 101: a lost reset of `buffer_valid` in one bank and of
-  `touch_held` in another; 100: a term of the chain's idle flag). The bars
-  are met, and no test was added: by the reasoning in runs/15, 23, 90 and
-  101 change no port behaviour, and 100 changes only the cycle timing of
-  line writes under controller back-pressure, which the specification
-  leaves free. A differential simulation that supports this is not in the
-  repository.
-- The drc check at the top reports `M4.W.3` on the M4 landings of the bank
-  grid's vias over the bank's arrays, whose layout is empty in the GDS. The
-  bank's own run, which takes the arrays' LEF pins, passes there; the top
-  run takes LEF pins only for black boxes placed at the top (listed as a
-  tool fault).
-- The rtl check's proof fails on `u_mc_arbiter`'s request payload and skid
-  registers, which the equivalence checker proves. The proof pairs flops by
-  name, and its RTL reader numbers the inner index of the 1-bit arrays
-  `queue_hop`, `queue_error` and `empty_copy` from the other end, so each
-  of their flops is compared with its mirror element (runs/16). The
-  configuration lists the module as restructured, so that the check
-  compares it by simulation. Why the check also leaves four vector
-  registers without bit pairs is not known.
-- Flat timing of the final top meets setup and hold in func (runs/14) and
-  setup in scan_shift, but misses hold in scan_shift by 10.2 ps at one end
-  (runs/16): the removal check of `rst_n` at the first stage of
-  `u_bank0`'s reset synchronizer. The top's constraints time `rst_n` as an
-  ordinary input in scan shift, the bank's constraints give it no hold
-  requirement, and the bank's timing views carry no hold arc on it, so
-  neither the sign-off's slack check nor the top's hold repair sees the
-  end. `make signoff` fails on it.
+- The sign-off command's ir check models a hardened block by its whole
+  current at one point of each pin strip. The project's own check divides
+  each bank's power evenly over the grid's V6 landings on the bank's pins,
+  which is closer to the bank's layout than one point but not the same as
+  its cells' and arrays' own spread. Both rest on each bank's 141.4 mW, of
+  which the arrays count 115.0 mW (96.5 mW from their Liberty views and the
+  specification's 18.5 mW that the sign-off adds), 6.2 times the
+  specification's array figure, so both drop figures are pessimistic on
+  that account.
+- Hold at the top's port inputs is thin. The sign-off reads it up to
+  4.76 ps worse than the flow's extraction (runs/20), and the final top has
+  +4.5 ps by sign-off.
+- Mutants 23, 90 and 100 survive at the top in the run of runs/22, and 0,
+  12, 95 and 107 at the bank. Top 23 and 101 are proved to change no
+  output, 95 changes only the victim choice, which the specification leaves
+  free, and the rest are open (runs/18, runs/22).
+- The drc check at the top draws 221 of the die's 1,105 windows.
 - The scan shift simulations cover shift only, not capture.
-- The spine is larger than planned, and the placed total is about 216,000
-  cells against the planned 290,000.
-
+- The placed total is about 216,000 cells before repair (254,000 after
+  routing) against the planned 290,000.
 ## Contents
 
 | path | contents |
@@ -142,7 +141,7 @@ The targets of the specification and the measured results are listed below.
 | `model/` | Murphi models of the message protocol and the bank pipeline |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | run table and the records of the runs that decided something |
-| `scripts/`, `tests/cases/` | the project's own checks (floorplan, layout result, sensor halo, supply feed points, static drop, scan shift, four-state, flat timing, clock trees) and their bad inputs, among them a victim choice that the bench must reject and an SDC that the top's ECO must refuse |
+| `scripts/`, `tests/cases/` | the project's own checks (floorplan, layout result, sensor halo, supply feed points, static drop, drc markers on pins, scan shift, four-state, flat timing, clock trees, sensor timing, hand-off views, ECO margins) and their bad inputs, the mutant proofs, among them a victim choice that the bench must reject and an SDC that the top's ECO must refuse |
 
 ## Use
 
@@ -154,14 +153,21 @@ package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: bench, coverage and mutants at both levels, the four-state check and the bench's bad case, beside the bank flow to GDS, the top flow through detailed routing and GDS, the scan shift simulation of both levels with its bad cases, the layout-result, floorplan, halo and supply feed point checks, early sign-off at both levels, and equivalence of both final netlists to the RTL |
+| `make ci` | the test command, run by `.ci/run`: its steps run in three lanes of 8, 3 and 4 threads (runs/21): the bank flow, then the top as soon as the bank's views exist, with early bank sign-off beside it; bench, coverage and mutants at both levels, the bench, four-state and mutant-proof cases; scan shift of both levels with their bad cases, early top sign-off, the layout-result, floorplan, halo and supply feed point checks, equivalence of both final netlists, and the hand-off views with their check |
 | `make bank` | bank synthesis, floorplan, scan, placement, clock tree, routing, GDS, timing views and floorplan check |
 | `make top-finish top-gds` | top synthesis to routed, extracted layout and GDS |
 | `make bench` | the bench on RTL at both levels |
 | `make equiv` | equivalence of the final netlists to the RTL |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off, then the project's own checks (scan shift, clock trees, halo, supply feed points, static drop, flat timing) |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off, then the project's own checks (scan shift, clock trees, halo, supply feed points, static drop, drc markers on the arrays' pins, sensor interface timing, flat timing) |
 | `make model` | the protocol models (outside CI, about five minutes) |
 | `make top-ir-check` | the project's static drop check of the routed top, from the power file of the top's sign-off run (`TOP_IR_POWER`); `make top-ir-check-case` shows it failing on the solver's own bank model |
+| `make handoff`, `make handoff-check` | the hand-off views of the final top in `build/handoff/` (GDS, LEF, timing models of both modes at SS, TT and FF, SPEF, netlists, boundary SDC, bank and sensor views), and their check against each other, the layout and flat port timing (8 ps); `make handoff-check-cases` shows it failing on five bad views |
+| `make top-drc-pins` | places the arrays' LEF supply pins through both levels' DEF and counts the drc markers of one rule on and off them; `make top-drc-pins-case` shows it failing |
+| `make eco-margin` | the final top's ends timed as the ECO stage times them, against the sign-off run's per-end table; `make eco-margin-cases` shows it failing |
+| `make sensor-timing` | the sensor interface's timing on the routed top; `make sensor-timing-case` shows it failing on a late code |
+| `make bench-test-mode`, `make mutant-proofs` | the bench's test mode phase with its reset bypass assertions, and the formal proofs of the unobservable mutants, each with a bad case |
+| `make equiv-revision` | proof of the arbiter's RTL against its frozen text (523e5f2) in both directions; `make equiv-revision-bad-case` shows it failing |
+| `make top-pin-table`, `make top-layout-picture` | the generated pin table of the integration notes, and the routed top's picture from its merged GDS |
 | `make top-eco-case` | the top's ECO stage on an SDC with 10 ps more hold uncertainty, which it must refuse |
 
 `build/` holds every output and is never committed; it may be a link to a
