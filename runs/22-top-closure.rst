@@ -186,6 +186,11 @@ They are not mended in this layout: the ECO stage judges hold in the
 sign-off's view, and a margin for the flat reference's shift at the port
 inputs was not derived.
 
+The setup sessions at the slow corner passed: +1.3 ps in func, at the
+bound on ``rst_n``'s arrival at ``u_bank3``'s reset bypass (the worst end
+timed against the clock is +16.5 ps, into ``u_check``'s array in every
+bank), and +1,159.9 ps in scan_shift, each with no failing end.
+
 7. Whole top sign-off
 =====================
 
@@ -248,3 +253,40 @@ power file of that run, read as in the following lines.
    top_ir: PASS VDD  1.48 % (10.4 mV) at u_bank3_ir_VDD_11 (632.5400, 88.9170), limit 2.20 %
    top_ir: PASS VSS  1.15 % (8.0 mV) at u_bank0_ir_VSS_272 (17.5400, 83.1330), limit 2.20 %
    top_ir: PASS VDDA 1.31 % (9.2 mV) at u_tsense (311.0880, 11.7960), limit 2.20 %
+
+8. State of the closure items
+=============================
+
+The items of the closure are listed in the following table with their
+state before these runs and after them.
+
+======================================  ==================================  ============================================
+Item                                    Before                              After
+======================================  ==================================  ============================================
+``M4.S.2`` at the tag arrays' pins      32 markers, row open                none in the windows over ``u_tag0`` of
+                                                                            ``u_bank0`` and ``u_bank3``; row removed;
+                                                                            other banks' windows not drawn
+Top route on the three-pair bank        262 router violations               0; 82,444 cells; setup +17.2 ps, hold
+                                                                            +6.3 ps by the flow
+Scan shift hold at the bank             -10.2 ps at ``u_bank0``'s           end exempt in scan shift, bypass asserted;
+synchronizer                            synchronizer                        flat hold now misses at port inputs
+                                                                            (-7.4 ps, section 6)
+rtl check over the arbiter              module compared by simulation       every register proved (runs/17)
+Surviving mutants                       top 23, 90, 100, 101; bank 0, 12,   top 23 and 101 proved; 95 changes only the
+                                        17, 95, 107                         victim choice; others open (runs/18)
+``tool:`` rows                          ir and ``M4.W.3``                   both stand, with the final figures; all 877
+                                                                            markers on the arrays' pins
+ECO margins                             6 ps hold, 5 ps setup, set before   6.0 ps and 3.7 ps from measured differences
+                                        measuring                           (runs/20)
+CI time                                 75 minutes, two chains              three lanes; 33 of 33 steps in 4,385 s at
+                                                                            the lowest priority on a loaded machine
+                                                                            (runs/21)
+Closing run (``make signoff``)          not run                             not run
+======================================  ==================================  ============================================
+
+9. Not run
+==========
+
+No whole top sign-off was run as one run on the final top. No drc run with another seed was made, so the tag
+arrays' pin edges of ``u_bank1`` and ``u_bank2`` were not judged at the top.
+``make signoff`` from an empty build folder was not run.

@@ -44,7 +44,7 @@ The targets of the specification and the measured results are listed below.
 | Core clock at SS, top, placed | within 5% of the period (-37 ps) | +31.1 ps | runs/22 |
 | Core clock at SS, top, routed | setup slack at least 0 | +17.2 ps by the flow on extracted wires, +15.6 ps by sign-off | runs/22 |
 | Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +4.5 ps by sign-off | runs/22 |
-| Flat timing across both levels | setup and hold met in both modes | hold at FF misses at port inputs by 2.0 ps (func) and 7.4 ps (scan_shift), where the flat view times the port budgets from a register inside a bank; the reset synchronizer miss of runs/16 is gone; setup sessions as in runs/22 | runs/22 |
+| Flat timing across both levels | setup and hold met in both modes | setup met (+1.3 ps func, +1,159.9 ps scan_shift); hold at FF misses at port inputs by 2.0 ps (func) and 7.4 ps (scan_shift), where the flat view times the port budgets from a register inside a bank; the reset synchronizer miss of runs/16 is gone | runs/22 |
 | Router faults | none | bank 0, top 0 | runs/22 |
 | Static IR drop | bank 0.8%, top 2.2% | bank 0.35% (VDD), 0.45% (VSS); top by the project's check 1.48% (VDD), 1.15% (VSS), 1.31% (VDDA); the sign-off's check reads 6.67% (VDD) and 6.15% (VSS) on its bank model (listed as a tool fault), at 600 mW | runs/22 |
 | Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 24.3 ps of 37.0 ps, clock slew 29.9 ps); top: clocks, exceptions, constrained and sdc were still running on the final top when this was written (runs/22) | runs/22 |
