@@ -230,6 +230,26 @@ supply pins (u_bank0 227, u_bank1 152, u_bank2 259, u_bank3 239; 414 on VDD
 and 463 on VSS) and none elsewhere. The top mutants left survivors 23, 90
 and 100; 101 was caught in this run.
 
+The run ended as in the following lines. Its levels check failed for the
+same cause as its power check: the bank's own run was not in place when it
+started.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 12657 s
+   PASS  clocks       16 of 16 items passed, 12660 s
+   PASS  constrained  19 of 19 items passed, 12661 s
+   PASS  sdc          21 of 21 items passed, 12664 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail wcb_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL wcb_top (not signed off): 26 passed; failed: drc, electrical, levels
+
+Its slack was setup +15.5 ps and hold +4.4 ps, its port skew 16.3 ps of
+37.0 ps and its clock slew 25.2 ps of 60 ps, with 13 exceptions over 936
+ends. The record of this run in runs/signoff.csv was not taken over,
+because its power figure (34.4 mW) leaves out the banks.
+
 Power and ir were run again with ``--only power,ir`` on the final top,
 with the bank's finished run in place. Each bank then counted with its own
 run's 141.4 mW, and ir failed only on the listed tool fault, as in the

@@ -22,7 +22,7 @@ packed form, for the reason in runs/17, and was proved equal to the frozen
 text. The final layout is that of runs/22: the bank with three strap pairs
 over each array (SIGNOFF PASS in its whole run) and the top laid out again
 on it, with setup repair at global routing that sizes cells first and with
-repeaters on `test_mode` added by the ECO stage. The bank's whole sign-off run ended in **SIGNOFF PASS**. The top's whole run was made on the top before its `test_mode` repeaters and stays open: its electrical check failed on that net, which the repeaters mend (the sign-off's electrical and slack checks pass on the final top), its drc failed only on the listed `M4.W.3` item and on the `M4.S.2` row, which it found nothing under and which is removed, and its power and ir checks counted the banks at 0 W because the bank's run was not in place when it started, so power and ir were run again on the final top, where ir fails only on the listed tool fault. Flat timing misses hold at a few port inputs (below). Figures come
+repeaters on `test_mode` added by the ECO stage. The bank's whole sign-off run ended in **SIGNOFF PASS**. The top's whole run was made on the top before its `test_mode` repeaters and ended in **SIGNOFF FAIL** (26 checks passed; drc, electrical and levels failed): its electrical check failed on that net, which the repeaters mend (the sign-off's electrical and slack checks pass on the final top), its drc failed only on the listed `M4.W.3` item and on the `M4.S.2` row, which it found nothing under and which is removed, and its levels, power and ir checks did not find the bank's own run, which was not in place when it started (levels failed, and power and ir counted the banks at 0 W), so power and ir were run again on the final top with the bank's run in place, where ir fails only on the listed tool fault. Flat timing misses hold at a few port inputs (below). Figures come
 from the run named in each row; the figures of runs/22 were made with the
 scripts of commit ffa8321 (the later commits change no layout script).
 
@@ -47,7 +47,7 @@ The targets of the specification and the measured results are listed below.
 | Flat timing across both levels | setup and hold met in both modes | setup met (+1.3 ps func, +1,159.9 ps scan_shift); hold at FF misses at port inputs by 2.0 ps (func) and 7.4 ps (scan_shift), where the flat view times the port budgets from a register inside a bank; the reset synchronizer miss of runs/16 is gone | runs/22 |
 | Router faults | none | bank 0, top 0 | runs/22 |
 | Static IR drop | bank 0.8%, top 2.2% | bank 0.35% (VDD), 0.45% (VSS); top by the project's check 1.48% (VDD), 1.15% (VSS), 1.31% (VDDA); the sign-off's check reads 6.67% (VDD) and 6.15% (VSS) on its bank model (listed as a tool fault), at 600 mW | runs/22 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 24.3 ps of 37.0 ps, clock slew 29.9 ps); top: clocks, exceptions, constrained and sdc were still running on the final top when this was written (runs/22) | runs/22 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 24.3 ps of 37.0 ps, clock slew 29.9 ps); top: clocks, exceptions, constrained and sdc pass on the top before its `test_mode` repeaters (port skew 16.3 ps of 37.0 ps, clock slew 25.2 ps of 60 ps, 13 exceptions over 936 ends) | runs/22 |
 | Die area | bank at most 16,800 um2, top at most 110,100 um2 | bank 16,720.6 um2, top 106,767 um2 | runs/22 |
 | Bank utilization | 62% | 64.8% after routing (floorplan check at placement passes) | runs/22 |
 | Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/22 |
@@ -58,7 +58,7 @@ The targets of the specification and the measured results are listed below.
 | Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks (every arbiter register by proof, runs/17) and by the equivalence checker in CI | runs/22 |
 | Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps | runs/23 (layout of runs/16) |
 | Size | about 290,000 placed cells | about 254,000 (four banks of 42,882 and the top's 82,444 after routing) at a merge width of 64 | runs/01, runs/22 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN on the top before its test_mode repeaters, failing electrical (mended on the final top), drc (listed `M4.W.3`, and the removed `M4.S.2` row) and ir on a run that missed the banks' power; power and ir run again on the final top | runs/22 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF FAIL on the top before its `test_mode` repeaters, 26 checks passed, failing electrical (mended on the final top), drc (listed `M4.W.3`, and the removed `M4.S.2` row) and levels (the bank's run not found at its start); power and ir run again on the final top | runs/22 |
 | CI | about 30 minutes | 33 of 33 steps passed in 4,385 s at the lowest priority on a loaded machine; the schedule's length on an idle machine is estimated at about 2,000 s before the hand-off steps, not measured | runs/21 |
 
 ## Closed and open
