@@ -59,5 +59,8 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 22c  top    spine 148 um                   global rt  -20.7  -20.7 ps  +4.9   --        --     15,593
 22d  top    packed arbiter arrays          routed     +17.2  0         +6.3   8         0      15,507
 22e  top    test_mode repeaters, final     routed     +17.2  0         +6.3   8         0      15,507
+22f  bank   whole sign-off, final bank     signed     +8.4   0         +4.3   --        0      7,012
+22g  top    whole run, before repeaters    signed     +15.5  0         +4.4   --        877    15,507
+22h  top    final top, --only runs         checks     +15.6  0         +4.5   --        --     15,507
 23   top    hand-off views, model check    flat       +5.1   0         +5.8   --        --     --
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
