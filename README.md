@@ -89,13 +89,14 @@ Open, with its row in `signoff/pending` where it has one:
   array's supply pin inside a bank (`make top-drc-pins`), where the top's
   drc takes no layout for the arrays.
 - The top's whole sign-off has not been run as one run on the final top.
-  The whole run judged the top before its `test_mode` repeaters, and the
-  final top was judged again by the electrical, slack, power, ir,
-  exceptions, sdc, constrained and clocks checks (runs/22).
+  The whole run judged the top before its `test_mode` repeaters and failed
+  its levels check, because the bank's own run was not in place when it
+  started. The final top was judged again by the electrical, slack, power
+  and ir checks only (runs/22).
 - Flat timing misses hold at port inputs (`mc_rsp_data` into
   `u_mc_response`, one `l2_req` bit), by 2.0 ps in func and 7.4 ps in
   scan_shift at FF, because the flat view times the port budgets from a
-  register inside a bank. The sign-off's slack check reads +4.5 ps there.
+  register inside a bank. The sign-off's slack check reads +4.95 ps at the worst of them.
   `make signoff` fails on it (runs/22).
 - The drc windows of the whole run took in the tag arrays' pin edges of
   `u_bank0` and `u_bank3`, where runs/16 had found the `M4.S.2` markers,
