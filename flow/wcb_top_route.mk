@@ -13,11 +13,14 @@ export TOP_ROUTED_REPAIR
 # ECO after detailed routing: ends under the setup margin at the slow corner
 # are mended by sizing, then ends under the hold margin at the fast corner
 # get a delay cell if their setup slack at the slow corner exceeds the room
-# that the cell takes (all in ps).
+# that the cell takes (all in ps). Ends that start at an input port take
+# the port margin, which also covers the shift of the port budgets'
+# reference when the top is timed flat (see eco.tcl).
 TOP_ECO_HOLD_MARGIN  ?= 6.0
+TOP_ECO_PORT_HOLD_MARGIN ?= 20.0
 TOP_ECO_SETUP_MARGIN ?= 3.7
 TOP_ECO_SETUP_ROOM   ?= 40.0
-export TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
+export TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
 
 .PHONY: top-route top-finish top-gds
 
@@ -52,7 +55,7 @@ $(TOP)/detail.odb: $(TOP)/detail.stamp
 top-finish: $(TOP)/final.odb
 
 $(TOP)/final.stamp: FORCE $(TOP)/detail.odb
-	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
+	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
 
 $(TOP)/final.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.stamp
@@ -72,7 +75,7 @@ top-eco-case: $(TOP)/detail.odb
 	cp $(TOP)/detail.odb $(TOP_ECO_CASE)/detail.odb
 	expected=$$(sed -n 's/^# expect: //p' tests/cases/eco/hold_short.sdc); \
 	if LAYOUT_HOOKS=tools/layout_hooks.tcl TOP_BUILD=$(TOP_ECO_CASE) TOP_SDC=tests/cases/eco/hold_short.sdc \
-	   TOP_ECO_HOLD_MARGIN=-100 \
+	   TOP_ECO_HOLD_MARGIN=-100 TOP_ECO_PORT_HOLD_MARGIN=-100 \
 	   $(LAYOUT_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit -log $(TOP_ECO_CASE)/eco.log \
 	   flow/wcb_top/eco.tcl > /dev/null 2>&1; then \
 	  echo "top-eco-case: accepted, expected a failure"; exit 1; \

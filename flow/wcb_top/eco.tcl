@@ -256,25 +256,47 @@ if {[llength $late]} {
 # difference grows, and is rounded up. An end whose setup slack at the slow
 # corner is under the room that a delay cell takes is left alone and
 # reported.
-set hold_margin [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
+#
+# An end that starts at an input port takes a wider margin. Its budget
+# counts from the register nearest the mean clock arrival. Timed flat, the
+# banks' registers count in that mean, the register chosen lies inside a
+# bank and its clock arrives earlier than the spine register that this
+# session and the sign-off take, so every port input reads less hold flat
+# than here. On the final layout of the closure record that shift was 6.5
+# ps in func and 12.4 ps in scan shift at u_mc_response.input_data[459]
+# (sign-off +4.51 and +4.95 ps, flat -1.98 and -7.43 ps). The port margin
+# is the plain margin, the larger shift and a guard of 1.6 ps. The delay
+# cells do not move the clock tree, so the shift holds after them.
+set hold_margin      [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
+set port_hold_margin [flow_setting TOP_ECO_PORT_HOLD_MARGIN 20.0]
 set setup_room  [flow_setting TOP_ECO_SETUP_ROOM 40.0]
 set ends {}
 set skipped {}
+set port_ends 0
 if {$extracted} {
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-                  -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -corner fast \
+                  -slack_max [expr {max($hold_margin, $port_hold_margin)}] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
     if {[$path check_role] ne "hold"} continue
     set pin  [get_full_name [$path pin]]
     set hold [sta::time_sta_ui [$path slack]]
+    set margin $hold_margin
+    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+      set margin $port_hold_margin
+    }
+    if {$hold >= $margin} continue
     set setup [end_slack $pin max slow]
     if {[$path is_output_delay] || $setup < $setup_room} {
       lappend skipped [list $pin $hold $setup]
     } else {
-      lappend ends [list $pin $hold $setup]
+      lappend ends [list $pin $hold $setup $margin]
+      if {$margin == $port_hold_margin} {
+        incr port_ends
+      }
     }
   }
 }
-puts "eco: [llength $ends] hold ends under $hold_margin ps to mend, [llength $skipped] left for setup or as ports"
+puts "eco: [llength $ends] hold ends under $hold_margin ps ($port_hold_margin ps from input ports, $port_ends of them) to mend, [llength $skipped] left for setup or as ports"
 
 # ============================================================================
 # Delay cells
@@ -299,7 +321,7 @@ if {[llength $ends]} {
   unset_dont_use $hold_cells
 
   foreach end $ends {
-    lassign $end pin hold setup
+    lassign $end pin hold setup margin
     set net  [[sta::sta_to_db_pin [get_pins $pin]] getNet]
     lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
     set buffer [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
@@ -308,7 +330,7 @@ if {[llength $ends]} {
     set buffer_name [get_full_name $buffer]
     set cell [lindex $hold_cells 0]
     foreach larger [lrange $hold_cells 1 end] {
-      if {[end_slack $pin min fast] >= $hold_margin} break
+      if {[end_slack $pin min fast] >= $margin} break
       replace_cell $buffer_name $larger
       if {[end_slack $pin max slow] < $setup_margin} {
         replace_cell $buffer_name $cell
@@ -393,7 +415,8 @@ foreach change $resized {
 close $channel
 
 set channel [open $build/reports/eco_hold.rpt w]
-puts $channel [format "hold margin %.1f ps at fast, setup margin %.1f ps at slow" $hold_margin $setup_margin]
+puts $channel [format "hold margin %.1f ps at fast (%.1f ps from input ports), setup margin %.1f ps at slow" \
+                 $hold_margin $port_hold_margin $setup_margin]
 puts $channel [format "worst setup %.2f ps before, %.2f ps after" $setup_before [sta::worst_slack -max]]
 puts $channel [format "worst hold  %.2f ps before, %.2f ps after" $hold_before [sta::worst_slack -min]]
 puts $channel [format "%-50s %-22s %9s %9s %9s %9s" end cell hold_was hold_now setup_was setup_now]
