@@ -119,15 +119,31 @@ bench-test-mode-case:
 
 # Each job is NAME:TEMPLATE:MUTANT, where the mutant file replaces the RTL
 # unit of its name in a copy of the template. The bank's reset properties
-# are proved first, because the tag proofs assume them.
+# and the tracker's lookup links are proved first, because the tag and merge
+# proofs assume them.
 MUTANT_PROOFS    ?= build/mutant_proofs
 MUTANT_FORMAL    := tests/cases/mutants/formal
 MUTANT_PROOF_JOBS := top_23:sensor_if:tests/cases/mutants/top_23/wcb_clock_mux.sv \
                      top_101:tag:tests/cases/mutants/top_101/wcb_tag.sv
+MUTANT_PROOF_SLOW := bank_107:merge:tests/cases/mutants/bank_107/wcb_merge.sv
 MUTANT_PROOF_BAD  := clock_mux_lost:sensor_if:tests/cases/mutants/clock_mux_lost/wcb_clock_mux.sv \
                      bank_95:tag:tests/cases/mutants/bank_95/wcb_tag.sv
+MERGE_PROOF_BAD   := tests/cases/mutants/merge_read_lost/wcb_merge.sv
+TRACKER_LINKS_BAD := tests/cases/mutants/tracker_read_way/wcb_tracker.sv
 
-.PHONY: mutant-proofs mutant-proofs-bad-case
+.PHONY: mutant-proofs mutant-proofs-slow mutant-proofs-bad-case
+
+# $(call run_mutant_proofs,JOBS)
+define run_mutant_proofs
+for job in $(1); do \
+	  IFS=: read -r name template mutant <<< "$$job"; \
+	  sed "s#@MUTANT@#$$mutant#" $(MUTANT_FORMAL)/$$template.sby > $(MUTANT_PROOFS)/$$name.sby; \
+	  timeout 1200 sby -f -d $(MUTANT_PROOFS)/$$name $(MUTANT_PROOFS)/$$name.sby > $(MUTANT_PROOFS)/$$name.log 2>&1 \
+	    || { tail -5 $(MUTANT_PROOFS)/$$name.log; exit 1; }; \
+	  grep -q 'DONE (PASS' $(MUTANT_PROOFS)/$$name.log || exit 1; \
+	  echo "$$name: proved"; \
+	done
+endef
 
 # Only a proof counts: a counterexample, an error or a time-out fails.
 mutant-proofs:
@@ -136,18 +152,41 @@ mutant-proofs:
 	  || { tail -5 $(MUTANT_PROOFS)/bank_reset.log; exit 1; }
 	grep -q 'DONE (PASS' $(MUTANT_PROOFS)/bank_reset.log
 	@echo "bank_reset: proved"
-	@for job in $(MUTANT_PROOF_JOBS); do \
-	  IFS=: read -r name template mutant <<< "$$job"; \
-	  sed "s#@MUTANT@#$$mutant#" $(MUTANT_FORMAL)/$$template.sby > $(MUTANT_PROOFS)/$$name.sby; \
-	  timeout 1200 sby -f -d $(MUTANT_PROOFS)/$$name $(MUTANT_PROOFS)/$$name.sby > $(MUTANT_PROOFS)/$$name.log 2>&1 \
-	    || { tail -5 $(MUTANT_PROOFS)/$$name.log; exit 1; }; \
-	  grep -q 'DONE (PASS' $(MUTANT_PROOFS)/$$name.log || exit 1; \
-	  echo "$$name: proved"; \
-	done
+	sby -f -d $(MUTANT_PROOFS)/tracker_links $(MUTANT_FORMAL)/tracker_links.sby > $(MUTANT_PROOFS)/tracker_links.log 2>&1 \
+	  || { tail -5 $(MUTANT_PROOFS)/tracker_links.log; exit 1; }
+	grep -q 'DONE (PASS' $(MUTANT_PROOFS)/tracker_links.log
+	@echo "tracker_links: proved"
+	@$(call run_mutant_proofs,$(MUTANT_PROOF_JOBS))
 
-# Mutants that do change an output must end in a counterexample.
+# The merge proof takes 8 to 12 minutes, so it stays out of the CI
+# schedule. It assumes the tracker's lookup links of mutant-proofs.
+mutant-proofs-slow:
+	mkdir -p $(MUTANT_PROOFS)
+	@$(call run_mutant_proofs,$(MUTANT_PROOF_SLOW))
+
+# Mutants that do change an output must end in a counterexample, and so
+# must the lookup links of a tracker whose read way is the free way. The
+# merge miter with a lookup read that is never issued is run as a bounded
+# check from reset, because its induction step alone would end undecided.
 mutant-proofs-bad-case:
 	mkdir -p $(MUTANT_PROOFS)
+	sed 's#^rtl/wcb_tracker.sv$$#wcb_tracker.sv $(TRACKER_LINKS_BAD)#' $(MUTANT_FORMAL)/tracker_links.sby > $(MUTANT_PROOFS)/tracker_read_way.sby
+	grep -q '$(TRACKER_LINKS_BAD)' $(MUTANT_PROOFS)/tracker_read_way.sby
+	@if sby -f -d $(MUTANT_PROOFS)/tracker_read_way $(MUTANT_PROOFS)/tracker_read_way.sby > $(MUTANT_PROOFS)/tracker_read_way.log 2>&1; then \
+	  echo "tracker_read_way: proved, expected a counterexample"; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(MUTANT_PROOFS)/tracker_read_way.log || { tail -5 $(MUTANT_PROOFS)/tracker_read_way.log; exit 1; }
+	@grep -m 1 'failed assertion' $(MUTANT_PROOFS)/tracker_read_way.log
+	@echo "tracker_read_way: counterexample as expected"
+	sed -e 's#@MUTANT@#$(MERGE_PROOF_BAD)#' -e 's#^mode prove#mode bmc#' -e 's#^depth 2#depth 8#' \
+	  $(MUTANT_FORMAL)/merge.sby > $(MUTANT_PROOFS)/merge_read_lost.sby
+	grep -q '^mode bmc' $(MUTANT_PROOFS)/merge_read_lost.sby
+	@if sby -f -d $(MUTANT_PROOFS)/merge_read_lost $(MUTANT_PROOFS)/merge_read_lost.sby > $(MUTANT_PROOFS)/merge_read_lost.log 2>&1; then \
+	  echo "merge_read_lost: no counterexample in 8 steps"; exit 1; \
+	fi
+	@grep -q 'DONE (FAIL' $(MUTANT_PROOFS)/merge_read_lost.log || { tail -5 $(MUTANT_PROOFS)/merge_read_lost.log; exit 1; }
+	@grep -m 1 'failed assertion' $(MUTANT_PROOFS)/merge_read_lost.log
+	@echo "merge_read_lost: counterexample as expected"
 	@for job in $(MUTANT_PROOF_BAD); do \
 	  IFS=: read -r name template mutant <<< "$$job"; \
 	  sed "s#@MUTANT@#$$mutant#" $(MUTANT_FORMAL)/$$template.sby > $(MUTANT_PROOFS)/$$name.sby; \
@@ -158,3 +197,4 @@ mutant-proofs-bad-case:
 	  grep -m 1 'failed assertion' $(MUTANT_PROOFS)/$$name.log; \
 	  echo "$$name: counterexample as expected"; \
 	done
+
