@@ -198,3 +198,89 @@ mutant-proofs-bad-case:
 	  echo "$$name: counterexample as expected"; \
 	done
 
+# ============================================================================
+# Mutant port traces
+# ============================================================================
+
+# The bench runs of the sign-off, each with a copy of a mutant in place of
+# its RTL unit, must give port traces equal to the RTL's. The copy replaces
+# the unit in every bank. Jobs are NAME:MUTANT; the random start jobs run
+# from a random state of each seed, against the RTL from the same state.
+MUTANT_TRACES       ?= build/mutant_traces
+MUTANT_TRACE_RUNS   := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+MUTANT_TRACE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+MUTANT_TRACE_JOBS   := bank_0:tests/cases/mutants/bank_0/wcb_bank.sv \
+                       bank_12:tests/cases/mutants/bank_12/wcb_bank.sv \
+                       bank_107:tests/cases/mutants/bank_107/wcb_merge.sv
+MUTANT_TRACE_RANDOM := top_90:tests/cases/mutants/top_90/wcb_tag.sv
+MUTANT_TRACE_SEEDS  := 1 2 3
+MUTANT_TRACE_BAD    := top_100:tests/cases/mutants/top_100/wcb_bank_chain.sv
+MASKED_WRITE_BAD    := tests/cases/mutants/masked_write/wcb_merge.sv
+
+# $(call trace_files,FOLDER,MUTANT)
+define trace_files
+mkdir -p $(1); \
+	  if test -n "$(2)"; then sed "s#^rtl/$$(basename $(2))\$$#$(2)#" tb/bench.f > $(1)/files.f; else cp tb/bench.f $(1)/files.f; fi; \
+	  test -z "$(2)" || grep -q "^$(2)$$" $(1)/files.f; \
+	  { echo tb/wcb_tb_trace.sv; cat tb/kit.f; } >> $(1)/files.f
+endef
+
+# $(call trace_run,FOLDER,RUN,SEED), SEED empty for the bench's own start
+define trace_run
+$(if $(3),$(call run_bench_random_start,$(1)/files.f,$(1)/$(2)$(3).log,+test=$(2) +period_ns=$(MUTANT_TRACE_PERIOD),$(3)),$(call run_bench,$(1)/files.f,$(1)/$(2).log,+test=$(2) +period_ns=$(MUTANT_TRACE_PERIOD))) \
+	    || { grep -m 5 'ERROR\|BENCH' $(1)/$(2)$(3).log; exit 1; }; \
+	  grep -q '^BENCH PASS' $(1)/$(2)$(3).log; \
+	  grep '^TRACE' $(1)/$(2)$(3).log > $(1)/$(2)$(3).trace
+endef
+
+.PHONY: mutant-traces mutant-traces-case
+
+mutant-traces:
+	@$(call trace_files,$(MUTANT_TRACES)/rtl,)
+	@for run in $(MUTANT_TRACE_RUNS); do \
+	  $(call trace_run,$(MUTANT_TRACES)/rtl,$$run,); \
+	  for seed in $(MUTANT_TRACE_SEEDS); do $(call trace_run,$(MUTANT_TRACES)/rtl,$$run,$$seed); done; \
+	done
+	@grep -h 'wcb_tb_masked_write' $(MUTANT_TRACES)/rtl/*.log | awk '{writes += $$4; stale += $$6} END {print "masked writes: " writes " checked, " stale " words without a valid nibble differ outside the mask"}'
+	@for job in $(MUTANT_TRACE_JOBS); do \
+	  IFS=: read -r name mutant <<< "$$job"; \
+	  $(call trace_files,$(MUTANT_TRACES)/$$name,$$mutant); \
+	  for run in $(MUTANT_TRACE_RUNS); do \
+	    $(call trace_run,$(MUTANT_TRACES)/$$name,$$run,); \
+	    cmp -s $(MUTANT_TRACES)/rtl/$$run.trace $(MUTANT_TRACES)/$$name/$$run.trace \
+	      || { echo "$$name: port trace of $$run differs"; exit 1; }; \
+	  done; \
+	  echo "$$name: port traces of $(words $(MUTANT_TRACE_RUNS)) runs equal to the RTL's"; \
+	done
+	@for job in $(MUTANT_TRACE_RANDOM); do \
+	  IFS=: read -r name mutant <<< "$$job"; \
+	  $(call trace_files,$(MUTANT_TRACES)/$$name,$$mutant); \
+	  for run in $(MUTANT_TRACE_RUNS); do for seed in $(MUTANT_TRACE_SEEDS); do \
+	    $(call trace_run,$(MUTANT_TRACES)/$$name,$$run,$$seed); \
+	    cmp -s $(MUTANT_TRACES)/rtl/$$run$$seed.trace $(MUTANT_TRACES)/$$name/$$run$$seed.trace \
+	      || { echo "$$name: port trace of $$run from random state $$seed differs"; exit 1; }; \
+	  done; done; \
+	  echo "$$name: port traces of $(words $(MUTANT_TRACE_RUNS)) runs from $(words $(MUTANT_TRACE_SEEDS)) random states equal to the RTL's"; \
+	done
+
+# A mutant that moves controller requests must give another trace in at
+# least one run, and a merge unit that inverts its write data outside the
+# mask must fail the masked write check. It needs the RTL traces of
+# mutant-traces.
+mutant-traces-case:
+	@IFS=: read -r name mutant <<< "$(MUTANT_TRACE_BAD)"; \
+	$(call trace_files,$(MUTANT_TRACES)/$$name,$$mutant); \
+	differ=0; \
+	for run in $(MUTANT_TRACE_RUNS); do \
+	  test -s $(MUTANT_TRACES)/rtl/$$run.trace || { echo "no RTL trace of $$run"; exit 1; }; \
+	  $(call trace_run,$(MUTANT_TRACES)/$$name,$$run,); \
+	  cmp -s $(MUTANT_TRACES)/rtl/$$run.trace $(MUTANT_TRACES)/$$name/$$run.trace || differ=$$((differ + 1)); \
+	done; \
+	test $$differ -gt 0 || { echo "mutant-traces-case: $$name gives the RTL's traces"; exit 1; }; \
+	echo "mutant-traces-case: $$name differs in $$differ of $(words $(MUTANT_TRACE_RUNS)) runs, as expected"
+	@$(call trace_files,$(MUTANT_TRACES)/masked_write,$(MASKED_WRITE_BAD))
+	@if $(call run_bench,$(MUTANT_TRACES)/masked_write/files.f,$(MUTANT_TRACES)/masked_write/run.log,+test=workload +period_ns=$(MUTANT_TRACE_PERIOD)); then \
+	  echo "mutant-traces-case: no failure on $(MASKED_WRITE_BAD)"; exit 1; \
+	fi
+	@grep -m 1 'masked write of' $(MUTANT_TRACES)/masked_write/run.log
+	@echo "mutant-traces-case: masked write check failed as expected"
