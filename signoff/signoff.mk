@@ -200,7 +200,13 @@ ci-mutant_proofs: ci-bench_test_mode_case
 ci-mutant_proofs_bad_case: ci-mutant_proofs
 	$(call ci_step,mutant_proofs_bad_case,$(CI_CHECK_LANE) mutant-proofs-bad-case)
 
-ci-scan_shift_bank: ci-mutant_proofs_bad_case ci-bank-views
+ci-mutant_traces: ci-mutant_proofs_bad_case
+	$(call ci_step,mutant_traces,$(CI_CHECK_LANE) mutant-traces)
+
+ci-mutant_traces_case: ci-mutant_traces
+	$(call ci_step,mutant_traces_case,$(CI_CHECK_LANE) mutant-traces-case)
+
+ci-scan_shift_bank: ci-mutant_traces_case ci-bank-views
 	$(call ci_step,scan_shift_bank,$(CI_CHECK_LANE) bank-scan-shift)
 
 ci-scan_shift_bank_cases: ci-scan_shift_bank
@@ -300,6 +306,7 @@ HANDOFF_CI_STEPS := handoff handoff_check handoff_check_cases
 # times are seconds from the start of the run.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
             bench_test_mode bench_test_mode_case mutant_proofs mutant_proofs_bad_case \
+            mutant_traces mutant_traces_case \
             result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
             flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
