@@ -216,6 +216,7 @@ MUTANT_TRACE_RANDOM := top_90:tests/cases/mutants/top_90/wcb_tag.sv
 MUTANT_TRACE_SEEDS  := 1 2 3
 MUTANT_TRACE_BAD    := top_100:tests/cases/mutants/top_100/wcb_bank_chain.sv
 MASKED_WRITE_BAD    := tests/cases/mutants/masked_write/wcb_merge.sv
+READ_WRITE_CASE     := tests/cases/mutants/bank_107_checked/wcb_merge.sv
 
 # $(call trace_files,FOLDER,MUTANT)
 define trace_files
@@ -265,8 +266,9 @@ mutant-traces:
 
 # A mutant that moves controller requests must give another trace in at
 # least one run, and a merge unit that inverts its write data outside the
-# mask must fail the masked write check. It needs the RTL traces of
-# mutant-traces.
+# mask must fail the masked write check. Bank mutant 107 with the merge
+# unit's own assertion kept must fail it, because it reads a line in the
+# cycle that the line is written. It needs the RTL traces of mutant-traces.
 mutant-traces-case:
 	@IFS=: read -r name mutant <<< "$(MUTANT_TRACE_BAD)"; \
 	$(call trace_files,$(MUTANT_TRACES)/$$name,$$mutant); \
@@ -284,3 +286,9 @@ mutant-traces-case:
 	fi
 	@grep -m 1 'masked write of' $(MUTANT_TRACES)/masked_write/run.log
 	@echo "mutant-traces-case: masked write check failed as expected"
+	@$(call trace_files,$(MUTANT_TRACES)/read_write,$(READ_WRITE_CASE))
+	@if $(call run_bench,$(MUTANT_TRACES)/read_write/files.f,$(MUTANT_TRACES)/read_write/run.log,+test=workload +period_ns=$(MUTANT_TRACE_PERIOD)); then \
+	  echo "mutant-traces-case: no failure on $(READ_WRITE_CASE)"; exit 1; \
+	fi
+	@grep -m 1 'wcb_merge.sv:[0-9]*: .*assertion failed' $(MUTANT_TRACES)/read_write/run.log
+	@echo "mutant-traces-case: read of a line in its write cycle caught as expected"
