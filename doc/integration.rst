@@ -17,9 +17,11 @@ their behaviour are defined in *Sablefish-WCB Interface Specification*.
 Figures in these notes name their run. Those of runs/09 to runs/19 come from
 the bank of runs/09 and the top of runs/16. The layout was built again in
 runs/22 (a bank grid of three strap pairs over each array, the packed arbiter
-arrays of runs/17 and repeaters on ``test_mode``), and the figures of runs/22
-are of that layout, which is the final one. A figure of the earlier layout is
-kept where runs/22 did not measure it again.
+arrays of runs/17 and repeaters on ``test_mode``), and its ECO stage was made
+again in runs/25 with a wider hold margin at the port inputs. The figures of
+runs/25 are of the final layout, those of runs/22 of the same layout before
+that ECO. A figure of an earlier layout is kept where no later run measured
+it again.
 
 2. Hand-off Views
 =================
@@ -48,7 +50,8 @@ Hand-off set           all of the above in ``build/handoff/``, with   ``make han
 The GDS holds no layout for the sensor, which comes as a data sheet and an
 abstract, nor for the bank's arrays, whose kit cells have none.
 ``make handoff-check`` holds the hand-off views to one another, to the layout
-and to flat port timing within 8 ps (runs/23). The models' setup and hold arcs
+and to flat port timing within 8 ps (runs/23, and on the final layout
+runs/25). The models' setup and hold arcs
 carry the 5% derates but not the clock uncertainty, and their delay arcs
 carry no derate, so a timer that reads them must apply the boundary SDC's
 22 ps and 8 ps uncertainty and 5% derate. In scan shift the models are wrong
@@ -149,6 +152,24 @@ flat design meets setup by +5.4 ps and hold by +6.1 ps. The reset
 path from ``rst_n`` to the far east bank keeps +27.9 ps of its one-period
 bound.
 
+The flat timing of the final layout (runs/25) gives the worst crossing of
+each bank by direction in ``func`` in the following table (ps, setup at SS
+and hold at FF). A crossing that no clocked path takes is marked none.
+
+=======  ====================  ====================  ====================
+Bank     spine to bank         bank to spine         from the other bank
+         setup / hold          setup / hold          setup / hold
+=======  ====================  ====================  ====================
+u_bank0  613.8 / none          none / none           213.7 / 75.5
+u_bank1  111.8 / 46.1          55.8 / 9.7            187.4 / 49.3
+u_bank2  130.0 / 38.7          84.5 / 14.4           174.0 / 48.9
+u_bank3  1.3 / none            none / none           217.6 / 70.9
+=======  ====================  ====================  ====================
+
+The +1.3 ps at ``u_bank3`` is the bound on ``rst_n`` into the bank's reset
+bypass. The whole flat design meets setup by +1.3 ps and hold by +5.5 ps in
+``func``, and hold by +5.4 ps in ``scan_shift``.
+
 5. Clocks
 =========
 
@@ -234,8 +255,9 @@ timed.
 In ``scan_shift`` the removal checks of ``rst_n`` at the banks' reset
 synchronizers are exempt, because the bypass selects ``rst_n`` and the
 synchronizers drive nothing while ``test_mode`` is 1 (runs/22). The flat
-timing in ``scan_shift`` on the final layout misses hold at port inputs by up
-to 7.4 ps at FF (section 10). Only shift is simulated, not capture.
+timing in ``scan_shift`` on the final layout meets hold at FF with +5.4 ps
+and setup at SS with +1,159.9 ps (runs/25). Only shift is simulated, not
+capture.
 
 8. Power
 ========
@@ -295,10 +317,10 @@ draws each bank's current at one point of each pin strip (section 10).
 wiring on M1 to M4. Routing blockages on M1 to M4 cover the halo, and 15 M3
 tracks across its north side stay open for the sensor's own signal nets. The
 controller wires pass over the sensor on M5 to M7. The routed halo check and
-the floorplan check pass on the final top (runs/19).
+the floorplan check pass on the final top (runs/19, halo again in runs/25).
 
 The sensor's interface meets its data sheet on the final top in ``func``, as
-listed in the following table (ps, runs/19). ``START`` is checked against its
+listed in the following table (ps, runs/25). ``START`` is checked against its
 150 ps setup before the sensor clock's edge, and the code against its 1.6 ns
 clock to output delay at the 12 registers that capture it. The FF column
 takes the data sheet's figures in place of the FF view's estimates.
@@ -306,10 +328,10 @@ takes the data sheet's figures in place of the FF view's estimates.
 ==============================  =========  =========
 Check                           SS         FF
 ==============================  =========  =========
-``START`` setup                 +5,581.1   +5,676.8
-``START`` hold                  +97.8      +28.9
-Code capture setup, worst bit   +4,100.5   +4,144.8
-Code capture hold, worst bit    +1,551.4   +1,542.2
+``START`` setup                 +5,572.6   +5,671.5
+``START`` hold                  +117.5     +38.9
+Code capture setup, worst bit   +4,124.7   +4,157.0
+Code capture hold, worst bit    +1,535.0   +1,532.6
 ==============================  =========  =========
 
 The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
@@ -319,11 +341,13 @@ The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
 ==============
 
 The block is not signed off. The bank's whole sign-off run ended in SIGNOFF
-PASS on the final bank (runs/22). The top's whole run was made on the top
-before its ``test_mode`` repeaters and stays open, and the final top was
-judged again by the checks that the repeaters touch (runs/22). The items
-that keep it open are listed in the following table with their row in
-``signoff/pending`` where they have one.
+PASS on the final bank and the current RTL (runs/25). The top's whole run on
+the final top passed every check that judges the layout, with ir and drc
+open on their listed tool faults, and failed its levels check, because the
+bank's run beside it predated the arbiter change; with the bank's new run in
+place the levels check passes alone (runs/25). The items that keep the top
+open are listed in the following table with their row in ``signoff/pending``
+where they have one.
 
 ==============================  ===========================================================
 Pending row                     Item
@@ -337,11 +361,6 @@ Pending row                     Item
                                 over the arrays, which have no layout in the GDS, every
                                 one on an array's supply pin (listed as a tool fault,
                                 runs/22).
-(none)                          Flat timing misses hold at FF at port inputs, by 2.0 ps
-                                in func and 7.4 ps in scan_shift, where the flat view
-                                times the port budgets from a register inside a bank
-                                (runs/22). ``make signoff`` fails on it.
-(none)                          No whole top sign-off has been run as one run on the
-                                final top, and the hand-off views were made on the
-                                layout of runs/16 (runs/23).
+(none)                          The top has not been run whole again with the bank's run
+                                of the same commit in place (runs/25).
 ==============================  ===========================================================

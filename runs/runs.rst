@@ -13,9 +13,9 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 11-top-flat-timing.rst, 12-top-signoff.rst, 13-top-closure.rst,
 14-top-eco-supply.rst, 15-top-whole-signoff.rst, 16-top-final-signoff.rst,
 17-arbiter-arrays.rst, 18-mutant-tests.rst, 19-sensor-datasheet.rst,
-20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst and
-23-handoff-views.rst. Runs 17, 18 and 21 change no layout and have no
-row.
+20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst,
+23-handoff-views.rst, 24-mutant-tests.rst and 25-port-hold-final-top.rst.
+Runs 17, 18, 21 and 24 change no layout and have no row.
 
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
 Run  Level  What changed                   Stage      WNS    TNS       Hold   Overflow  DRC    Area (um2)
@@ -63,4 +63,8 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 22g  top    whole run, before repeaters    signed     +15.5  0         +4.4   --        877    15,507
 22h  top    final top, --only runs         checks     +15.6  0         +4.5   --        --     15,507
 23   top    hand-off views, model check    flat       +5.1   0         +5.8   --        --     --
+25a  top    port hold margin ECO           routed     +11.7  0         +6.3   8         0      15,511
+25b  top    flat timing, final layout      flat       +1.3   0         +5.4   --        --     --
+25c  top    whole run, final layout        signed     +14.9  0         +5.6   --        877    15,511
+25d  bank   whole run, current RTL         signed     +8.4   0         +4.3   --        0      7,012
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
