@@ -187,7 +187,11 @@ lines.
 
 The largest difference, model minus flat, is +6.21 ps in the setup of
 ``scan_in[24]`` in scan shift at FF, and +1.73 ps in func (the delay of
-``l2_rsp_id[6]`` at SS). The bad cases were not run again on these views.
+``l2_rsp_id[6]`` at SS). ``make handoff-check-cases`` rejected each of its
+five bad copies of the new views (a moved and a renamed LEF pin, a late
+output and a renamed pin in a model, a missing model). ``make
+top-scan-shift`` on the new top shifted its pattern through every one of
+the 40 chains (47 to 3,900 flops, 4,028 shift cycles).
 
 6. Bank sign-off on the current RTL
 ===================================
@@ -267,7 +271,4 @@ Closing run and release                 not run                             not 
 ``make signoff`` from an empty build folder, the closing run of the
 closure, was not run, nor ``signoff run --release`` at either level. A
 build from an empty folder with both whole runs takes longer than the time
-that was left. The bad cases of the hand-off check were not run again on
-the new views. The scan shift simulation (``make top-scan-shift``) was not
-run again on the new top, whose ECO added only delay cells in front of
-port input registers.
+that was left.

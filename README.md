@@ -57,7 +57,7 @@ The targets of the specification and the measured results are listed below.
 | Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo check passes; VDDA 1.31%; START setup +5,572.6 ps (SS), +5,671.5 ps (FF, data sheet figures); worst code capture +4,124.7 ps (SS), +4,157.0 ps (FF, data sheet figures); FF view and hold figures are estimates | runs/25 |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
 | SLVT share | at most 32% of cells | bank 13.6%, top 9.3% | runs/22 |
-| Scan | 8 chains a bank shift, every top chain shifts | top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47), on the top before its `test_mode` repeaters | `make top-scan-shift`, runs/22 |
+| Scan | 8 chains a bank shift, every top chain shifts | top 40 of 40 on the final top (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) | `make top-scan-shift`, runs/25 |
 | Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks (every arbiter register by proof, runs/17) and by the equivalence checker in CI | runs/22 |
 | Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 6.2 ps) | runs/25 |
 | Size | about 290,000 placed cells | about 254,000 (four banks of 42,882 and the top's 82,508 after routing) at a merge width of 64 | runs/01, runs/25 |
