@@ -232,7 +232,7 @@ whole run      218 (``u_bank0.u_tag0``),  open on ``M4.W.3`` only               
 ``--seed 1``   214 (``u_bank1.u_tag0``),  open on ``M4.W.3`` only, 3,812 s        628
                219 (``u_bank3.u_tag0``)
 ``--seed 2``   none                       stopped once its windows were known     --
-``--seed 3``   218 (``u_bank2.u_tag0``    running when this was written
+``--seed 3``   218 (``u_bank2.u_tag0``    open on ``M4.W.3`` only, 6,122 s        495
                and ``u_tag1``)
 =============  =========================  ======================================  ==========================
 
