@@ -361,6 +361,6 @@ Pending row                     Item
                                 over the arrays, which have no layout in the GDS, every
                                 one on an array's supply pin (listed as a tool fault,
                                 runs/22).
-(none)                          The top has not been run whole again with the bank's run
-                                of the same commit in place (runs/25).
+(none)                          No whole run of the top with the bank's run of the same
+                                commit in place has finished (runs/25).
 ==============================  ===========================================================

@@ -98,7 +98,8 @@ Open, with its row in `signoff/pending` where it has one:
 - The top's whole run on the final top ended in SIGNOFF FAIL on its levels
   check alone, because the bank's run beside it predated the arbiter
   change. The bank's run was made again on the same commit and the levels
-  check then passes alone, but the top has not been run whole again with it.
+  check then passes alone, but no second whole run of the top with it in
+  place has finished.
 - `make signoff` from an empty build folder (the closing run) and the
   release have not been run. A full build with both whole sign-off runs
   takes longer than the time that was left for it.
