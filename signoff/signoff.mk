@@ -11,6 +11,7 @@ CI_RESULTS     := $(CI_OUT)/results.txt
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-bank bench-top early-bank early-top signoff signoff-bank signoff-top \
+        release release-bank release-top \
         ci ci-summary layout-result-cases top-bump-check top-bump-check-case
 
 # ============================================================================
@@ -62,7 +63,21 @@ signoff-top: signoff-bank top-gds
 	$(MAKE) --no-print-directory sensor-timing sensor-timing-case || status=1; \
 	$(MAKE) --no-print-directory -j4 flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-scan-shift || status=1; \
+	$(MAKE) --no-print-directory -j2 handoff handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff-check-cases || status=1; \
 	exit $$status
+
+# The release bars at each level, on the layouts that signoff built. An item
+# still open fails here, even where signoff/pending lists it.
+RELEASE_OUT    := build/release
+
+release: release-bank release-top
+
+release-bank: bank
+	signoff run signoff/wcb_bank.toml --release -D bank=$(BANK) --out $(RELEASE_OUT)/wcb_bank
+
+release-top: top-gds
+	signoff run signoff/wcb_top.toml --release -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(RELEASE_OUT)/wcb_top
 
 # ============================================================================
 # Continuous integration
