@@ -141,6 +141,9 @@ $(BANK)/wcb_bank_%.lib: $(BANK)/abstract.stamp
 	export BANK_CORNERS=$* BANK_ABSTRACT_STAGE=$(BANK_ABSTRACT_STAGE); \
 	$(call run_layout,flow/wcb_bank/abstract.tcl,$(BANK_LOGS)/abstract_$*.log)
 
+# The slow corner's session writes the abstract
+$(BANK)/wcb_bank.lef: $(BANK)/wcb_bank_slow.lib
+
 # Layout pictures
 bank-picture: $(BANK)/place.png
 
