@@ -114,6 +114,48 @@ bench-test-mode-case:
 	@echo "bench-test-mode-case: rejected as expected"
 
 # ============================================================================
+# Bank reset release bench
+# ============================================================================
+
+# The extra bench of the bank's sign-off, run alone on the RTL and on two
+# bad inputs: a bank whose synchronizer has one stage, which must fail at
+# the second edge, and a reset mux that never selects the bypass, which must
+# fail in test mode.
+BANK_RESET_BENCH ?= build/bank_reset_bench
+.PHONY: bank-reset-bench bank-reset-bench-cases
+
+$(BANK_RESET_BENCH)/files.f: designs/wcb_bank.json tb/kit.f
+	mkdir -p $(BANK_RESET_BENCH)
+	{ cat tb/kit.f; python3 -c 'import json; print("\n".join(json.load(open("designs/wcb_bank.json"))["files"]))'; \
+	  echo models/fakeregfile_128x64.sv; echo models/fakeram_32x46.sv; echo tb/wcb_bank_reset_tb.sv; } > $@
+
+bank-reset-bench: $(BANK_RESET_BENCH)/files.f
+	for seed in 1 2 3; do \
+	  $(SIM_TOOL) sim -f $< --top wcb_bank_reset_tb --seed $$seed --threads $(TOOL_THREADS) +seed=$$seed \
+	    > $(BANK_RESET_BENCH)/seed$$seed.log 2>&1 || { grep -m 5 ERROR $(BANK_RESET_BENCH)/seed$$seed.log; exit 1; }; \
+	  tail -1 $(BANK_RESET_BENCH)/seed$$seed.log | grep -qx 'BENCH PASS' || exit 1; \
+	  grep 'releases checked' $(BANK_RESET_BENCH)/seed$$seed.log; \
+	done
+
+# $(call bank_reset_case,NAME,BAD_FILE,UNIT,EXPECTED)
+define bank_reset_case
+	mkdir -p $(BANK_RESET_BENCH)/$(1)
+	sed 's#^$(3)$$#$(2)#' $< > $(BANK_RESET_BENCH)/$(1)/files.f
+	grep -qx '$(2)' $(BANK_RESET_BENCH)/$(1)/files.f
+	@if $(SIM_TOOL) sim -f $(BANK_RESET_BENCH)/$(1)/files.f --top wcb_bank_reset_tb --seed 1 --threads $(TOOL_THREADS) +seed=1 \
+	     > $(BANK_RESET_BENCH)/$(1)/run.log 2>&1 && tail -1 $(BANK_RESET_BENCH)/$(1)/run.log | grep -qx 'BENCH PASS'; then \
+	  echo "bank-reset-bench-cases: no failure with $(2)"; exit 1; \
+	fi
+	@grep -m 1 -F -- '$(4)' $(BANK_RESET_BENCH)/$(1)/run.log \
+	  || { echo "bank-reset-bench-cases: $(2) failed without '$(4)'"; tail -3 $(BANK_RESET_BENCH)/$(1)/run.log; exit 1; }
+endef
+
+bank-reset-bench-cases: $(BANK_RESET_BENCH)/files.f
+	$(call bank_reset_case,one_stage,tests/cases/mutants/bank_12/wcb_bank.sv,rtl/wcb_bank.sv,at edge 2 after the release)
+	$(call bank_reset_case,no_bypass,$(BENCH_TEST_MODE_BAD),rtl/wcb_reset_mux.sv,test mode: rq_out_op)
+	@echo "bank-reset-bench-cases: rejected as expected"
+
+# ============================================================================
 # Mutant proofs
 # ============================================================================
 

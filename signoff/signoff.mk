@@ -209,7 +209,13 @@ ci-bench_test_mode: ci-four_state_bad_case
 ci-bench_test_mode_case: ci-bench_test_mode
 	$(call ci_step,bench_test_mode_case,$(CI_CHECK_LANE) bench-test-mode-case)
 
-ci-mutant_proofs: ci-bench_test_mode_case
+ci-bank_reset_bench: ci-bench_test_mode_case
+	$(call ci_step,bank_reset_bench,$(CI_CHECK_LANE) bank-reset-bench)
+
+ci-bank_reset_bench_cases: ci-bank_reset_bench
+	$(call ci_step,bank_reset_bench_cases,$(CI_CHECK_LANE) bank-reset-bench-cases)
+
+ci-mutant_proofs: ci-bank_reset_bench_cases
 	$(call ci_step,mutant_proofs,$(CI_CHECK_LANE) mutant-proofs)
 
 ci-mutant_proofs_bad_case: ci-mutant_proofs
@@ -320,7 +326,8 @@ HANDOFF_CI_STEPS := handoff handoff_check handoff_check_cases
 # Every step must have passed; a step that left no verdict fails too. The
 # times are seconds from the start of the run.
 CI_STEPS := function_top function_bank four_state four_state_bad_case bench_victim_case \
-            bench_test_mode bench_test_mode_case mutant_proofs mutant_proofs_bad_case \
+            bench_test_mode bench_test_mode_case bank_reset_bench bank_reset_bench_cases \
+            mutant_proofs mutant_proofs_bad_case \
             mutant_traces mutant_traces_case \
             result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \

@@ -106,3 +106,17 @@ reason = "a repeated request always reaches its own bank, and the far bank of an
 what   = "unread_input"
 names  = ["up_in_hop", "up_in_req_credit[1]"]
 reason = "only an outer bank drives up_in, whose messages are all its own (hop 0) and which has no far bank to credit"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+
+# The bank's reset release at its own ports: two synchronizer stages in func,
+# none in test mode (Sablefish-WCB Specification, section 3.3). The top's
+# bench cannot see a bank released one edge early, because the spine and
+# the other banks are still in reset then. Per the sign-off's rules an extra
+# bench counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top      = "wcb_bank_reset_tb"
+files    = ["tb/wcb_bank_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
