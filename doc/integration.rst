@@ -20,7 +20,9 @@ runs/22 (a bank grid of three strap pairs over each array, the packed arbiter
 arrays of runs/17 and repeaters on ``test_mode``), and its ECO stage was made
 again in runs/25 with a wider hold margin at the port inputs. The figures of
 runs/25 are of the final layout, those of runs/22 of the same layout before
-that ECO. A figure of an earlier layout is kept where no later run measured
+that ECO. The release build of runs/26 (commit 6bba86a, from an empty build
+folder) gave that final layout byte for byte, and its figures equal those
+of runs/25. A figure of an earlier layout is kept where no later run measured
 it again.
 
 2. Hand-off Views
@@ -340,14 +342,15 @@ The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
 10. Open Items
 ==============
 
-The block is not signed off. The bank's whole sign-off run ended in SIGNOFF
-PASS on the final bank and the current RTL (runs/25). The top's whole run on
-the final top passed every check that judges the layout, with ir and drc
-open on their listed tool faults, and failed its levels check, because the
-bank's run beside it predated the arbiter change; with the bank's new run in
-place the levels check passes alone (runs/25). The items that keep the top
-open are listed in the following table with their row in ``signoff/pending``
-where they have one.
+The block is not signed off. Release 1.0 is commit 6bba86a: one ``make -j2
+signoff`` from an empty build folder rebuilt the final layout byte for
+byte, the bank's whole run ended in SIGNOFF PASS and passes the release
+bars, and the top's whole run ended in SIGNOFF OPEN, with 28 checks passed,
+its levels check passing, and ir and drc open only on their listed tool
+faults (runs/26). The release bars allow no open item, so the top's release
+run fails on them; it failed ir and was stopped before its verdict
+(runs/26). The items that keep the top open are listed in the following
+table with their row in ``signoff/pending``.
 
 ==============================  ===========================================================
 Pending row                     Item
@@ -356,11 +359,9 @@ Pending row                     Item
                                 point of each of its 26 pin strips and reads 6.67% and
                                 6.15% against 2.2% (listed as a tool fault). The project's
                                 drop check stands in for it at 1.48%, 1.15% and 1.31%
-                                (runs/22).
+                                (runs/22, again in runs/26).
 ``wcb_top:drc:rule/M4.W.3``     877 markers on the M4 landings of the bank grid's vias
                                 over the arrays, which have no layout in the GDS, every
                                 one on an array's supply pin (listed as a tool fault,
-                                runs/22).
-(none)                          No whole run of the top with the bank's run of the same
-                                commit in place has finished (runs/25).
+                                runs/22, again in runs/26).
 ==============================  ===========================================================

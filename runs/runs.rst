@@ -14,7 +14,8 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 14-top-eco-supply.rst, 15-top-whole-signoff.rst, 16-top-final-signoff.rst,
 17-arbiter-arrays.rst, 18-mutant-tests.rst, 19-sensor-datasheet.rst,
 20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst,
-23-handoff-views.rst, 24-mutant-tests.rst and 25-port-hold-final-top.rst.
+23-handoff-views.rst, 24-mutant-tests.rst, 25-port-hold-final-top.rst and
+26-closing-run-release.rst.
 Runs 17, 18, 21 and 24 change no layout and have no row.
 
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
@@ -67,4 +68,7 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 25b  top    flat timing, final layout      flat       +1.3   0         +5.4   --        --     --
 25c  top    whole run, final layout        signed     +14.9  0         +5.6   --        877    15,511
 25d  bank   whole run, current RTL         signed     +8.4   0         +4.3   --        0      7,012
+26a  bank   closing run, from empty        signed     +8.4   0         +4.3   --        0      7,012
+26b  top    closing run, from empty        signed     +14.9  0         +5.6   --        877    15,511
+26c  bank   release bars                   signed     +8.4   0         +4.3   --        0      7,012
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
