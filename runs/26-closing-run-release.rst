@@ -219,7 +219,9 @@ earlier build folders outside the repository, and every later step had no
 verdict. Those folders were removed. ``.ci/run`` was then run on a clean
 clone of 6bba86a, with ``CI=true``, an empty home folder and at the lowest
 priority beside the closing run: 35 of 35 steps passed in 1,851 s. The two
-steps added by commit ed36b31 were run alone, as listed in section 6.
+steps added by commit ed36b31 were run on a clean clone of commit 57c1ae1
+as the check lane's chain from its first step (``make
+ci-bank_reset_bench_cases``): all eight steps of that chain passed.
 
 8. Not Run
 ==========
@@ -230,4 +232,4 @@ steps added by commit ed36b31 were run alone, as listed in section 6.
 - No proof or catching test was made for top mutant 90 or bank mutants 0
   and 95; bank 95 was only read (section 6).
 - The full CI schedule was not run on the head that adds the reset bench;
-  its two new steps were run alone.
+  only the check lane's chain up to its two new steps was (section 7).
