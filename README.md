@@ -30,7 +30,9 @@ check on them and was stopped before its verdict. **RTL freeze: commit 523e5f2**
 (commit 27e41d3) only declares three arrays of the controller arbiter in
 packed form, for the reason in runs/17, and was proved equal to the frozen
 text. Figures come from the run named in each row; runs/26 is the release
-run of commit 6bba86a.
+run of commit 6bba86a. Later commits add the bank's reset release bench
+(a test only) and the records, and change no design, constraint or layout
+script.
 
 The release holds the RTL, constraints, flow and sign-off configuration of
 both levels, the sensor's views, the bench and its reference model, the
