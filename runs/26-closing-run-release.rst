@@ -98,8 +98,8 @@ Check                         Result
                               four sessions took 1,961 to 3,464 s
 ``top-scan-shift``            40 chains of 47 to 3,900 flops, 4,028 shift
                               cycles: every chain shifts its pattern
-``handoff``,                  every item passes: LEF size equals the die; pins
-``handoff-check`` and cases   agree in LEF, netlist, Liberty (both modes, three
+``handoff-check`` and cases   every item passes: LEF size equals the die; pins
+                              agree in LEF, netlist, Liberty (both modes, three
                               corners) and GDS labels; one top cell with four
                               bank copies; port delays within 8.0 ps of flat
                               timing (worst 6.21 ps, ``scan_in[24]``, scan
