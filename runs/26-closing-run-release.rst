@@ -142,10 +142,11 @@ tool row, with the same figures as the plain run:
            fail drop/VSS: 6.1543 % (at most 2.2), 43.1 mV at u_bank3 (580.5, 80.433) [open: tool: ...]
    PASS  gatesim      24 of 24 items passed, 6049 s
 
-At that point its drc had read 138 of its 221 windows (three at a time)
-and its mutants check and timing audit were still running, so it has no
-verdict. With drc on the same layout and windows as the plain run, it would
-also fail rule/M4.W.3; that was not seen. The top's release therefore stays
+When it was stopped (2 h 54 min in), its drc had read 140 of its 221 windows
+(three at a time), and its mutants check and timing audit were still
+running, so it has no verdict. Its drc reads the same layout and windows
+as the plain run, which failed rule/M4.W.3, so it is expected to fail there
+too; that was not seen. The top's release therefore stays
 open on the two tool faults, as ``signoff/pending`` lists them.
 
 6. Bank Reset Release Bench (Commit ed36b31)
