@@ -141,8 +141,10 @@ the transfer.
 
 ``l2_req_ready`` can be 0 in any cycle. It is 0 while the core is in reset,
 while none of the 16 tokens is free (for any operation), and while the request
-held at the port is for a bank whose steer entry is still taken. With the
-design idle and ``mc_req_ready`` at 1, ``l2_req_ready`` stays 1.
+held at the port is for a bank whose steer entry is still taken. The design is
+idle when no token is held, no controller request is presented or awaits its
+response, and no L2 request has been accepted in the last 64 ``clk`` cycles.
+With the design idle and ``mc_req_ready`` at 1, ``l2_req_ready`` stays 1.
 
 3.2 Request type
 ----------------
@@ -247,8 +249,8 @@ sent to the controller with the full ``l2_req_addr`` and ``l2_req_mask``, and
 an atomic also with ``l2_req_data``. A flush itself sends no request to the
 controller, and its mask and data are ignored.
 
-A load or atomic token is freed when its controller response returns, and a
-flush token when its L2 response is sent.
+Each token is freed at the ``clk`` edge that presents its L2 response, so
+``l2_req_ready`` can be 1 again in that cycle.
 
 4. L2 Responses
 ===============
@@ -265,13 +267,14 @@ Atomic      ``mc_rsp_data`` of the atomic   from ``mc_rsp_status``    after the 
 Flush       0                               0                         section 6, case 4
 ==========  ==============================  ========================  ========
 
-A load or atomic response is sent two ``clk`` edges after the edge that samples
-its controller response. Flush responses are sent in cycles without a load or
-atomic response. The controller status is mapped as ``mc_rsp_status`` 0 to 0
-(OK), 1 to 1 (poisoned) and 2 or 3 to 2 (controller error). Status 3 is never
-driven. ``l2_rsp_id`` is the ``l2_req_id`` of the request. The design does not
-check ids, so the L2 slice keeps the ids of its outstanding requests distinct
-if it needs to tell their responses apart.
+A load or atomic response is presented from the first ``clk`` edge after the
+edge that samples its controller response, and the L2 slice takes it at the
+second. Flush responses are sent in cycles without a load or atomic response.
+The controller status is mapped as ``mc_rsp_status`` 0 to 0 (OK), 1 to 1
+(poisoned) and 2 or 3 to 2 (controller error). Status 3 is never driven.
+``l2_rsp_id`` is the ``l2_req_id`` of the request. The design does not check
+ids, so the L2 slice keeps the ids of its outstanding requests distinct if it
+needs to tell their responses apart.
 
 5. Controller Port
 ==================
@@ -319,8 +322,10 @@ A line is written to the controller in these cases:
   partial line without a fill outstanding (section 6, case 7), after a fill
   read.
 
-A partial line that meets none of these cases stays in the design. A flush to
-its line writes it out. A core reset discards all lines without writing them.
+A stream of back-to-back stores to the same line can delay its line write
+until the stream ends. A partial line that meets none of these cases stays in
+the design. A flush to its line writes it out. A core reset discards all lines
+without writing them.
 
 5.3 Responses
 -------------
@@ -401,7 +406,8 @@ A single injected error is corrected and does not change the line write. A
 double error makes the line write poisoned as described above, with the two
 data bits inverted in the poisoned word unless a later store wrote them again.
 This holds also when the store that takes the injection completes the line and
-the line is written at once.
+the line is written at once. Inverted bits in a nibble that no store wrote take
+the fill data.
 
 8. Registers
 ============
@@ -409,14 +415,15 @@ the line is written at once.
 8.1 Register map
 ----------------
 
-``reg_addr`` is a word address. Unused addresses read 0 and ignore writes. The
-registers are listed in the following table.
+``reg_addr`` is a word address. Unused addresses, and bits that the table does
+not list, read 0 and ignore writes. The registers are listed in the following
+table.
 
 =========  ====================  ===================  =============  ==================================
 Address    Name                  Access               Reset          Fields
 =========  ====================  ===================  =============  ==================================
 0x000      ``ID``                RO                   0x5746_0001    Constant
-0x001      ``CONTROL``           RW                   0x0000_0001    [0] ``sensor_enable``, other bits read 0
+0x001      ``CONTROL``           RW                   0x0000_0001    [0] ``sensor_enable``
 0x002      ``STATUS``            RO, W1C              0x0000_0000    [0] ``poison_seen`` (W1C), [1] ``bad_request_seen`` (W1C), [8] ``sensor_valid`` (RO)
 0x003      ``ERR_INJECT``        RW                   0x0000_0000    [0] ``arm_single``, [1] ``arm_double``, both clear themselves (section 7)
 0x004      ``POISON_COUNT``      RO, clear on write   0x0000_0000    Line writes of type 1 taken by the controller
@@ -434,12 +441,24 @@ nibble mask is zero. ``STATUS`` bits 0 and 1 are sticky and cleared by writing
 return to their reset values on a core reset and keep their values through a
 register port reset.
 
+The counters and ``STATUS`` bits show an event at these ``clk`` edges:
+
+* a line write, poisoned or not, at the edge after the controller takes it,
+* a store of a reserved format at the edge after its transfer,
+* a store of a defined format at the edge at which it leaves the L2 port
+  register, which is the edge after its transfer or, while the steer entry of
+  its bank is taken, a later edge.
+
+A register access is performed at one ``clk`` edge between ``reg_req`` rising
+and ``reg_ack`` rising.
+
 While ``sensor_enable`` is 1, the sensor converts once every 64 sensor clock
 periods (512 ``clk`` cycles). ``TEMPERATURE`` holds the code of the last
 finished conversion, and its bit 31 and ``STATUS.sensor_valid`` are set by the
 first conversion after a core reset. With ``sensor_enable`` at its reset value,
-the first code is valid within 640 ``clk`` cycles after the core reset ends.
-Clearing ``sensor_enable`` stops the conversions and keeps the last code.
+the first code is valid within 640 ``clk`` cycles after ``rst_n`` rises.
+Clearing ``sensor_enable`` stops the conversions and keeps the last code. After
+``sensor_enable`` is set, a conversion finishes within 640 ``clk`` cycles.
 
 8.2 Register handshake
 ----------------------
@@ -523,8 +542,9 @@ that is still presented in the cycle in which ``rst_n`` falls is dropped by the
 controller with its own reset.
 
 After ``rst_n`` rises, the L2 slice may present a request in the first cycle.
-It is taken when ``l2_req_ready`` is 1, which happens by the eighth rising
-``clk`` edge after ``rst_n`` rises (normally at the third edge).
+It is taken at the first rising ``clk`` edge that samples ``l2_req_ready``
+at 1. ``l2_req_ready`` is sampled 1 at the eighth rising ``clk`` edge after
+``rst_n`` rises at the latest, and normally at the third.
 
 9.4 Reset of one domain
 -----------------------
@@ -564,10 +584,10 @@ is ended with ``reg_rdata`` = 0 and not performed, as for a core reset alone.
 =============
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. In scan shift both
-are 1, the scan flops shift at up to 100 MHz on ``clk``, and the sensor
-domain is clocked by ``clk`` instead of ``clk_sensor``. The design has 40 scan
-chains, assigned as in the following table. Synchronizer flops are not on any
-chain.
+are 1, the scan flops shift at up to 100 MHz, and the sensor domain is clocked
+by ``clk`` instead of ``clk_sensor``. Chain 39 shifts on ``reg_clk``, and all
+other chains shift on ``clk``. The design has 40 scan chains, assigned as in
+the following table. Synchronizer flops are not on any chain.
 
 ==================  ===================  =====================================
 Inputs              Outputs              Chains
@@ -576,7 +596,8 @@ Inputs              Outputs              Chains
 ``scan_in[15:8]``   ``scan_out[15:8]``   8 chains of ``u_bank1``
 ``scan_in[23:16]``  ``scan_out[23:16]``  8 chains of ``u_bank2``
 ``scan_in[31:24]``  ``scan_out[31:24]``  8 chains of ``u_bank3``
-``scan_in[39:32]``  ``scan_out[39:32]``  8 chains of the spine
+``scan_in[38:32]``  ``scan_out[38:32]``  7 chains of the spine
+``scan_in[39]``     ``scan_out[39]``     Register port chain of the spine (47 flops)
 ==================  ===================  =====================================
 
 11. Performance
@@ -600,7 +621,8 @@ cycles for the outer banks (0 and 3) and 6 cycles for the inner banks (1 and
 A single bank allocates at most one new line every two cycles, because a tag
 write takes a cycle of its single-port tag arrays. Full-line stores that all
 miss in one bank (a column of lines at a 4,096-byte pitch) are therefore
-limited to 64 B per two cycles, 43.2 GB/s. Rows of 4,000 bytes at a 4,096-byte
-pitch leave half lines that share one set, and their throughput with a
-controller latency of at least 100 cycles is reported beside the sustained
-figure.
+limited to 64 B per two cycles, 43.2 GB/s, at the design's merge width of 64
+bytes (``MERGE_BYTES``). At a merge width of 16 bytes the column takes five
+cycles a line (17.3 GB/s). Rows of 4,000 bytes at a 4,096-byte pitch leave
+half lines that share one set, and their throughput with a controller latency
+of at least 100 cycles is reported beside the sustained figure.

@@ -304,9 +304,8 @@ take turns for the controller request register. For a load or atomic RELEASE
 it looks up the hold buffer by token and sends the controller request. A flush
 RELEASE leaves its queue at once without a controller request, and its L2
 response is sent in a cycle without a load or atomic response, lowest token
-first. The controller response port is registered. A load or atomic token is
-freed when its response moves into the L2 response register, and a flush
-token when its response is registered.
+first. The controller response port is registered. Each token is freed at the
+edge that loads its response into the L2 response register.
 
 4.6 Error correction
 --------------------
@@ -895,9 +894,10 @@ Writing the models required these decisions, which the design follows:
   no free way, and at the queue head when the parking entry is taken.
 * Tokens are held against a line, not a way, and are released right behind
   that line's line write.
-* A fill read is started whenever a set has no free way and no fill
-  outstanding and a fill entry is free, in addition to the start at the
-  allocation that takes the last free way.
+* A fill read is started at the allocation that takes the last free way of a
+  set or, when no fill entry is free then, at the next store that finds no
+  free way. A set of four partial lines with a fill entry free starts no
+  fill for want of a way until such a store arrives.
 * A fill entry is freed when its fill is merged, and the way when the line is
   written.
 * Closing a line to new hits when its fill enters the pipeline is kept,
