@@ -91,7 +91,9 @@ package wcb_pkg;
   // SEC-DED
   // ==========================================================================
 
-  localparam logic [7:0] POISON_SYNDROME = 8'hFF;
+  // Odd and above 71, so one more flip of a poisoned word anywhere gives an
+  // even syndrome and keeps the poison
+  localparam logic [7:0] POISON_SYNDROME = 8'h7F;
 
   // ==========================================================================
   // Registers

@@ -32,12 +32,14 @@ module wcb_secded_decode (
   // Decode
   // ==========================================================================
 
-  // An odd syndrome is a single error, located by its low seven bits. The
-  // poison pattern (check byte inverted) gives 8'hFF, which is even and so
-  // falls into the double-error class with the other uncorrectable words.
+  // An odd syndrome is a single error only if its low seven bits are a
+  // position of the code (0 to 71). Odd syndromes above 71 are uncorrectable
+  // like the even ones, and the poison syndrome is one of them.
   logic odd;
+  logic beyond;
 
-  assign odd = ^syndrome;
+  assign odd    = ^syndrome;
+  assign beyond = syndrome[6] && (|syndrome[5:3]);
 
   always_comb begin
     for (int index = 0; index < 64; index++) begin
@@ -45,6 +47,6 @@ module wcb_secded_decode (
     end
   end
 
-  assign uncorrectable = !odd && (syndrome != 8'h00);
+  assign uncorrectable = odd ? beyond : (syndrome != 8'h00);
 
 endmodule
