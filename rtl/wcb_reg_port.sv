@@ -40,9 +40,10 @@ module wcb_reg_port (
   // Front end in reg_clk
   // ==========================================================================
 
-  // An access that meets a core reset, or starts while the core is still in
-  // reset, is answered here with zero data and never reaches the core, whose
-  // request synchronizer was cleared by that reset.
+  // An access that is open when the front end sees a core reset, or starts
+  // while the core is still in reset, is answered here with zero data. The
+  // core's request synchronizer was cleared by that reset, so the core never
+  // takes the access up afterwards.
   assign overlap  = ~ack_q & reg_req & ~reg_side_core_alive;
   assign forward  = ~ack_q & reg_req & ~front_req & ~ack_seen & reg_side_core_alive;
   assign complete = ~ack_q & front_req & ack_seen & reg_side_core_alive;
@@ -120,8 +121,12 @@ module wcb_reg_port (
     end
   end
 
+  // The front end can still complete an access at the reg_clk edge after
+  // rst_n falls, so the read data must hold through a core reset. Reset
+  // flops that miss the clk edge at which the reset falls can start one more
+  // access in the next cycle, and core_rst_n keeps it out of core_rdata.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && core_rst_n) begin
       core_rdata <= access_rdata;
     end
   end

@@ -17,6 +17,7 @@ module wcb_reset (
 
   logic reg_sync;
   logic core_alive_sync;
+  logic core_alive_q;
 
   // ==========================================================================
   // Core domain
@@ -56,6 +57,13 @@ module wcb_reset (
     .data_out (core_alive_sync)
   );
 
+  // rst_n clears that synchronizer at once, so its output falls at any time.
+  // This flop has no reset and passes the fall on at a reg_clk edge, which
+  // every front end register then sees alike.
+  always_ff @(posedge reg_clk) begin
+    core_alive_q <= core_alive_sync;
+  end
+
   // ==========================================================================
   // Test mode bypass
   // ==========================================================================
@@ -77,7 +85,7 @@ module wcb_reset (
   wcb_reset_mux u_core_alive_mux (
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .sync_rst_n (core_alive_sync),
+    .sync_rst_n (core_alive_q),
     .reset_n    (reg_side_core_alive)
   );
 

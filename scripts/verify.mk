@@ -114,6 +114,44 @@ bench-test-mode-case:
 	@echo "bench-test-mode-case: rejected as expected"
 
 # ============================================================================
+# Core reset as register port data
+# ============================================================================
+
+# The reg_clk flops whose data a fall of rst_n reaches in func mode, on the
+# synthesized top. Only the core-alive synchronizer's second stage and the
+# flop behind it may be listed.
+RESET_DATA      ?= build/reset_data
+RESET_DATA_BAD  := tests/cases/reset_data/wcb_reset.sv
+
+.PHONY: reset-data reset-data-bad-case
+
+# $(call run_reset_data,NETLIST,FOLDER)
+define run_reset_data
+mkdir -p $(2) && RESET_DATA_NETLIST=$(1) RESET_DATA_REPORT=$(2)/reset_data.rpt \
+	  RESET_DATA_BANK_VIEW=$(TOP_BANK_VIEWS)/wcb_bank_slow.lib \
+	  RESET_DATA_SENSOR_VIEW=$(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib \
+	  sta -no_init -no_splash -threads 1 -exit scripts/reset_data.tcl > $(2)/session.log 2>&1
+endef
+
+reset-data: $(TOP)/synth.v
+	$(call run_reset_data,$<,$(RESET_DATA)) || { cat $(RESET_DATA)/reset_data.rpt; exit 1; }
+	cat $(RESET_DATA)/reset_data.rpt
+
+# The top synthesized with the reset unit whose front end takes the
+# synchronizer's output straight, which must fail on the front end flops.
+reset-data-bad-case: private SYNTH_MACRO_LIBS := $(TOP_BANK_VIEWS)/wcb_bank_slow.lib \
+                                                $(TOP_SENSOR_VIEWS)/thermal_sensor_ss.lib
+reset-data-bad-case:
+	$(call run_synthesis,wcb_top,$(patsubst rtl/wcb_reset.sv,$(RESET_DATA_BAD),$(TOP_RTL)),$(TOP_SDC),$(RESET_DATA)/bad_case,$(RESET_DATA)/bad_case/synth.log)
+	@if $(call run_reset_data,$(RESET_DATA)/bad_case/synth.v,$(RESET_DATA)/bad_case); then \
+	  echo "reset-data-bad-case: accepted $(RESET_DATA_BAD), expected a failure"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL rst_n reaches the data input of u_reg_port\.' $(RESET_DATA)/bad_case/reset_data.rpt \
+	  || { cat $(RESET_DATA)/bad_case/reset_data.rpt; exit 1; }
+	@grep '^result' $(RESET_DATA)/bad_case/reset_data.rpt
+	@echo "reset-data-bad-case: rejected as expected"
+
+# ============================================================================
 # Bank reset release bench
 # ============================================================================
 

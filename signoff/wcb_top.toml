@@ -97,6 +97,15 @@ to     = ["u_bank*.scan_in"]
 modes  = ["func"]
 reason = "the scan inputs are read only while scan_en is 1 in scan_shift; in func every scan flop takes its functional input"
 
+# Listed ahead of the reset entry, so that it takes the core-alive chain.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_sync_core_alive.*"]
+modes  = ["func"]
+stages = 3
+reason = "rst_n clears the core-alive synchronizer at once, so its output falls at any time; it passes through a third reg_clk flop without a reset, and the register port front end takes the core reset only from that flop"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
