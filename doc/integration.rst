@@ -244,7 +244,7 @@ Inputs                Outputs               Owner        Clock        Flops in e
 ``scan_in[23:16]``    ``scan_out[23:16]``   ``u_bank2``  ``clk``      1,301 or 1,302
 ``scan_in[31:24]``    ``scan_out[31:24]``   ``u_bank3``  ``clk``      1,301 or 1,302
 ``scan_in[38:32]``    ``scan_out[38:32]``   spine        ``clk``      3,899 or 3,900
-``scan_in[39]``       ``scan_out[39]``      spine        ``reg_clk``  47
+``scan_in[39]``       ``scan_out[39]``      spine        ``reg_clk``  48
 ====================  ====================  ===========  ===========  =====================
 
 The chains shift at up to 100 MHz, so a full load of the spine's ``clk``

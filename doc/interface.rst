@@ -380,7 +380,7 @@ Case  Requests that meet                            Outcome
 ====================
 
 Each 64-bit word of a stored line is protected by a SEC-DED (72,64) code. A
-single-bit error is corrected when the word is read for a merge or a line
+single-bit error in a word that is not poisoned is corrected when the word is read for a merge or a line
 write, and it is neither counted nor reported. A word that is found
 uncorrectable is marked poisoned and stays poisoned until its line is written.
 Later stores are merged into its data as read. The line write of such a line
@@ -402,7 +402,9 @@ the testbench arms it with no store waiting at the L2 port when it needs to
 know which store is hit. A write to ``ERR_INJECT`` in the cycle that a store
 takes the injection arms it again.
 
-A single injected error is corrected and does not change the line write. A
+A single injected error in a word that is not poisoned is corrected and does
+not change the line write. In a poisoned word it is not corrected, so the word
+stays poisoned and its data bit 0 can reach the line write inverted. A
 double error makes the line write poisoned as described above, with the two
 data bits inverted in the poisoned word unless a later store wrote them again.
 This holds also when the store that takes the injection completes the line and
@@ -551,30 +553,43 @@ at 1. ``l2_req_ready`` is sampled 1 at the eighth rising ``clk`` edge after
 
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) resets the spine, the
 banks, the sensor interface and all registers. The register port front end
-keeps running and sees the core reset through its own synchronizer, which
-asserts with ``rst_n`` and releases two ``reg_clk`` edges after ``rst_n``
-rises. Until that release the core counts as being in reset.
+keeps running and sees the core reset through its own synchronizer and one
+more ``reg_clk`` register. That register falls at the first ``reg_clk`` edge
+after ``rst_n`` falls, or at the second when ``rst_n`` falls within the setup
+and hold window of the first, and it rises at the third ``reg_clk`` edge
+after ``rst_n`` rises. While it is low the core counts as being in reset.
 
-An access overlaps a core reset when ``rst_n`` is low at any time between
-``reg_req`` rising and ``reg_ack`` rising, or when the front end sees
-``reg_req`` while the core still counts as being in reset. Such an access is
-not performed. The front end ends it with ``reg_ack`` = 1 and ``reg_rdata`` =
-0, and the host completes the handshake as usual. A write that overlaps a core
-reset therefore has no effect, and the registers hold their reset values
-afterwards. An access whose ``reg_req`` rises 8 or more ``reg_clk`` cycles
-after ``rst_n`` rises is performed normally. After a core reset the core side
-accepts a new request only once it has seen its synchronized request at 0, so
-an access is not performed twice. If ``rst_n`` falls after ``reg_ack`` has
-risen, the access is complete, ``reg_rdata`` holds, and ``reg_ack`` falls after
-``reg_req`` falls.
+An access overlaps a core reset when the front end sees ``reg_req`` while the
+core counts as being in reset and before ``reg_ack`` has risen. The front end
+ends such an access itself with ``reg_ack`` = 1 and ``reg_rdata`` = 0, and the
+host completes the handshake as usual. The access has no effect that outlasts
+the reset, so a write that overlaps a core reset leaves the registers at their
+reset values.
+
+An access that the front end completes at the ``reg_clk`` edge at which its
+core reset register falls was performed before the reset. A read returns the
+register's value from before the reset, and a write took effect and is then
+undone by the reset. A request that the front end first sees at that edge is
+ended one edge later as an overlapping access.
+
+An access whose ``reg_req`` rises 8 or more ``reg_clk`` cycles after ``rst_n``
+rises is performed normally. One whose ``reg_req`` rises earlier is either
+performed or ended with ``reg_rdata`` = 0 and no effect. After a core reset the
+core side accepts a new request only once it has seen its synchronized request
+at 0, so an access is not performed twice. If ``rst_n`` falls after
+``reg_ack`` has risen, the access is complete, ``reg_rdata`` holds, and
+``reg_ack`` falls after ``reg_req`` falls.
 
 A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) resets the
 front end only. Lines, traffic and register contents are kept. An access in
 flight is abandoned. A write in flight takes effect completely or not at all,
 and a read in flight returns no data. ``reg_ack`` is 0 from ``reg_rst_n``
 falling until the front end has left its reset, two ``reg_clk`` edges after
-``reg_rst_n`` rises. A request presented after that is held until the core
-side has finished any abandoned access, and is then performed normally.
+``reg_rst_n`` rises. The host keeps ``reg_req`` at 0 while ``reg_rst_n`` is
+low. A request raised after ``reg_rst_n`` rises is held until the front end
+has left its reset and the core side has finished any abandoned access, and
+is then performed normally. It is acknowledged within 12 ``reg_clk`` cycles of
+``reg_req`` rising or of the front end leaving its reset, whichever is later.
 
 When both resets are asserted together, each domain behaves as above. A
 request that the front end sees while the core still counts as being in reset
@@ -597,7 +612,7 @@ Inputs              Outputs              Chains
 ``scan_in[23:16]``  ``scan_out[23:16]``  8 chains of ``u_bank2``
 ``scan_in[31:24]``  ``scan_out[31:24]``  8 chains of ``u_bank3``
 ``scan_in[38:32]``  ``scan_out[38:32]``  7 chains of the spine
-``scan_in[39]``     ``scan_out[39]``     Register port chain of the spine (47 flops)
+``scan_in[39]``     ``scan_out[39]``     Register port chain of the spine (48 flops)
 ==================  ===================  =====================================
 
 11. Performance

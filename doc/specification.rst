@@ -87,13 +87,16 @@ register port front end. Both assert asynchronously and are released through
 two-stage synchronizers (``wcb_sync``). The spine has one synchronizer for the
 core and one for the register port front end, and each bank has its own. A
 third synchronizer brings the core reset into ``reg_clk`` so that the front end
-can end an access that a core reset overlaps. The synchronizer flops stay out
-of the scan chains. All other flops have a synchronous reset or none, because
-no ASAP7 scan flop has an asynchronous reset. ``l2_req_ready`` is the AND of
-its register and the synchronized core reset, which asserts asynchronously, so
-no L2 transfer completes at the edge after ``rst_n`` falls. ``mc_req_valid``
-and ``l2_rsp_valid`` are registers with a synchronous reset and fall at the
-first ``clk`` edge of a core reset.
+can end an access that a core reset overlaps. Because ``rst_n`` clears that
+synchronizer at once, its output passes through one more ``reg_clk`` flop,
+which has no reset, and the front end sees the core reset change only at a
+clock edge. The synchronizer flops stay out of the scan chains, and that flop
+is scanned like any other. All other flops have a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. ``l2_req_ready`` is the
+AND of its register and the synchronized core reset, which asserts
+asynchronously, so no L2 transfer completes at the edge after ``rst_n``
+falls. ``mc_req_valid`` and ``l2_rsp_valid`` are registers with a synchronous
+reset and fall at the first ``clk`` edge of a core reset.
 
 The minimum reset lengths, the behaviour of each domain's reset alone and the
 outcome of a register access that overlaps a core reset are given in
@@ -107,8 +110,11 @@ and the core's acknowledge crosses back into ``reg_clk``, each through a
 two-stage synchronizer. The address, write data and read data cross without
 synchronizers, because the protocol holds them stable for at least two
 destination clock edges before they are sampled. The front end in ``reg_clk``
-completes an access itself, with read data 0, when the synchronized core reset
-shows that the core was reset during the access.
+completes an access itself, with read data 0, when the registered core reset
+shows that the core was reset during the access. The core's read data register
+does not load while the core is in reset, so an access that the front end
+completes at the edge at which it sees the reset still returns the data read
+before it.
 
 4. Units and Pipeline
 =====================
@@ -313,18 +319,33 @@ edge that loads its response into the L2 response register.
 Each 64-bit word has one check byte of an extended Hamming SEC-DED (72,64)
 code. Data macro *w* holds word *w* (line bits [64w+63:64w]), and the ninth
 macro holds the eight check bytes. A poisoned word is written with the check
-byte ``encode(data) XOR 8'hFF``, which gives the syndrome ``8'hFF`` when it is
+byte ``encode(data) XOR 8'h7F``, which gives the syndrome ``8'h7F`` when it is
 read. A word found uncorrectable or poisoned in a merge or an eviction
 is written back, or sent, with the poison pattern, and its LINE_WRITE carries
 error = 1.
 
 The code places data bit *i* at the *i*-th position of 1 to 71 that is not a
-power of two, and check bit 7 makes the parity of all 72 bits even. The
-syndrome is the code of the data read XOR the check byte read. An odd syndrome
-is a single error and is corrected, whether in a data or a check bit. An even
-non-zero syndrome is uncorrectable. The poison syndrome ``8'hFF`` is even, so
-a poisoned word falls into the uncorrectable class and is handled the same
-way. A poisoned word stays poisoned when later stores write into it.
+power of two and check bit *k* (0 to 6) at position 2^k, and check bit 7 makes
+the parity of all 72 bits even. The syndrome is the code of the data read XOR
+the check byte read. The decoder sorts the 256 syndromes as in the following
+table.
+
+==========================================  =====  ============================
+Syndrome                                    Count  Class
+==========================================  =====  ============================
+0                                           1      no error
+odd, bits [6:0] the position of a data bit  64     single data error, corrected
+odd, bits [6:0] zero or a power of two      8      single check bit error
+odd, bits [6:0] from 72 to 127              56     uncorrectable
+even, not zero                              127    uncorrectable
+==========================================  =====  ============================
+
+The poison syndrome ``8'h7F`` is odd with bits [6:0] above 71, so a poisoned
+word is uncorrectable. A poisoned word stays poisoned when later stores write
+into it, and through one more flip of any of its 72 bits, which gives an even
+syndrome. Two more flips give the syndrome of a single error in 768 of the
+2,556 pairs of bits, and the word is then taken as corrected and written back
+without poison.
 
 Words are written whole, with a 64-bit write mask for each written word and
 its check byte beside it, and the mask arrays are written whole on every
@@ -335,7 +356,10 @@ after its check byte has been computed. From that store on the line is treated
 as read back. A STORE_FLIP2 word counts as poisoned even when the line goes to
 the controller in the same merge, and the LINE_WRITE then carries error = 1
 and the word's data as stored, with the two bits inverted. A STORE_FLIP1 word
-counts as corrected, and the line carries clean data.
+that is not poisoned counts as corrected, and the line carries clean data. In
+a poisoned word STORE_FLIP1 and STORE_FLIP2 give the syndromes ``8'hFC`` and
+``8'h79``, so the word stays poisoned, and when it is read back from its
+array its data is taken as read, with the inverted bits.
 
 4.7 Pipeline latency
 --------------------
@@ -795,7 +819,7 @@ Each bank has 8 scan chains and the spine has 8, 40 in all, on
 chains by location after the first global placement. A bank has 10,412 scan
 flops, so its chains hold 1,301 or 1,302 flops and shift in 13.0 us at
 100 MHz. The spine's seven ``clk`` chains hold 3,899 or 3,900 flops (39.0 us),
-and its eighth chain holds the 47 ``reg_clk`` flops. Synchronizer flops
+and its eighth chain holds the 48 ``reg_clk`` flops. Synchronizer flops
 (instances named ``u_sync*``) stay out of the chains, and no chain ends on one.
 Scan flops have no asynchronous reset, so the other flops use synchronous
 resets. The test enable of every clock gate is driven by ``scan_en``, so every
