@@ -28,6 +28,7 @@ module wcb_bank_queue
   input  logic                      tag_busy,
   input  logic                      evict_request,
   input  logic [SET_BITS-1:0]       evict_set,
+  input  logic                      reserve,
   output logic                      evict_grant,
   output logic [SET_BITS-1:0]       lookup_set,
   output logic                      tag_read,
@@ -200,7 +201,13 @@ module wcb_bank_queue
   logic       issue_queue;
   logic       issue_input;
   logic       lookup_issue;
+  logic       evict_held;
   source_t    issue_source;
+
+  // A reserved deferred-write pass that finds the merge stage busy is tried
+  // again in the next cycle but one. Nothing from the queue or the input is
+  // looked up in between, so that it cannot take the stage first each time.
+  assign evict_held   = reserve && held_valid && (held_source == SOURCE_EVICT);
 
   // While the head is at the lookup stage the next entry is issued on the
   // assumption that the head leaves; the squash above undoes it otherwise.
@@ -209,12 +216,12 @@ module wcb_bank_queue
 
   assign issue_park   = !tag_busy && park_valid && park_ready;
   assign issue_evict  = !tag_busy && !issue_park && evict_request;
-  assign issue_queue  = !tag_busy && !issue_park && !evict_request &&
+  assign issue_queue  = !tag_busy && !issue_park && !evict_request && !evict_held &&
                         (queue_count > 3'(speculative));
 
   // The fast path is open only while nothing older waits, including a
   // request in the register that was not looked up and is being queued.
-  assign issue_input  = !tag_busy && !issue_park && !evict_request && (queue_count == '0) &&
+  assign issue_input  = !tag_busy && !issue_park && !evict_request && !evict_held && (queue_count == '0) &&
                         !(enqueue_write && !from_input) &&
                         rq_in_valid && !rq_in_hop && (rq_in_op != RQ_FILL) && (rq_in_op != RQ_FILL_POISON);
 
