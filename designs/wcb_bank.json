@@ -70,7 +70,10 @@
       "+test=set_conflict",
       "+test=column",
       "+test=fill_race",
-      "+test=formats_regs"
+      "+test=formats_regs",
+      "+test=poison_sticky",
+      "+test=write_starve",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

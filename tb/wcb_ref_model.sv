@@ -238,6 +238,18 @@ package wcb_ref_model;
       return (old_line & ~bits) | (image & bits);
     endfunction
 
+    // Lowest word in which a store writes a nibble, the word that takes an
+    // injected error
+    static function int lowest_word(nibble_mask_t nibbles);
+      for (int w = 0; w < 8; w++) if (nibbles[16*w +: 16] != '0) return w;
+      return 0;
+    endfunction
+
+    // Equal lines apart from the open bits
+    static function bit same_line(line_data_t seen, line_data_t expected, line_data_t open_bits);
+      return ((seen ^ expected) & ~open_bits) === '0;
+    endfunction
+
     static function line_addr_t line_of(logic [39:0] addr);
       return addr[39:6];
     endfunction
@@ -390,12 +402,14 @@ package wcb_ref_model;
   // for each store not yet seen in a line write, the line image right after
   // it. A line write must equal one of these, and a later write a later one.
   // Fill responses wait in fill_status for the line write that they complete.
+  // pending_poison marks a double flip and pending_single a single flip.
   class line_record;
     line_addr_t   line;
     line_data_t   latest;
     line_data_t   pending_image  [$];
     int unsigned  pending_seq    [$];
     bit           pending_poison [$];
+    bit           pending_single [$];
     nibble_mask_t pending_nibbles[$];
     bit           boundary       [int unsigned];
     int unsigned  last_store_seq;
@@ -433,6 +447,7 @@ package wcb_ref_model;
     longint      answer_cycle;
     logic [1:0]  answer_status;
     line_data_t  answer_data;
+    longint      response_cycle = -1;
   endclass
 
   // ==========================================================================
@@ -581,6 +596,7 @@ package wcb_ref_model;
         record.pending_image.push_back(record.latest);
         record.pending_seq.push_back(seq);
         record.pending_poison.push_back(err_inject[1]);
+        record.pending_single.push_back(err_inject == 2'b01);
         record.pending_nibbles.push_back(nibbles);
         record.last_store_seq = seq;
         err_inject = 2'b00;
@@ -627,6 +643,11 @@ package wcb_ref_model;
       bit           injected;
       bit           expect_poison;
       bit           needs_fill;
+      line_data_t   open_bits;
+      line_data_t   loose [$];
+      bit [7:0]     poisoned_words;
+      int           word;
+      line_data_t   shift [$];
 
       last_activity = cycle;
       line = line_ops::line_of(addr);
@@ -639,9 +660,23 @@ package wcb_ref_model;
       if (record.fills_out != 0) begin
         fail($sformatf("line write to %010h while its fill read is outstanding", addr));
       end
+
+      // A single flip into a word that a double flip poisoned earlier in the
+      // line may or may not show in the word's data as read, so that bit is
+      // left open until a later store writes it
+      open_bits      = '0;
+      poisoned_words = '0;
+      foreach (record.pending_image[i]) begin
+        open_bits &= ~line_ops::nibble_bits(record.pending_nibbles[i]);
+        word       = line_ops::lowest_word(record.pending_nibbles[i]);
+        if (record.pending_poison[i]) poisoned_words[word] = 1'b1;
+        else if (record.pending_single[i] && poisoned_words[word]) open_bits[64*word] = 1'b1;
+        loose.push_back(open_bits);
+      end
+
       match = -1;
       for (int i = 0; i < record.pending_image.size(); i++) begin
-        if (record.pending_image[i] === data) begin
+        if (line_ops::same_line(data, record.pending_image[i], loose[i])) begin
           match = i;
           break;
         end
@@ -653,7 +688,8 @@ package wcb_ref_model;
         return;
       end
       last = match;
-      while (last + 1 < record.pending_image.size() && record.pending_image[last + 1] === data) begin
+      while (last + 1 < record.pending_image.size() &&
+             line_ops::same_line(data, record.pending_image[last + 1], loose[last + 1])) begin
         last++;
       end
 
@@ -689,11 +725,32 @@ package wcb_ref_model;
         chosen = match;
       end
 
+      // Open bits take the value that the line write carries, in the images
+      // that it matches, the later ones and the requests that expect them
+      shift.delete();
+      for (int i = 0; i < record.pending_image.size(); i++) begin
+        if (i < match) shift.push_back('0);
+        else if (i <= last) shift.push_back((data ^ record.pending_image[i]) & loose[i]);
+        else shift.push_back(shift[i - 1] & ~line_ops::nibble_bits(record.pending_nibbles[i]));
+        record.pending_image[i] ^= shift[i];
+      end
+      record.latest ^= shift[$];
+      foreach (to_send[r]) begin
+        if (to_send[r].line != line || to_send[r].last_store_seq < record.pending_seq[match]) continue;
+        for (int i = record.pending_image.size() - 1; i >= match; i--) begin
+          if (record.pending_seq[i] <= to_send[r].last_store_seq) begin
+            to_send[r].expected ^= shift[i];
+            break;
+          end
+        end
+      end
+
       for (int i = match; i <= last; i++) record.boundary[record.pending_seq[i]] = 1'b1;
       for (int i = 0; i <= chosen; i++) begin
         void'(record.pending_image.pop_front());
         void'(record.pending_seq.pop_front());
         void'(record.pending_poison.pop_front());
+        void'(record.pending_single.pop_front());
         void'(record.pending_nibbles.pop_front());
       end
     endfunction
@@ -799,6 +856,7 @@ package wcb_ref_model;
       end
       request = by_id[id];
       by_id.delete(id);
+      request.response_cycle = cycle;
       if (trace) note($sformatf("response for request %0d id %0d", request.seq, id));
 
       if (request.op == OP_FLUSH) begin
@@ -847,6 +905,7 @@ package wcb_ref_model;
         record.pending_image.delete();
         record.pending_seq.delete();
         record.pending_poison.delete();
+        record.pending_single.delete();
         record.pending_nibbles.delete();
         record.boundary.delete();
         record.fill_status.delete();

@@ -442,11 +442,21 @@ module wcb_tb;
   localparam int OUTCOME_PERFORMED = 1;
   localparam int OUTCOME_EITHER    = 2;
 
+  // First rising reg_clk edge after a time
+  function automatic real reg_edge_after(real time_ns);
+    return reg_phase_ns + REG_PERIOD_NS * ($floor((time_ns - reg_phase_ns) / REG_PERIOD_NS) + 1.0);
+  endfunction
+
+  // The front end sees a fall of rst_n at the next rising reg_clk edge, and
+  // an access that it completes at that edge was performed before the reset.
   // The core counts as in reset until a point inside SETTLE_NS after rst_n
-  // rises, so an access that starts in that window may go either way
+  // rises, so an access that starts in that window may go either way.
   function automatic int reset_outcome(realtime request_time, realtime ack_time, realtime fall,
                                        realtime rise);
-    if (fall < 0.0 || ack_time < fall) return OUTCOME_PERFORMED;
+    if (fall < 0.0) return OUTCOME_PERFORMED;
+    if (request_time < fall && ack_time < reg_edge_after(fall) + REG_PERIOD_NS / 2.0) begin
+      return OUTCOME_PERFORMED;
+    end
     if (request_time < rise) return OUTCOME_LOST;
     if (request_time >= rise + SETTLE_NS) return OUTCOME_PERFORMED;
     return OUTCOME_EITHER;
@@ -550,9 +560,12 @@ module wcb_tb;
       "reset_core":    test_reset_core();
       "reset_reg":     test_reset_reg();
       "reset_min":     test_reset_min();
+      "reset_sweep":   test_reset_sweep();
       "ecc":           test_ecc();
+      "poison_sticky": test_poison_sticky();
       "order":         test_order();
       "deadlock":      test_deadlock();
+      "write_starve":  test_write_starve();
       "set_conflict":  test_set_conflict();
       "column":        test_column();
       "fill_race":     test_fill_race();
@@ -990,7 +1003,7 @@ module wcb_tb;
                                                 : outcome == OUTCOME_PERFORMED;
 
           // A core reset after the write takes CONTROL back to its reset value
-          if (write_access && performed && (variant == 1 || u_reg.ack_edge_time > fall)) begin
+          if (write_access && performed && (variant == 1 || u_reg.ack_edge_time > rise)) begin
             control_after = 32'd0;
           end
         end else if (variant == 1) begin
@@ -1029,6 +1042,93 @@ module wcb_tb;
     board.control = CONTROL_RESET;
     drain();
     final_check();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // reset_sweep: core reset starting in every reg_clk cycle of an access
+  // ==========================================================================
+
+  // The access rises at a falling reg_clk edge, in the middle of its cycle 0.
+  // rst_n falls 1 ns after the rising edge that starts cycle k (or up to one
+  // clk period later), and the sweep goes on until rst_n falls after reg_ack
+  // has fallen.
+  task automatic test_reset_sweep();
+    localparam int FIRST_CYCLE = -2;
+    localparam int LAST_CYCLE  = 30;
+    bit          write_access;
+    realtime     start;
+    realtime     fall;
+    realtime     rise;
+    realtime     ack_fall;
+    int          fall_cycle;
+    int          ack_rise_cycle;
+    int          ack_fall_cycle;
+    int          outcome;
+    int          covered;
+    string       access;
+    string       result;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      write_access = kind == 1;
+      access       = "read";
+      if (write_access) access = "write";
+      covered      = 0;
+      for (int cycle = FIRST_CYCLE; cycle <= LAST_CYCLE; cycle++) begin
+        core_reset_fall = -1.0;
+        core_reset_rise = -1.0;
+        @(negedge reg_clk);
+        start = $realtime + 3 * REG_PERIOD_NS - REG_PERIOD_NS / 2.0;
+        fork
+          begin
+            repeat (3) @(negedge reg_clk);
+            host(write_access, write_access ? 10'h001 : 10'h000, 32'd0, 1'b1);
+          end
+          begin
+            #(start - $realtime + cycle * REG_PERIOD_NS + 1.0);
+            core_reset_pulse(MIN_CORE_RESET_CYCLES);
+          end
+        join
+        fall = core_reset_fall;
+        rise = core_reset_rise;
+
+        if (!u_reg.completed) begin
+          fail($sformatf("%s with rst_n falling in reg_clk cycle %0d was never acknowledged",
+                         access, cycle));
+          break;
+        end
+        ack_fall       = u_reg.drop_edge_time;
+        fall_cycle     = int'($floor((fall - start) / REG_PERIOD_NS));
+        ack_rise_cycle = int'($floor((u_reg.ack_edge_time - start) / REG_PERIOD_NS + 0.5));
+        ack_fall_cycle = int'($floor((ack_fall - start) / REG_PERIOD_NS + 0.5));
+        outcome        = reset_outcome(u_reg.request_time, u_reg.ack_edge_time, fall, rise);
+        result         = "ended";
+        if (outcome == OUTCOME_PERFORMED) result = "completed";
+        note($sformatf("reset_sweep %s: rst_n fell in cycle %0d, reg_ack rose at the start of cycle %0d and fell at cycle %0d, reg_rdata %08h, %s",
+                       access, fall_cycle, ack_rise_cycle, ack_fall_cycle, u_reg.read_data, result));
+        if (fall_cycle != cycle) begin
+          fail($sformatf("rst_n fell in reg_clk cycle %0d, meant for cycle %0d", fall_cycle, cycle));
+        end else begin
+          covered++;
+        end
+        check_reset_answer(outcome, write_access, u_reg.read_data,
+                           $sformatf("%s with rst_n falling in reg_clk cycle %0d", access, cycle));
+
+        // Every register is back at its reset value, and the port works
+        expect_reg(10'h001, CONTROL_RESET, '1,
+                   $sformatf("CONTROL after rst_n fell in cycle %0d of the %s", cycle, access));
+        expect_reg(10'h000, ID_VALUE, '1, "ID after the core reset");
+        register_write_model(10'h001, 32'd0);
+        expect_reg(10'h001, 32'd0, '1, "CONTROL written after the core reset");
+        register_write_model(10'h001, 32'd1);
+        expect_reg(10'h001, 32'd1, '1, "CONTROL written back after the core reset");
+
+        if (fall > ack_fall) break;
+      end
+      note($sformatf("reset_sweep %s: rst_n fell in %0d successive reg_clk cycles from cycle %0d",
+                     access, covered, FIRST_CYCLE));
+      if (fall <= ack_fall) fail($sformatf("reset_sweep %s: no reset fell after reg_ack fell", access));
+    end
     check_registers();
   endtask
 
@@ -1168,6 +1268,115 @@ module wcb_tb;
     register_write_model(10'h004, 32'hFFFF_FFFF);
     check_registers();
 
+    final_check();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // poison_sticky: later stores and injections into a poisoned word
+  // ==========================================================================
+
+  localparam int SHAPE_WORD  = 0;
+  localparam int SHAPE_LOW   = 1;
+  localparam int SHAPE_OTHER = 2;
+
+  function automatic string shape_name(int shape);
+    case (shape)
+      SHAPE_WORD: return "the whole word";
+      SHAPE_LOW:  return "the nibble of bits 0 and 1";
+      default:    return "another nibble";
+    endcase
+  endfunction
+
+  // A store into one word of a line: the whole word, its lowest nibble or
+  // one of its other nibbles. Bits 3 and 2 of every nibble hold the step,
+  // so that no two steps leave the same image even with flipped bits 0 and 1.
+  function automatic void word_store(logic [39:0] base, int word, int shape, logic [1:0] step);
+    int         nibble;
+    line_data_t data;
+    data = random.bits512();
+    for (int n = 0; n < 128; n++) data[4*n + 2 +: 2] = step;
+    if (shape == SHAPE_WORD) begin
+      store(FORMAT_RAW, base, byte_range(8 * word, 8 * word + 8), data);
+    end else begin
+      nibble = 16 * word + (shape == SHAPE_LOW ? 0 : random.range(1, 15));
+      store(FORMAT_NIBBLE, base + 40'(nibble / 2), 64'h1, data, nibble[0]);
+    end
+  endfunction
+
+  // Each sequence names its stores in order: D with a double flip, S with a
+  // single flip and P plain. The first store writes the whole word, the
+  // later ones the shape of the round. One line per word 0 to 7 takes the
+  // sequence, and a flush writes it after a fill read.
+  task automatic test_poison_sticky();
+    string       sequences [7];
+    string       steps;
+    string       name;
+    logic [39:0] line [8];
+    bit          poisoned;
+    int          writes;
+    logic [3:0]  last_type;
+    string       wrong;
+
+    sequences = '{"DS", "DPS", "DDS", "DD", "SD", "SS", "DP"};
+    u_mc.ready_percent = 100;
+    u_mc.set_latency(10, 30);
+    u_mc.keep_log      = 1'b1;
+    run_limit_cycles   = 200000;
+
+    foreach (sequences[q]) begin
+      steps    = sequences[q];
+      poisoned = 1'b0;
+      name     = "";
+      for (int k = 0; k < steps.len(); k++) begin
+        poisoned |= steps[k] == "D";
+        name = {name, k == 0 ? "" : ", ",
+                steps[k] == "D" ? "double" : steps[k] == "S" ? "single" : "plain store"};
+      end
+      for (int shape = SHAPE_WORD; shape <= SHAPE_OTHER; shape++) begin
+        drain(20);
+        u_mc.log.delete();
+        register_write_model(10'h002, 32'd1);
+        register_write_model(10'h004, 32'd0);
+        for (int word = 0; word < 8; word++) line[word] = fresh_line(word % 4);
+
+        // The arm is written with no store waiting at the L2 port
+        for (int k = 0; k < steps.len(); k++) begin
+          for (int word = 0; word < 8; word++) begin
+            if (steps[k] != "P") begin
+              while (u_l2.busy()) @(negedge clk);
+              register_write_model(10'h003, steps[k] == "D" ? 32'd2 : 32'd1);
+            end
+            word_store(line[word], word, k == 0 ? SHAPE_WORD : shape, 2'(k));
+          end
+        end
+        for (int word = 0; word < 8; word++) flush(line[word]);
+        drain();
+
+        wrong = "";
+        for (int word = 0; word < 8; word++) begin
+          writes    = 0;
+          last_type = '0;
+          foreach (u_mc.log[i]) begin
+            if (u_mc.log[i].line != line[word][39:6] || !(u_mc.log[i].request_type inside {4'd0, 4'd1})) begin
+              continue;
+            end
+            writes++;
+            last_type = u_mc.log[i].request_type;
+          end
+          if (writes != 1 || last_type != {3'd0, poisoned}) wrong = {wrong, $sformatf(" %0d", word)};
+        end
+        if (wrong != "") begin
+          fail($sformatf("%s, later stores to %s: line write not once with type %0d in words%s",
+                         name, shape_name(shape), poisoned, wrong));
+        end
+        expect_reg(10'h004, poisoned ? 32'd8 : 32'd0, '1,
+                   $sformatf("POISON_COUNT after 8 lines of %s", name));
+        expect_reg(10'h002, {31'd0, poisoned}, 32'h1,
+                   $sformatf("STATUS.poison_seen after 8 lines of %s", name));
+      end
+    end
+    u_mc.keep_log = 1'b0;
     final_check();
     check_registers();
   endtask
@@ -1742,6 +1951,142 @@ module wcb_tb;
         drain();
       end
     end
+  endtask
+
+  // ==========================================================================
+  // write_starve: a full line waiting to be written behind a stream of loads
+  // ==========================================================================
+
+  // Longest time from taking a flush, load or atomic of a line with stores
+  // to its response, whatever the traffic to other lines
+  localparam longint ANSWER_BOUND_CYCLES = 200;
+
+  localparam int WAIT_FLUSH  = 0;
+  localparam int WAIT_LOAD   = 1;
+  localparam int WAIT_ATOMIC = 2;
+
+  function automatic string wait_name(int kind);
+    case (kind)
+      WAIT_FLUSH: return "flush";
+      WAIT_LOAD:  return "load";
+      default:    return "atomic";
+    endcase
+  endfunction
+
+  function automatic void waiting_request(int kind, logic [39:0] addr);
+    case (kind)
+      WAIT_FLUSH: flush(addr);
+      WAIT_LOAD:  load(addr, random_mask(60) | 64'h1);
+      default:    atomic(addr, random_mask(30) | 64'h1, random.bits512(), 3'(random.below(8)));
+    endcase
+  endfunction
+
+  // The accepted flush, load or atomic of a line
+  function automatic request_record accepted_request(line_addr_t line, int kind);
+    int unsigned id;
+    logic [1:0]  op;
+    op = kind == WAIT_FLUSH ? OP_FLUSH : kind == WAIT_LOAD ? OP_LOAD : OP_ATOMIC;
+    if (board.by_id.first(id) != 0) begin
+      do begin
+        if (board.by_id[id].line == line && board.by_id[id].op == op) return board.by_id[id];
+      end while (board.by_id.next(id) != 0);
+    end
+    return null;
+  endfunction
+
+  // Stores to lines A and B of one bank, a flush, load or atomic of each
+  // with gap idle cycles between them, and then a load to a new line of the
+  // bank in every cycle. Both lines must be answered within the bound while
+  // the loads are still taken.
+  task automatic starved_lines(int bank, int fill_latency, int kind, int gap);
+    localparam int STREAM_LOADS = 1500;
+    logic [39:0]   line [2];
+    request_record waiting [2];
+    int unsigned   first;
+    int unsigned   accepted_at [2];
+    int unsigned   loads_taken;
+    int unsigned   stream_left;
+    longint        limit;
+    string         label;
+
+    drain(20);
+    u_mc.set_latency(4, 8);
+    u_mc.fill_latency_min = fill_latency;
+    u_mc.fill_latency_max = fill_latency;
+    label = $sformatf("bank %0d, fill latency %0d, %s, gap %0d", bank, fill_latency, wait_name(kind), gap);
+
+    first = board.requests_accepted;
+    for (int k = 0; k < 2; k++) begin
+      line[k] = fresh_line(bank);
+      store(FORMAT_RAW, line[k], (random_mask(50) | 64'h1) & 64'h7FFF_FFFF_FFFF_FFFF,
+            random.bits512());
+    end
+    wait_accepted(first + 2);
+    wait_cycles(20);
+
+    waiting_request(kind, line[0]);
+    idle(gap);
+    waiting_request(kind, line[1]);
+    // Tags above those of fresh_line, so no load meets a line with stores
+    for (int i = 0; i < STREAM_LOADS; i++) begin
+      load(address(bank, random.below(32), (1 << 21) + random.below(1 << 20), random.below(64)),
+           random_mask(60));
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_accepted(first + 3 + k);
+      waiting[k]     = accepted_request(line[k][39:6], kind);
+      accepted_at[k] = board.requests_accepted;
+      if (waiting[k] == null) begin
+        fail($sformatf("%s: %s of %010h answered at once", label, wait_name(kind), line[k]));
+        u_l2.drop_queue();
+        drain();
+        return;
+      end
+    end
+
+    // The stream is cut short once both lines are answered or the bound
+    // has passed
+    limit = waiting[1].accept_cycle + ANSWER_BOUND_CYCLES;
+    while ((waiting[0].response_cycle < 0 || waiting[1].response_cycle < 0) && board.cycle <= limit) begin
+      @(negedge clk);
+    end
+    loads_taken = board.requests_accepted - accepted_at[1];
+    stream_left = u_l2.queue.size();
+    u_l2.drop_queue();
+    drain();
+
+    for (int k = 0; k < 2; k++) begin
+      if (waiting[k].response_cycle < 0) begin
+        fail($sformatf("%s: %s of line %s %010h never answered", label, wait_name(kind),
+                       k == 0 ? "A" : "B", line[k]));
+      end else if (waiting[k].response_cycle - waiting[k].accept_cycle > ANSWER_BOUND_CYCLES) begin
+        fail($sformatf("%s: %s of line %s %010h not answered within %0d cycles while %0d loads were taken, answered after %0d cycles once the other %0d loads were dropped",
+                       label, wait_name(kind), k == 0 ? "A" : "B", line[k], ANSWER_BOUND_CYCLES,
+                       loads_taken, waiting[k].response_cycle - waiting[k].accept_cycle,
+                       stream_left));
+      end
+    end
+    if (verbose) note($sformatf("%s: answered after %0d and %0d cycles, %0d loads taken meanwhile", label,
+                                waiting[0].response_cycle - waiting[0].accept_cycle,
+                                waiting[1].response_cycle - waiting[1].accept_cycle, loads_taken));
+    if (loads_taken == 0 || stream_left == 0) begin
+      fail($sformatf("%s: %0d loads taken while line B waited, %0d left", label, loads_taken,
+                     stream_left));
+    end
+  endtask
+
+  task automatic test_write_starve();
+    u_mc.ready_percent = 100;
+    run_limit_cycles   = 400000;
+    for (int kind = WAIT_FLUSH; kind <= WAIT_ATOMIC; kind++) begin
+      for (int fill_latency = 1; fill_latency <= 2; fill_latency++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int gap = 0; gap < 8; gap++) starved_lines(bank, fill_latency, kind, gap);
+        end
+      end
+    end
+    final_check();
+    check_registers();
   endtask
 
   // ==========================================================================

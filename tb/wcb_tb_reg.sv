@@ -48,6 +48,7 @@ module wcb_tb_reg
   logic [31:0] read_data;
   realtime     request_time;
   realtime     ack_edge_time;
+  realtime     drop_edge_time;
   int          ack_cycles;
   int          drop_cycles;
 
@@ -61,6 +62,7 @@ module wcb_tb_reg
     read_data     = '0;
     request_time  = 0.0;
     ack_edge_time = 0.0;
+    drop_edge_time = 0.0;
     ack_cycles    = 0;
     drop_cycles   = 0;
     command_pending = 1'b0;
@@ -103,9 +105,10 @@ module wcb_tb_reg
                         input bit at_once = 1'b0);
     int cycles;
 
-    completed     = 1'b0;
-    read_data     = 'x;
-    ack_edge_time = -1.0;
+    completed      = 1'b0;
+    read_data      = 'x;
+    ack_edge_time  = -1.0;
+    drop_edge_time = -1.0;
     if (!at_once) @(negedge reg_clk);
     while (!reg_rst_n) @(negedge reg_clk);
     reg_write    = write;
@@ -134,8 +137,9 @@ module wcb_tb_reg
     ack_edge_time = $realtime - 0.75 * PERIOD_NS;
     ack_cycles    = cycles;
 
-    // reg_rdata is checked once more before the request drops
+    // reg_ack and reg_rdata are checked once more before the request drops
     @(negedge reg_clk);
+    if (reg_rst_n && !reg_ack) fail($sformatf("reg_ack of %03h fell before reg_req", addr));
     if (reg_rst_n && reg_ack && reg_rdata !== read_data && !write) begin
       fail($sformatf("reg_rdata of %03h changed while reg_ack was 1", addr));
     end
@@ -152,8 +156,9 @@ module wcb_tb_reg
         return;
       end
     end
-    drop_cycles = cycles;
-    completed   = 1'b1;
+    drop_edge_time = $realtime - 0.75 * PERIOD_NS;
+    drop_cycles    = cycles;
+    completed      = 1'b1;
   endtask
 
   // Outside resets both handshake halves end within 12 reg_clk cycles
