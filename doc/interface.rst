@@ -314,8 +314,9 @@ without a fill read.
 
 A line is written to the controller in these cases:
 
-* when its 128 nibbles are all valid, without waiting for other requests
-  (after its fill returns, if one is outstanding),
+* when its 128 nibbles are all valid (after its fill returns, if one is
+  outstanding), without waiting for other requests to its line and within a
+  bound that does not depend on requests to other lines,
 * when a load, atomic or flush to the line arrives at its bank while the line
   holds stores, after a fill read,
 * when its set runs out of free ways and the line is the set's pseudo-LRU
@@ -369,7 +370,7 @@ Case  Requests that meet                            Outcome
       the fill for its line arrives                 nibble.
 11    Store accepted after the fill of its line     The store waits and then allocates a new line, because a fill closes its
       has entered the merge pipeline                line to new hits.
-12    Release against later messages of one side    Each side's messages (banks 0 and 1 west, banks 2 and 3 east) are handled strictly in order. A load read or atomic is presented before any line write or fill read that its side created after its release. Across the two sides the order is free.
+12    Release against later messages of one side    Each side's messages (banks 0 and 1 west, banks 2 and 3 east) are handled strictly in order. A load read or atomic is presented before any line write or fill read that its side created after its release. A line write that its bank could not send at once counts as created when its line became full. Across the two sides the order is free.
 13    L2 responses                                  Order free across ids.
 14    Controller responses                          Any order across lines. Each response is matched by its id.
 15    Register write to ``ERR_INJECT`` and stores   Section 7.

@@ -212,8 +212,10 @@ The message model handles a bank request in one step and leaves the pipeline
 timing to the bank pipeline model, and it models one side only, because the
 two sides share nothing but the controller port. The bank pipeline model
 leaves out up credits, the relay and request credits, and it has no atomic or
-flush, which the bank handles like a load. ECC, poison and the error
-injection opcodes are not modelled. With more requests, tokens or fill
+flush, which the bank handles like a load. Neither model has the write
+pending state: a full line's write is queued at its last merge, so the
+deferred-write pass and its reservation of the ``up`` port are not covered.
+ECC, poison and the error injection opcodes are not modelled. With more requests, tokens or fill
 entries either model runs longer than five minutes, so the sizes above are
 the largest that fit.
 

@@ -170,8 +170,10 @@ bank when the queue is empty and nothing older waits, and otherwise from the
 queue head. A failed lookup of the head cancels the early lookup of the next
 entry, which costs one cycle. The tag port serves, in order of priority, a tag
 write, the parked store after a wake event, a deferred line write, the queue
-head and a new input. The merge pipeline has three stages: issue and array
-read, syndrome and merge, and correction, encoding and array write.
+head and a new input. In the cycle in which a reserved deferred-write pass
+(section 4.4) is at the lookup, the queue head and a new input are not
+issued. The merge pipeline has three stages: issue and array read, syndrome
+and merge, and correction, encoding and array write.
 
 4.3 Bank buses
 --------------
@@ -252,9 +254,23 @@ The line write is sent by the last merge of that line in the pipeline, so a
 younger store that is still in the pipeline is included. It leaves straight
 from the last merge stage when the bank's ``up`` port is free for it (own
 queue empty, no release pending, an up credit and the round robin won).
-Otherwise the full line is written into the arrays and marked write pending,
-and the bank later reads it again through the merge pipeline and sends it. A
-line that is write pending stays open to stores.
+Otherwise the full line is written into the arrays and marked write pending.
+A line that is write pending stays open to stores.
+
+The deferred-write pass reads a write pending line again through the merge
+pipeline and sends it. It serves one write pending line at a time, the
+target, which is the first write pending line after the previous target in
+line index order, so every write pending line becomes the target in turn. The
+pass is started whenever the ``up`` port is free as above. A target that is
+still write pending 16 cycles after it was taken reserves the ``up`` port
+until its line write has been sent, and messages that the bank creates from
+then on are queued behind that line write. The pass is started once the held
+releases and the messages queued before the reservation have left and an up
+credit is free, and its line write takes ``up_out`` in the relay's turn as
+well. While the reservation lasts, another full line leaves from the last
+merge stage only when the own queue is empty, two up credits are free and no
+token is held in the bank. A write pending line is therefore sent within a
+bound that does not depend on requests to other lines.
 
 The last merge also leaves the line write to a store of the same line that
 still waits in the bank's request register or input queue. The full line is
@@ -441,7 +457,9 @@ and the inner bank's relay FIFO of four entries cannot overflow. For the same
 reason each side's queue in the controller arbiter has 2 x 4 = 8 entries, and
 its up credits are returned one edge after a message leaves the queue. The
 inner bank merges the relayed messages with its own into ``up_out`` by round
-robin, and both keep their order.
+robin, and both keep their order. A reserved deferred line write (section
+4.4) is sent in the relay's turn as well, so a relayed message can wait a
+second cycle.
 
 6. Memories
 ===========
