@@ -4,8 +4,9 @@
 // ============================================================================
 
 // The relay FIFO of an inner bank holds at most the far bank's messages that
-// its four up credits allow, and round robin sends one of them at least every
-// second cycle, so the FIFO is never full and up_in is always written.
+// its four up credits allow. Round robin sends one of them at least once in
+// three cycles, as a reserved line write can also take the relay's turn, so
+// the FIFO is never full and up_in is always written.
 module wcb_tb_relay_proof
   import wcb_pkg::*;
 (

@@ -30,6 +30,11 @@ module wcb_evict
   // Deferred line writes
   input  logic [LINES-1:0]    write_pending,
   input  logic                writeback_allowed,
+  input  logic                line_written,
+  input  logic [6:0]          written_index,
+  input  logic [6:0]          read_index,
+  output logic                reserve,
+  output logic                reserve_final,
   output logic                evict_request,
   output logic [SET_BITS-1:0] evict_set,
   input  logic                evict_grant,
@@ -107,41 +112,139 @@ module wcb_evict
   // Deferred line writes
   // ==========================================================================
 
-  logic [6:0] pending_index;
-  logic       pending_found;
-  logic [6:0] chosen_index;
-  logic       chosen_valid;
-  logic       busy;
-  logic [1:0] held_way;
+  // The deferred-write pass serves one write pending line, the target, at a
+  // time. It goes when the up port is free. A target that is still not
+  // written after PATIENCE cycles takes a reservation of the up port, which
+  // lasts until its line write has left. The next target is the first write
+  // pending line after the last, so every such line is reached whatever
+  // becomes write pending meanwhile.
+  localparam int PATIENCE = 16;
 
+  logic [6:0]      target;
+  logic [WAYS-1:0] way_after;
+  logic [WAYS-1:0] way_same;
+  logic [SETS-1:0] set_after;
+  logic [6:0]      found_index;
+  logic            found;
+  logic            pending_found;
+  logic            pending_valid;
+  logic [6:0]      chosen_index;
+  logic            chosen_valid;
+  logic            busy;
+  logic [1:0]      held_way;
+
+  // A line comes after the target when its way is higher, or its way is the
+  // same and its set higher. The target's way and set are kept as
+  // thermometer codes, so that no compare with the target lies on the
+  // search. When no line comes after it, every line is made to count, and
+  // the next search starts from the first.
   always_comb begin
-    pending_index = '0;
+    found_index = '0;
+    found       = 1'b0;
     for (int index = LINES - 1; index >= 0; index--) begin
-      if (write_pending[index]) begin
-        pending_index = 7'(index);
+      if (write_pending[index] &&
+          (way_after[index / SETS] || (way_same[index / SETS] && set_after[index % SETS]))) begin
+        found_index = 7'(index);
+        found       = 1'b1;
       end
     end
   end
 
   assign pending_found = |write_pending;
 
-  // The choice is registered, so the 128-line search stays off the tag
-  // address. It can be a cycle old: a line written in the meantime is found
-  // clean at the lookup and the request is dropped.
+  // The search is registered, so it stays off the tag address.
   always_ff @(posedge clk) begin
     if (reset) begin
-      chosen_valid <= 1'b0;
+      pending_valid <= 1'b0;
+      chosen_valid  <= 1'b0;
     end else begin
-      chosen_valid <= pending_found;
+      pending_valid <= pending_found;
+      chosen_valid  <= found;
     end
   end
 
   always_ff @(posedge clk) begin
-    chosen_index <= pending_index;
+    chosen_index <= found_index;
   end
 
-  assign evict_request = chosen_valid && !busy && writeback_allowed;
-  assign evict_set     = chosen_index[SET_BITS-1:0];
+  // Target and reservation
+
+  // The choice is a cycle old. A line written in that cycle is not taken,
+  // and one written in the cycle that takes it is dropped a cycle later: its
+  // way could be allocated again under the reservation, and the new line
+  // would then overtake older messages. The late line write stays off the
+  // enables of the target's registers this way.
+  logic       written_last;
+  logic [6:0] written_last_index;
+  logic       stale;
+  logic       start;
+  logic       wrap;
+  logic       target_valid;
+  logic       target_written;
+  logic       target_stale;
+  logic [5:0] target_age;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written_last <= 1'b0;
+    end else begin
+      written_last <= line_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_last_index <= written_index;
+  end
+
+  assign stale          = written_last && (written_last_index == chosen_index);
+  assign start          = !target_valid && chosen_valid && !stale;
+  assign wrap           = !target_valid && pending_valid && !chosen_valid;
+  assign target_written = line_written && (written_index == target);
+  assign target_stale   = written_last && (written_last_index == target);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target_valid <= 1'b0;
+      target       <= '0;
+      way_after    <= '0;
+      way_same     <= '0;
+      set_after    <= '0;
+      target_age   <= '0;
+      reserve      <= 1'b0;
+    end else begin
+      target_valid <= start || (target_valid && !target_written && !target_stale);
+      if (start) begin
+        target <= chosen_index;
+        for (int way = 0; way < WAYS; way++) begin
+          way_after[way] <= 2'(way) > chosen_index[6:5];
+          way_same[way]  <= 2'(way) == chosen_index[6:5];
+        end
+        for (int set = 0; set < SETS; set++) begin
+          set_after[set] <= SET_BITS'(set) > chosen_index[SET_BITS-1:0];
+        end
+      end else if (wrap) begin
+        way_after <= '1;
+      end
+      target_age   <= start ? '0 : target_age + 6'(target_valid && !reserve);
+      reserve      <= target_valid && !target_written && !target_stale &&
+                      (reserve || (target_age == 6'(PATIENCE - 1)));
+    end
+  end
+
+  // The final stage holds what the read stage held a cycle before, and the
+  // target stays put while it is reserved, so the compare is registered.
+  logic read_target;
+
+  always_ff @(posedge clk) begin
+    read_target <= read_index == target;
+  end
+
+  assign reserve_final = reserve && read_target;
+
+  // Deferred-write pass
+
+  assign evict_request = target_valid && !busy && writeback_allowed;
+  assign evict_set     = target[SET_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -153,7 +256,7 @@ module wcb_evict
 
   always_ff @(posedge clk) begin
     if (evict_grant) begin
-      held_way <= chosen_index[6:5];
+      held_way <= target[6:5];
     end
   end
 

@@ -102,6 +102,9 @@ module wcb_bank
   logic                      line_write_error;
   logic                      line_write_slot;
   logic                      own_idle;
+  logic                      tokens_held;
+  logic                      reserve;
+  logic                      reserve_final;
 
   wcb_bank_chain u_chain (
     .clk               (clk),
@@ -156,8 +159,11 @@ module wcb_bank
     .line_write_line   (line_write_line),
     .line_write_data   (line_write_data),
     .line_write_error  (line_write_error),
+    .tokens_held       (tokens_held),
     .line_write_slot   (line_write_slot),
-    .own_idle          (own_idle)
+    .own_idle          (own_idle),
+    .reserve           (reserve),
+    .reserve_final     (reserve_final)
   );
 
   // ==========================================================================
@@ -207,6 +213,7 @@ module wcb_bank
     .tag_busy        (tag_busy),
     .evict_request   (evict_request),
     .evict_set       (evict_set),
+    .reserve         (reserve),
     .evict_grant     (evict_grant),
     .lookup_set      (lookup_set),
     .tag_read        (tag_read),
@@ -411,6 +418,7 @@ module wcb_bank
     .release_valid      (release_valid),
     .release_token      (release_token),
     .release_taken      (release_taken),
+    .tokens_held        (tokens_held),
     .own_idle           (own_idle)
   );
 
@@ -440,6 +448,11 @@ module wcb_bank
     .victim_way        (victim_way),
     .write_pending     (write_pending),
     .writeback_allowed (writeback_allowed),
+    .line_written      (update_emit),
+    .written_index     (update_index),
+    .read_index        (read_stage_index),
+    .reserve           (reserve),
+    .reserve_final     (reserve_final),
     .evict_request     (evict_request),
     .evict_set         (evict_set),
     .evict_grant       (evict_grant),

@@ -373,7 +373,7 @@ module wcb_merge
       // parity bit by one plus the parity of that position.
       assign applied                    = |(error[64*word +: 64] & keep_bits[64*word +: 64]);
       assign check[CHECK_BITS*word +: CHECK_BITS] = merged_check ^
-                                                    {CHECK_BITS{poison[word]}} ^
+                                                    (poison[word] ? POISON_SYNDROME : '0) ^
                                                     (applied ? {!(^word_syndrome[6:0]), word_syndrome[6:0]} : '0);
       assign flip_pattern[64*word +: 64] = {62'b0, final_flip[1] && final_first[word], (|final_flip) && final_first[word]};
     end
@@ -704,7 +704,7 @@ module wcb_merge
       assign corrected[64*word +: 64] = final_data[64*word +: 64] ^ (error & keep_bits);
       assign applied                  = |(error & keep_bits);
       assign check[CHECK_BITS*word +: CHECK_BITS] = merged_check ^
-                                                    {CHECK_BITS{poison[word]}} ^
+                                                    (poison[word] ? POISON_SYNDROME : '0) ^
                                                     (applied ? {!(^word_syndrome[6:0]), word_syndrome[6:0]} : '0);
       assign flip_pattern[64*word +: 64] = {62'b0, final_flip[1] && final_first[word], (|final_flip) && final_first[word]};
       assign view_slice[64*word +: 64]   = corrected[64*word +: 64] ^ (final_flip[1] ? flip_pattern[64*word +: 64] : '0);

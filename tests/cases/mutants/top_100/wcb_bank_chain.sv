@@ -66,8 +66,13 @@ module wcb_bank_chain
   input  logic [LINE_ADDR_BITS-1:0] line_write_line,
   input  logic [LINE_BITS-1:0]      line_write_data,
   input  logic                      line_write_error,
+  input  logic                      tokens_held,
   output logic                      line_write_slot,
-  output logic                      own_idle
+  output logic                      own_idle,
+
+  // Reservation for a deferred line write
+  input  logic                      reserve,
+  input  logic                      reserve_final
 );
 
   localparam int OWN_DEPTH = 4;
@@ -237,30 +242,60 @@ module wcb_bank_chain
   assign own_ready     = own_count != '0;
   assign message_space = own_count != 3'(OWN_DEPTH);
 
+  // Messages queued under a reservation stay behind the target's line
+  // write. They sit at the tail, so only their number is kept.
+  logic [2:0] behind_count;
+  logic       ahead_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset || !reserve) begin
+      behind_count <= '0;
+    end else begin
+      behind_count <= behind_count + 3'(message_push);
+    end
+  end
+
+  assign ahead_ready = own_ready && !(reserve && (own_count == behind_count));
+
   // ==========================================================================
   // Up arbitration
   // ==========================================================================
 
   logic own_turn;
   logic own_allowed;
+  logic spare_credit;
+  logic target_slot;
+  logic other_slot;
 
   // Own messages leave in order: held releases, then queued messages, then
   // a line write. A message from the lookup is decided late in the cycle, so
   // it goes straight out only when nothing else wants the register and is
   // queued otherwise.
   assign own_allowed     = (up_credits != '0) && (!relay_ready || own_turn);
-  assign queued_send     = own_allowed && (release_valid || own_ready || line_write_valid);
+  assign spare_credit    = up_credits > 3'd1;
+
+  // Under a reservation the target's line write goes once the held releases
+  // and the messages queued ahead of it have left, and it takes the register
+  // in the relay's turn too. Lookup messages are queued behind it. A line
+  // write of another line must leave it a credit and goes only while no
+  // token is held in the bank, because its releases would go first.
+  assign target_slot     = (up_credits != '0) && !release_valid && !ahead_ready;
+  assign other_slot      = own_allowed && !release_valid && !own_ready &&
+                           (!reserve || (spare_credit && !tokens_held));
+
+  // A line write has its slot, so it needs no other term
+  assign queued_send     = (own_allowed && (release_valid || ahead_ready)) || line_write_valid;
   assign relay_send      = relay_ready && !queued_send;
   assign relay_direct    = !relay_ready && !queued_send && up_in_valid;
   assign relay_push      = up_in_valid && !relay_direct;
-  assign message_direct  = (up_credits != '0) && !release_valid && !own_ready && !line_write_valid &&
-                           !relay_ready && !up_in_valid;
+  assign message_direct  = (up_credits != '0) && !reserve && !release_valid && !own_ready &&
+                           !line_write_valid && !relay_ready && !up_in_valid;
   assign own_send        = queued_send || (message_valid && message_direct);
 
-  assign line_write_slot = own_allowed && !release_valid && !own_ready;
-  assign own_idle        = !own_ready;
+  assign line_write_slot = reserve_final ? target_slot : other_slot;
+  assign own_idle        = !ahead_ready;
   assign release_taken   = own_allowed && release_valid;
-  assign own_pop         = own_allowed && !release_valid && own_ready;
+  assign own_pop         = own_allowed && !release_valid && ahead_ready;
   assign message_push    = message_valid && !message_direct;
 
   always_ff @(posedge clk) begin

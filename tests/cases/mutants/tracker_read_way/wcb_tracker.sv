@@ -77,6 +77,7 @@ module wcb_tracker
   output logic                      release_valid,
   output logic [3:0]                release_token,
   input  logic                      release_taken,
+  output logic                      tokens_held,
   input  logic                      own_idle
 );
 
@@ -307,6 +308,7 @@ module wcb_tracker
   end
 
   assign release_valid = |release_pending;
+  assign tokens_held   = |token_held;
 
   logic [TOKENS-1:0] token_written;
 
