@@ -70,10 +70,7 @@
       "+test=set_conflict",
       "+test=column",
       "+test=fill_race",
-      "+test=formats_regs",
-      "+test=poison_sticky",
-      "+test=write_starve",
-      "+test=reset_sweep"
+      "+test=formats_regs"
     ]
   },
   "spec": "doc/specification.rst",

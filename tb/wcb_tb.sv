@@ -559,12 +559,21 @@ module wcb_tb;
       "latency":       test_latency();
       "reset_core":    test_reset_core();
       "reset_reg":     test_reset_reg();
-      "reset_min":     test_reset_min();
+      "reset_min": begin
+        test_reset_min();
+        test_reset_sweep();
+      end
       "reset_sweep":   test_reset_sweep();
-      "ecc":           test_ecc();
+      "ecc": begin
+        test_ecc();
+        test_poison_sticky();
+      end
       "poison_sticky": test_poison_sticky();
       "order":         test_order();
-      "deadlock":      test_deadlock();
+      "deadlock": begin
+        test_deadlock();
+        test_write_starve();
+      end
       "write_starve":  test_write_starve();
       "set_conflict":  test_set_conflict();
       "column":        test_column();
