@@ -58,6 +58,7 @@ signoff-top: signoff-bank top-gds
 	status=0; \
 	signoff run signoff/wcb_top.toml -D top=$(TOP) -D bank=$(TOP_BANK_VIEWS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) --no-print-directory top-halo-check top-bump-check top-clock-report CLOCK_TREE_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory reset-data reset-data-bad-case || status=1; \
 	$(MAKE) --no-print-directory top-ir-check top-ir-check-case || status=1; \
 	$(MAKE) --no-print-directory top-drc-pins top-drc-pins-case || status=1; \
 	$(MAKE) --no-print-directory sensor-timing sensor-timing-case || status=1; \
@@ -289,7 +290,13 @@ ci-floorplan_top: ci-result_bank ci-top-place
 ci-bump_sources_top: ci-floorplan_top
 	$(call ci_step,bump_sources_top,$(CI_CHECK) top-bump-check top-bump-check-case)
 
-ci-scan_shift_top: ci-bump_sources_top ci-top-final
+ci-reset_data: ci-bump_sources_top
+	$(call ci_step,reset_data,$(CI_CHECK) reset-data)
+
+ci-reset_data_bad_case: ci-reset_data
+	$(call ci_step,reset_data_bad_case,$(CI_CHECK) reset-data-bad-case)
+
+ci-scan_shift_top: ci-reset_data_bad_case ci-top-final
 	$(call ci_step,scan_shift_top,$(CI_CHECK) top-scan-shift SCAN_THREADS=$(CI_FUNCTION_THREADS))
 
 ci-equivalence: ci-scan_shift_top
@@ -331,7 +338,8 @@ CI_STEPS := function_top function_bank four_state four_state_bad_case bench_vict
             mutant_traces mutant_traces_case \
             result_cases halo_top_cases eco_margin_cases drc_pins_case \
             flow_bank result_bank floorplan_bank_cases early_bank scan_shift_bank scan_shift_bank_cases \
-            flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top scan_shift_top \
+            flow_top result_top floorplan_top floorplan_top_cases halo_top bump_sources_top \
+            reset_data reset_data_bad_case scan_shift_top \
             scan_shift_top_cases early_top equivalence equivalence_bad_case \
             $(HANDOFF_CI_STEPS)
 

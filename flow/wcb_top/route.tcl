@@ -47,8 +47,17 @@ set_propagated_clock [all_clocks]
 # Setup repair sizes cells first and then mends what is left a few cells at
 # a time. In one pass, 15 ends left after sizing drew 3,807 buffers, which
 # crowded the spine centre past what the router could clear.
+#
+# Hold is mended once ahead of setup as well. On routed clock wires the
+# spine's registers can be clocked 30 ps later and the banks' clock pins 25
+# ps earlier than the clock stage estimated, so ports from the banks into
+# the spine miss hold by up to 43 ps. A setup repair that leaves such a miss
+# is taken back whole, however much setup it gained.
 set routed_cells [unbound_cells]
 global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$resize_options
 repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$few_cell_options
 unset_dont_use $hold_cells
