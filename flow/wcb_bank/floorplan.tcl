@@ -23,7 +23,7 @@ proc microns {value} {
 # 73 um between them, so its height is fixed at 520 rows. Its width follows
 # from the area at the target utilization, counted as the sign-off counts
 # it: cells as placed (synthesis plus scan flops, port, tie and repair
-# buffers, measured as 1.23 times the synthesized area), taps and arrays
+# buffers, measured as 1.215 times the synthesized area), taps and arrays
 # over the core. The array halos are left out of that count.
 set row_height     0.270
 set site_width     0.054
@@ -31,7 +31,7 @@ set core_rows      520
 set core_height    [expr {$core_rows * $row_height}]
 set core_margin    1.080
 set utilization    0.62
-set placed_growth  [flow_setting BANK_PLACED_GROWTH 1.23]
+set placed_growth  [flow_setting BANK_PLACED_GROWTH 1.215]
 set tap_share      0.01
 
 set cell_area  0.0
