@@ -5,7 +5,7 @@ Sablefish-WCB Integration Notes
 1. Block
 ========
 
-``wcb_top`` is a hard block of 647.19 x 164.97 um that sits between the L2
+``wcb_top`` is a hard block of 648.92 x 164.97 um that sits between the L2
 slice to the north and the DRAM controller to the south of one memory channel.
 It holds the spine, four placements of the hardened bank ``wcb_bank`` (the
 west pair mirrored) and the thermal sensor ``u_tsense``. The L2 pins take the
@@ -239,10 +239,10 @@ CI, are listed in the following table.
 ====================  ====================  ===========  ===========  =====================
 Inputs                Outputs               Owner        Clock        Flops in each chain
 ====================  ====================  ===========  ===========  =====================
-``scan_in[7:0]``      ``scan_out[7:0]``     ``u_bank0``  ``clk``      1,301 or 1,302
-``scan_in[15:8]``     ``scan_out[15:8]``    ``u_bank1``  ``clk``      1,301 or 1,302
-``scan_in[23:16]``    ``scan_out[23:16]``   ``u_bank2``  ``clk``      1,301 or 1,302
-``scan_in[31:24]``    ``scan_out[31:24]``   ``u_bank3``  ``clk``      1,301 or 1,302
+``scan_in[7:0]``      ``scan_out[7:0]``     ``u_bank0``  ``clk``      1,310
+``scan_in[15:8]``     ``scan_out[15:8]``    ``u_bank1``  ``clk``      1,310
+``scan_in[23:16]``    ``scan_out[23:16]``   ``u_bank2``  ``clk``      1,310
+``scan_in[31:24]``    ``scan_out[31:24]``   ``u_bank3``  ``clk``      1,310
 ``scan_in[38:32]``    ``scan_out[38:32]``   spine        ``clk``      3,899 or 3,900
 ``scan_in[39]``       ``scan_out[39]``      spine        ``reg_clk``  48
 ====================  ====================  ===========  ===========  =====================

@@ -496,24 +496,24 @@ table. The widths are those of the final layout (floorplan check, runs/19).
 Block                  Width (um)   Orientation  Role
 =====================  ===========  ===========  ================================
 top channel            8.21                      tie cells of ``u_bank0`` ``up_in``, west-edge wiring
-``u_bank0``            117.288      MY           outer, west
+``u_bank0``            117.72       MY           outer, west
 channel                7.99
-``u_bank1``            117.288      MY           inner, west
+``u_bank1``            117.72       MY           inner, west
 channel                7.90
 spine                  130.0        (top level)  steering, arbitration, registers, sensor
 channel                7.90
-``u_bank2``            117.288      R0           inner, east
+``u_bank2``            117.72       R0           inner, east
 channel                7.99
-``u_bank3``            117.288      R0           outer, east
+``u_bank3``            117.72       R0           outer, east
 top channel            8.05                      tie cells of ``u_bank3`` ``up_in``
 =====================  ===========  ===========  ================================
 
-The bank outline of 117.288 x 142.56 um follows from its placed size (section
-7.2). The width adds up to 4 x 117.288 + 130.0 + 48.04 = 647.19 um. The height
+The bank outline of 117.72 x 142.56 um follows from its placed size (section
+7.2). The width adds up to 4 x 117.72 + 130.0 + 48.04 = 648.92 um. The height
 is the bank's 142.56 um plus a north channel of 11.07 um and a south channel
 of 11.34 um (the planned 11.25 um, with the bank origin and the die height
 snapped to the rows), so the die is
-647.19 x 164.97 um (106,767 um2), four times as long as it is tall. The
+648.92 x 164.97 um (107,052 um2), four times as long as it is tall. The
 channels are 7.90 to 8.21 um wide, within the 10 um limit.
 
 The lock's goal for the top outline, at most 110,100 um2, is derived from
@@ -522,7 +522,7 @@ measured figures in the same way. Four banks at the 62% outline (116.7 x
 top level's own cells cover 15,541 um2 after routing (runs/14), which at 62%
 over the 165 um die height needs 151.9 um. The sum is about 667 x 165 um, or
 110,000 um2. The spine of the final layout keeps the planned 130 um, and the
-die lies 3% inside the goal.
+die lies 2.8% inside the goal.
 
 Rows stop four sites (0.216 um) short of each bank's sides, and the supply
 grid of the channels keeps the same distance, so that no rail or strap meets a
@@ -535,24 +535,26 @@ ended 1 nm inside it.
 The bank's floorplan derives its outline from the synthesized netlist. The
 core height is fixed at 520 rows by the two array rows and the logic band
 between them, and the width follows from the area at 62% utilization. The
-figures of the final bank (runs/09) are listed in the following table.
+figures of the final bank (runs/27) are listed in the following table.
 
 ===================================================  ================================
 Item                                                 Value
 ===================================================  ================================
-Synthesized cell area, scan flops included           5,364 um2
-Growth to placement, measured, and taps              x 1.23, plus 1%
+Synthesized cell area, scan flops included           5,462 um2
+Growth to placement, measured, and taps              x 1.215, plus 1%
 Arrays (11 x 280.9 + 4 x 68.1)                       3,362 um2
-Core at 62% utilization                              16,151 um2
+Core at 62% utilization                              16,214 um2
 Core height, 520 rows                                140.4 um
-Core width, rounded up to the arrays' 144 nm grid    115.128 um
-Die, with a 1.08 um margin on each side              117.288 x 142.56 um (16,720.6 um2)
+Core width, rounded up to the arrays' 144 nm grid    115.56 um
+Die, with a 1.08 um margin on each side              117.72 x 142.56 um (16,782.2 um2)
 ===================================================  ================================
 
-The placed bank confirms the figure. It holds 37,283 cells with 6,508.6 um2
-of cell area beside 3,300 tap cells (96.2 um2) and the arrays, 9,967 um2 in
-all, which is 61.7% of the 16,164 um2 core (runs/06). The lock's goal for the
-bank outline, at most 16,800 um2, is derived from that measurement. Taken to
+The placed bank confirms the figure. Its cells, taps and arrays cover 61.9%
+of the 16,225 um2 core (floorplan check, runs/27). The lock's goal for the
+bank outline, at most 16,800 um2, was derived from the placement at RTL
+freeze, which held 37,283 cells with 6,508.6 um2 of cell area beside 3,300 tap
+cells (96.2 um2) and the arrays, 9,967 um2 in all, 61.7% of a 16,164 um2
+core (runs/06). Taken to
 62%, the placed content needs a core of 16,086 um2 and, with the margins, a die
 of 16,640 um2. The goal leaves under 1% above that for rounding the width to
 the arrays' pin grid. After routing the cells cover 65% of the core (runs/06).
@@ -834,8 +836,8 @@ wire from the sensor and the capture register's setup. ``START`` comes from a
 Each bank has 8 scan chains and the spine has 8, 40 in all, on
 ``scan_in[8b+7:8b]`` and ``scan_out[8b+7:8b]`` for bank *b* and on bits 39 to
 32 for the spine. The RTL ties ``scan_out`` to 0, and the flow stitches the
-chains by location after the first global placement. A bank has 10,412 scan
-flops, so its chains hold 1,301 or 1,302 flops and shift in 13.0 us at
+chains by location after the first global placement. A bank has 10,480 scan
+flops, so its chains hold 1,310 flops each and shift in 13.1 us at
 100 MHz. The spine's seven ``clk`` chains hold 3,899 or 3,900 flops (39.0 us),
 and its eighth chain holds the 48 ``reg_clk`` flops. Synchronizer flops
 (instances named ``u_sync*``) stay out of the chains, and no chain ends on one.
