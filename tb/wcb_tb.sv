@@ -1347,7 +1347,8 @@ module wcb_tb;
         u_mc.log.delete();
         register_write_model(10'h002, 32'd1);
         register_write_model(10'h004, 32'd0);
-        for (int word = 0; word < 8; word++) line[word] = fresh_line(word % 4);
+        // Each word meets each bank over the sequences and shapes
+        for (int word = 0; word < 8; word++) line[word] = fresh_line((word + q + shape) % 4);
 
         // The arm is written with no store waiting at the L2 port
         for (int k = 0; k < steps.len(); k++) begin
