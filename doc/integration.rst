@@ -14,16 +14,12 @@ south edge, and the clock, reset, register port and scan pins the west edge.
 The block uses M1 to M7 for signals and M8 and M9 for power. Its ports and
 their behaviour are defined in *Sablefish-WCB Interface Specification*.
 
-Figures in these notes name their run. Those of runs/09 to runs/19 come from
-the bank of runs/09 and the top of runs/16. The layout was built again in
-runs/22 (a bank grid of three strap pairs over each array, the packed arbiter
-arrays of runs/17 and repeaters on ``test_mode``), and its ECO stage was made
-again in runs/25 with a wider hold margin at the port inputs. The figures of
-runs/25 are of the final layout, those of runs/22 of the same layout before
-that ECO. The release build of runs/26 (commit 6bba86a, from an empty build
-folder) gave that final layout byte for byte, and its figures equal those
-of runs/25. A figure of an earlier layout is kept where no later run measured
-it again.
+Figures in these notes name their run. The current layout is that of
+runs/27, built from an empty build folder on the RTL after the repairs of
+poison handling, deferred line writes and the register port's reset
+crossing. Figures of earlier runs (runs/09 to runs/26) describe the layout
+before those repairs and are kept only where no later run measured them
+again.
 
 2. Hand-off Views
 =================
@@ -52,8 +48,8 @@ Hand-off set           all of the above in ``build/handoff/``, with   ``make han
 The GDS holds no layout for the sensor, which comes as a data sheet and an
 abstract, nor for the bank's arrays, whose kit cells have none.
 ``make handoff-check`` holds the hand-off views to one another, to the layout
-and to flat port timing within 8 ps (runs/23, and on the final layout
-runs/25). The models' setup and hold arcs
+and to flat port timing within 8 ps (runs/23; on the current layout the
+worst difference is 2.34 ps, runs/27). The models' setup and hold arcs
 carry the 5% derates but not the clock uncertainty, and their delay arcs
 carry no derate, so a timer that reads them must apply the boundary SDC's
 22 ps and 8 ps uncertainty and 5% derate. In scan shift the models are wrong
@@ -95,10 +91,10 @@ Ports               Clock        Input delay   Output delay  ``scan_shift``
 ``reg_*``           ``reg_clk``  2.0 ns        2.0 ns        4.0 ns
 ==================  ===========  ============  ============  ===============
 
-In the sign-off's slack check the final top meets setup by +14.2 ps at SS
-and hold by +5.9 ps at FF, the latter at the input ``mc_rsp_data[18]``. The
-sign-off's clocks check reads a port skew of 22.4 ps against 37.0 ps (both
-runs/16).
+In the sign-off's slack check the final top meets setup by +24.1 ps at SS
+and hold by +6.0 ps at FF. The sign-off's clocks check reads a port skew of
+22.4 ps against 37.0 ps and a clock slew of 31.1 ps against 60 ps
+(runs/27).
 
 4.2 Bank ports
 --------------
@@ -154,7 +150,7 @@ flat design meets setup by +5.4 ps and hold by +6.1 ps. The reset
 path from ``rst_n`` to the far east bank keeps +27.9 ps of its one-period
 bound.
 
-The flat timing of the final layout (runs/25) gives the worst crossing of
+The flat timing of the final layout (runs/27) gives the worst crossing of
 each bank by direction in ``func`` in the following table (ps, setup at SS
 and hold at FF). A crossing that no clocked path takes is marked none.
 
@@ -162,15 +158,15 @@ and hold at FF). A crossing that no clocked path takes is marked none.
 Bank     spine to bank         bank to spine         from the other bank
          setup / hold          setup / hold          setup / hold
 =======  ====================  ====================  ====================
-u_bank0  613.8 / none          none / none           213.7 / 75.5
-u_bank1  111.8 / 46.1          55.8 / 9.7            187.4 / 49.3
-u_bank2  130.0 / 38.7          84.5 / 14.4           174.0 / 48.9
-u_bank3  1.3 / none            none / none           217.6 / 70.9
+u_bank0  587.8 / none          none / none           156.4 / 79.6
+u_bank1  123.9 / 55.0          91.8 / 18.2           177.4 / 41.0
+u_bank2  104.9 / 58.2          104.7 / 11.7          159.5 / 57.5
+u_bank3  48.4 / none           none / none           187.4 / 70.9
 =======  ====================  ====================  ====================
 
-The +1.3 ps at ``u_bank3`` is the bound on ``rst_n`` into the bank's reset
-bypass. The whole flat design meets setup by +1.3 ps and hold by +5.5 ps in
-``func``, and hold by +5.4 ps in ``scan_shift``.
+The +48.4 ps at ``u_bank3`` is the bound on ``rst_n`` into the bank's reset
+bypass. The whole flat design meets setup by +7.9 ps and hold by +5.1 ps in
+``func``.
 
 5. Clocks
 =========
@@ -257,8 +253,9 @@ timed.
 In ``scan_shift`` the removal checks of ``rst_n`` at the banks' reset
 synchronizers are exempt, because the bypass selects ``rst_n`` and the
 synchronizers drive nothing while ``test_mode`` is 1 (runs/22). The flat
-timing in ``scan_shift`` on the final layout meets hold at FF with +5.4 ps
-and setup at SS with +1,159.9 ps (runs/25). Only shift is simulated, not
+timing in ``scan_shift`` on the current layout meets setup at SS with
++1,187.0 ps and misses hold at FF by 1.6 ps at 20 inputs from
+``mc_rsp_data`` (section 10, runs/27). Only shift is simulated, not
 capture.
 
 8. Power
@@ -292,37 +289,40 @@ final layout are listed in the following table.
 =========  ================  =============  =============  =========  ===============
 Level      Share             VDD            VSS            VDDA       Run
 =========  ================  =============  =============  =========  ===============
-bank       0.8% (5.6 mV)     0.33%          0.41%                     runs/09
-top        2.2% (15.4 mV)    1.48%          1.14%          1.31%      runs/19
-sum        3.0%              1.81%          1.55%          1.31%
+bank       0.8% (5.6 mV)     0.33%          0.45%                     runs/27
+top        2.2% (15.4 mV)    1.43%          3.47%          1.31%      runs/27
+sum        3.0%              1.76%          3.92%          1.31%
 =========  ================  =============  =============  =========  ===============
 
 The bank's figures are the sign-off's ir check inside the bank, from its pins.
 The top's figures are the project's own drop check (``make top-ir-check``),
 which divides each bank's power evenly over the grid's V6 landings on the
 bank's supply pins (312 or 286 a rail). They rest on the sign-off's power
-figure of 598.05 mW (runs/16), which counts each bank at 140.86 mW from the
-bank's own run at TT on the workload (runs/09). Of that, 115.0 mW a bank is
+figure of 599.79 mW (runs/27), which counts each bank at 141.34 mW from the
+bank's own run at TT on the workload (runs/27). Of that, 115.0 mW a bank is
 in the arrays by their typical-only Liberty views, so the drops are estimates
 as far as the arrays go. The sensor counts with 0.28 mW (0.4 mA at 0.7 V)
 from its Liberty view, which takes the data sheet's current. The sign-off's
-own ir check at the top reads 6.64% (VDD) and 6.13% (VSS), on a model that
-draws each bank's current at one point of each pin strip (section 10).
+own ir check at the top reads 6.63% (VDD) and 6.45% (VSS), on a model that
+draws each bank's current at one point of each pin strip (section 10). The
+top's VSS figure of 3.47% lies at the thermal sensor, whose VSS strap
+reaches no core M7 VSS strap on the current layout, and exceeds the top's
+share (section 10).
 
 9. Thermal Sensor
 =================
 
 ``u_tsense`` (``thermal_sensor``, 20 x 12 um) is placed in the spine at
-(303.588, 5.940) um, orientation R0, 5.94 um above the die's south edge and
+(304.452, 5.940) um, orientation R0, 5.94 um above the die's south edge and
 3.24 um above the spine region's. A 4 um halo around it, the keep-out
-(299.588, 1.940) to (327.588, 21.940) um, holds no cell and no other net's
+(300.452, 1.940) to (328.452, 21.940) um, holds no cell and no other net's
 wiring on M1 to M4. Routing blockages on M1 to M4 cover the halo, and 15 M3
 tracks across its north side stay open for the sensor's own signal nets. The
 controller wires pass over the sensor on M5 to M7. The routed halo check and
-the floorplan check pass on the final top (runs/19, halo again in runs/25).
+the floorplan check pass on the final top (runs/27).
 
 The sensor's interface meets its data sheet on the final top in ``func``, as
-listed in the following table (ps, runs/25). ``START`` is checked against its
+listed in the following table (ps, runs/27). ``START`` is checked against its
 150 ps setup before the sensor clock's edge, and the code against its 1.6 ns
 clock to output delay at the 12 registers that capture it. The FF column
 takes the data sheet's figures in place of the FF view's estimates.
@@ -330,10 +330,10 @@ takes the data sheet's figures in place of the FF view's estimates.
 ==============================  =========  =========
 Check                           SS         FF
 ==============================  =========  =========
-``START`` setup                 +5,572.6   +5,671.5
-``START`` hold                  +117.5     +38.9
-Code capture setup, worst bit   +4,124.7   +4,157.0
-Code capture hold, worst bit    +1,535.0   +1,532.6
+``START`` setup                 +5,595.9   +5,683.7
+``START`` hold                  +83.4      +24.2
+Code capture setup, worst bit   +4,108.4   +4,148.3
+Code capture hold, worst bit    +1,545.6   +1,539.0
 ==============================  =========  =========
 
 The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
@@ -342,26 +342,33 @@ The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
 10. Open Items
 ==============
 
-The block is not signed off. Release 1.0 is commit 6bba86a: one ``make -j2
-signoff`` from an empty build folder rebuilt the final layout byte for
-byte, the bank's whole run ended in SIGNOFF PASS and passes the release
-bars, and the top's whole run ended in SIGNOFF OPEN, with 28 checks passed,
+The block is not signed off. On the layout of runs/27 the bank's whole run
+ends in SIGNOFF PASS, and the top's in SIGNOFF OPEN with 27 checks passed,
 its levels check passing, and ir and drc open only on their listed tool
-faults (runs/26). The release bars allow no open item, so the top's release
-run fails on them; it failed ir and was stopped before its verdict
-(runs/26). The items that keep the top open are listed in the following
-table with their row in ``signoff/pending``.
+faults. The project's flat timing misses hold by 1.6 ps in scan shift at the
+controller's response inputs. The release bars were not run on this layout.
+The items that keep the top open are listed in the following table with
+their row in ``signoff/pending``.
 
 ==============================  ===========================================================
 Pending row                     Item
 ==============================  ===========================================================
 ``wcb_top:ir``                  The sign-off's ir check draws each bank's current at one
-                                point of each of its 26 pin strips and reads 6.67% and
-                                6.15% against 2.2% (listed as a tool fault). The project's
-                                drop check stands in for it at 1.48%, 1.15% and 1.31%
-                                (runs/22, again in runs/26).
-``wcb_top:drc:rule/M4.W.3``     877 markers on the M4 landings of the bank grid's vias
+                                point of each of its 26 pin strips and reads 6.63% and
+                                6.45% against 2.2% (listed as a tool fault). The project's
+                                drop check reads 1.43% (VDD) and 1.31% (VDDA), and 3.47%
+                                on VSS at the sensor (runs/27).
+``wcb_top:drc:rule/M4.W.3``     1,098 markers on the M4 landings of the bank grid's vias
                                 over the arrays, which have no layout in the GDS, every
                                 one on an array's supply pin (listed as a tool fault,
-                                runs/22, again in runs/26).
+                                runs/27).
+``top-ir-check``                The project's drop check reads 3.47% on VSS at the
+                                thermal sensor against 2.2%: on the wider die the
+                                sensor's VDDA risers stand on two core M7 strap
+                                positions and their clearance removes the VSS straps
+                                that the sensor's strap needs (runs/27).
+``flat-timing``                 Flat hold in scan shift at FF misses by 1.6 ps at 20
+                                inputs from ``mc_rsp_data``; the ECO's port margin of 20
+                                ps no longer covers the flat view's reference shift, and
+                                a larger margin breaks setup at those inputs (runs/27).
 ==============================  ===========================================================

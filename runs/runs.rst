@@ -14,8 +14,8 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 14-top-eco-supply.rst, 15-top-whole-signoff.rst, 16-top-final-signoff.rst,
 17-arbiter-arrays.rst, 18-mutant-tests.rst, 19-sensor-datasheet.rst,
 20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst,
-23-handoff-views.rst, 24-mutant-tests.rst, 25-port-hold-final-top.rst and
-26-closing-run-release.rst.
+23-handoff-views.rst, 24-mutant-tests.rst, 25-port-hold-final-top.rst,
+26-closing-run-release.rst and 27-rtl-repairs-new-layout.rst.
 Runs 17, 18, 21 and 24 change no layout and have no row.
 
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
@@ -71,4 +71,11 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 26a  bank   closing run, from empty        signed     +8.4   0         +4.3   --        0      7,012
 26b  top    closing run, from empty        signed     +14.9  0         +5.6   --        877    15,511
 26c  bank   release bars                   signed     +8.4   0         +4.3   --        0      7,012
+27a  bank   mended RTL, growth 1.23        routed     +2.7   0         +6.3   --        0      7,123
+27b  bank   growth 1.215, die 16,782 um2   routed     +3.2   0         +9.1   --        0      7,122
+27c  bank   whole sign-off of 27b          signed     +3.9   0         +8.2   --        0      7,122
+27d  top    mended RTL, first route stage  global rt  -88.8  -4.30 ns  +5.1   --        --     15,308
+27e  top    hold repair before setup       routed     +23.8  0         +6.3   --        0      15,731
+27f  top    flat timing of 27e             flat       +7.9   0         -1.6   --        --     --
+27g  top    whole sign-off of 27e          signed     +24.1  0         +6.0   --        1,098  15,731
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========

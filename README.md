@@ -10,31 +10,32 @@ level `wcb_top` holds the spine, the four banks (the west pair mirrored) and
 the thermal sensor.
 
 
-![Routed top level of the release, from its merged GDS by make top-layout-picture, M4 to M7: the four banks with their own wiring, the spine between them (runs/26)](doc/images/wcb_top_routed.png)
+![Routed top level of the mended RTL, from its merged GDS by make top-layout-picture, M4 to M7: the four banks with their own wiring, the spine between them (runs/27)](doc/images/wcb_top_routed.png)
 
-The placed bank is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
+The placed bank of runs/27 is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
 
-**Release 1.0: commit 6bba86a. Status: not signed off.** The release was
-built from a clean clone with an empty build folder by one `make -j2 signoff`
-(both levels to GDS, the whole sign-off of each, the project's own checks
-and the hand-off views), and then judged by the release bars at each level
-(the command lines of `make release`, the top's with `-j 3`), all on
-commit 6bba86a (runs/26). The rebuilt layout is
-byte for byte the final layout of runs/25. The bank ends in **SIGNOFF PASS**
-(29 checks) and passes the release bars. The top ends in **SIGNOFF OPEN**:
-28 checks pass, and ir and drc are open only on their two listed tool
-faults (`signoff/pending`), for which the project's own checks stand in and
-pass. Under the release bars an item open on the pending list fails, so
-the top's release run cannot pass while those two stand; it failed the ir
-check on them and was stopped before its verdict. **RTL freeze: commit 523e5f2**; the one later RTL change
-(commit 27e41d3) only declares three arrays of the controller arbiter in
-packed form, for the reason in runs/17, and was proved equal to the frozen
-text. Figures come from the run named in each row; runs/26 is the release
-run of commit 6bba86a. Later commits add the bank's reset release bench
-(a test only) and the records, and change no design, constraint or layout
-script.
+**Current state: not signed off.** Three RTL defects
+were repaired after release 1.0: poison lost under a later single injected
+error, a write pending line starved by loads to other lines, and the core
+reset used as data in the register port front end (commits ee0aa42,
+56c7ef8, bba5ef1, with their bench runs in df2d04d and cd8c268). Both
+levels were laid out again from an empty build folder on the mended RTL
+and signed off whole (runs/27). The bank ends in **SIGNOFF PASS** (28 checks).
+The top ends in **SIGNOFF OPEN**: 27 checks pass, levels among them, and ir
+and drc are open only on their two listed tool faults (`signoff/pending`),
+for which the project's own checks stand in. Two of the project's checks
+fail on this layout and are listed open: flat hold in scan shift (-1.6 ps)
+and the static drop on VSS at the thermal sensor (3.47% against 2.2%). **RTL freeze: commit 523e5f2**;
+the RTL changes after it are the arbiter's packed arrays (commit 27e41d3,
+proved equal to the frozen text, runs/17) and the three repairs. Figures
+come from the run named in each row, those of runs/27 from commit 0df6bbd
+and later on the layout described there.
 
-The release holds the RTL, constraints, flow and sign-off configuration of
+**Release 1.0: commit 6bba86a**, the layout before the repairs (runs/26):
+bank SIGNOFF PASS, top SIGNOFF OPEN on its two tool faults. Its figures are
+kept in the run records and no longer describe the design.
+
+The repository holds the RTL, constraints, flow and sign-off configuration of
 both levels, the sensor's views, the bench and its reference model, the
 project's checks and their bad cases, the hand-off views that `make
 handoff` builds, the integration notes (`doc/integration.rst`) and the run
@@ -48,84 +49,103 @@ The targets of the specification and the measured results are listed below.
 |---|---|---|---|
 | Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, runs/22 |
 | Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, runs/22 |
-| Bench runs on RTL | all pass | 16 of 16 at the top, 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release) | runs/26 |
-| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24, bank 24 of 24 | runs/26 |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.4% | runs/22, runs/26 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 29 of 30 and 17 of 20, bank 28 of 30 and 18 of 20 by the sign-off bench (29 of 30 with the bank's reset release bench, which catches bank mutant 12); top 23 and 101 and bank 107 proved to change nothing that is used; the other survivors leave the bench's port traces unchanged | runs/18, runs/24, runs/26 |
+| Bench runs on RTL | all pass | 16 of 16 at the top, 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release); the runs now hold the tests of the three repairs | runs/27 |
+| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24, bank 24 of 24 | runs/27 |
+| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.5% | runs/27 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 15 of 20 (27 of 30 with the bench of commit d1f28d6, by `--only mutants`), bank 28 of 30 and 16 of 20 (27 of 30 by the design's own bench; the reset release bench catches mutant 12); survivors in the new deferred-write order and the older ones are listed under open items | runs/27 |
 | Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
-| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +6.2 ps by the flow, +8.4 ps by sign-off | runs/22, runs/26 |
-| Hold at FF, bank | hold slack at least 0 | +5.2 ps by the flow, +4.3 ps by sign-off | runs/22, runs/26 |
-| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +31.1 ps | runs/22 |
-| Core clock at SS, top, routed | setup slack at least 0 | +11.7 ps by the flow on extracted wires, +14.9 ps by sign-off | runs/25, runs/26 |
-| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +5.6 ps by sign-off; every port input +22.0 ps or more by the flow | runs/25, runs/26 |
-| Flat timing across both levels | setup and hold met in both modes | met: setup +1.3 ps (func), +1,159.9 ps (scan_shift) at SS; hold +5.5 ps (func), +5.4 ps (scan_shift) at FF | runs/26 |
-| Router faults | none | bank 0, top 0 | runs/22, runs/25 |
-| Static IR drop | bank 0.8%, top 2.2% | bank 0.35% (VDD), 0.45% (VSS); top by the project's check 1.48% (VDD), 1.15% (VSS), 1.31% (VDDA); the sign-off's check reads 6.67% (VDD) and 6.15% (VSS) on its bank model (listed as a tool fault), at 600.15 mW | runs/22, runs/26 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 24.3 ps of 37.0 ps, clock slew 29.9 ps); top: all four pass (port skew 16.3 ps of 37.0 ps, clock slew 25.2 ps of 60 ps, 13 exceptions) | runs/22, runs/26 |
-| Die area | bank at most 16,800 um2, top at most 110,100 um2 | bank 16,720.6 um2, top 106,767 um2 | runs/22 |
-| Bank utilization | 62% | 64.8% after routing (floorplan check at placement passes) | runs/22 |
-| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/22 |
-| Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo check passes; VDDA 1.31%; START setup +5,572.6 ps (SS), +5,671.5 ps (FF, data sheet figures); worst code capture +4,124.7 ps (SS), +4,157.0 ps (FF, data sheet figures); FF view and hold figures are estimates | runs/25, runs/26 |
+| Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +3.2 ps by the flow, +3.9 ps by sign-off | runs/27 |
+| Hold at FF, bank | hold slack at least 0 | +9.1 ps by the flow, +8.2 ps by sign-off | runs/27 |
+| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +24.2 ps | runs/27 |
+| Core clock at SS, top, routed | setup slack at least 0 | +23.8 ps by the flow on extracted wires, +24.1 ps by sign-off | runs/27 |
+| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +6.0 ps by sign-off | runs/27 |
+| Flat timing across both levels | setup and hold met in both modes | func met: setup +7.9 ps at SS, hold +5.1 ps at FF; scan_shift setup +1,187.0 ps at SS; **scan_shift hold missed by 1.6 ps at FF** at 20 controller response inputs (listed open) | runs/27 |
+| Router faults | none | bank 0, top 0 | runs/27 |
+| Static IR drop | bank 0.8%, top 2.2% | bank 0.45%; top by the project's check 1.43% (VDD), **3.47% (VSS, at the thermal sensor, listed open)**, 1.31% (VDDA); the sign-off's check reads 6.63% (VDD) and 6.45% (VSS) on its bank model (listed as a tool fault), at 599.79 mW | runs/27 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 32.0 ps of 37.0 ps, clock slew 34.5 ps); top: all four pass (port skew 22.4 ps of 37.0 ps, clock slew 31.1 ps of 60 ps, 13 exceptions) | runs/27 |
+| Die area | bank at most 16,800 um2, top at most 110,100 um2 | bank 16,782.2 um2, top 107,052 um2 | runs/27 |
+| Bank utilization | 62% | 61.9% at placement, 65.2% after routing | runs/27 |
+| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/27 |
+| Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo check passes; VDDA 1.31%, but VSS 3.47% at the sensor (listed open); START setup +5,595.9 ps (SS), +5,683.7 ps (FF, data sheet figures); worst code capture +4,108.4 ps (SS), +4,148.3 ps (FF, data sheet figures); FF view and hold figures are estimates | runs/27 |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
-| SLVT share | at most 32% of cells | bank 13.6%, top 9.3% | runs/22 |
-| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8, top 40 of 40 (bank chains 1,301/1,302, spine 3,899/3,900, register chain 47) | `make signoff`, runs/26 |
-| Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks (every arbiter register by proof, runs/17) and by the equivalence checker in CI | runs/26 |
-| Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 6.21 ps) | runs/26 |
-| Size | about 290,000 placed cells | about 254,000 (four banks of 42,882 and the top's 82,508 after routing) at a merge width of 64 | runs/01, runs/25 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (29 checks); top SIGNOFF OPEN (28 checks passed, ir and drc open only on their listed tool faults, levels passes), both on commit 6bba86a from an empty build folder | runs/26 |
-| CI | about 30 minutes | 35 of 35 steps passed in 1,851 s at the lowest priority beside the closing run (commit 6bba86a); two steps added since were run alone | runs/26 |
+| SLVT share | at most 32% of cells | bank 12.7%, top 7.0% | runs/27 |
+| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8, top 40 of 40 (bank chains 1,310, spine 3,899/3,900, register chain 48) | `make signoff` steps, runs/27 |
+| Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks and by the equivalence checker (`make equiv`: bank 191 s, top 356 s) | runs/27 |
+| Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 2.34 ps), five bad views rejected | runs/27 |
+| Size | about 290,000 placed cells | about 260,000 (four banks of 44,104 and the top's 83,636 after routing) at a merge width of 64 | runs/01, runs/27 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes), both on the layout of runs/27 from an empty build folder | runs/27 |
+| CI | about 30 minutes | not run on this state; 35 of 35 steps passed in 1,851 s on commit 6bba86a (runs/26); the check lane now also runs reset-data and its bad case | runs/26 |
 
 ## Closed and open
 
 Closed in this state of the repository:
 
-- The closing run: one `make -j2 signoff` on commit 6bba86a from an empty
-  build folder rebuilt both levels byte for byte as the final layout, the
-  bank signed off (SIGNOFF PASS, 29 checks), the top ended SIGNOFF OPEN on
-  its two tool faults alone with its levels check passing, and every project
-  check, the flat timing and the hand-off views with their check passed
-  (runs/26).
-- The bank passes the release bars (`make release-bank`, SIGNOFF PASS,
-  runs/26).
-- Bank mutant 12 (one synchronizer stage) is caught by the bank's reset
-  release bench, which tests the release at the bank's own ports (runs/26).
-- The drc spacing item `M4.S.2` at the tag arrays' pin column: the bank grid
-  lays exactly three strap pairs, and the top routes clean on that bank
-  (runs/22). Windows of the whole run and of the seeds 1 and 3 take in the pin columns of tag arrays in every bank instance and found no `M4.S.2` marker (runs/25).
-- Flat timing across both levels meets setup and hold in both modes at both
-  corners. The port inputs had missed hold flat because the flat view takes
-  the port budgets' reference register inside a bank; the ECO stage now
-  gives ends from input ports a margin that covers that shift (runs/25).
-- The hold miss of `rst_n` at the banks' reset synchronizers in scan shift:
-  both SDCs exempt the synchronizer stages in scan shift, where the bypass
-  selects `rst_n`, and a bench assertion checks the bypass (runs/18, runs/22).
-- The rtl check's exception over the controller arbiter: the check now proves
-  every register (runs/17).
-- The ECO margins are set from measured flow-against-sign-off differences
-  (runs/20) and, at port inputs, from the measured flat reference shift
-  (runs/25).
-- Hand-off views, their check, the sensor record and the integration notes,
-  on the final layout (runs/25, `doc/integration.rst`).
+- Poison kept under a later single injected error: an odd syndrome above 71
+  is uncorrectable and the poison mark is 8'h7F, so one more flip of any of
+  a poisoned word's 72 bits keeps it poisoned (*Sablefish-WCB
+  Specification*, section 4.6). The bench run `poison_sticky` failed before
+  the repair (99 errors) and passes (runs/27).
+- A write pending line is sent within a bound that loads to other lines
+  cannot stretch: the deferred-write pass serves the write pending lines in
+  turn and reserves the bank's `up` port for a line that waits 16 cycles.
+  The bench run `write_starve` failed before (answers after up to 2,644
+  cycles) and passes with the slowest answer at 50 cycles (runs/27).
+- The register port front end takes the core reset only through a `reg_clk`
+  flop of its own. `make reset-data` lists the `reg_clk` flops whose data a
+  fall of `rst_n` reaches: 48 before, the synchronizer's second stage and
+  the new flop after; its bad case is the old reset unit. The sign-off
+  checks the crossing, and the bench run `reset_sweep` starts a core reset
+  in every `reg_clk` cycle of a register read and write (runs/27).
+- Both levels laid out again from an empty build folder on the mended RTL.
+  The route stage now mends hold once ahead of setup, because routed clock
+  wires left 1,196 ends from the banks into the spine missing hold, which
+  made the setup repair be taken back; the bank's measured growth to
+  placement is 1.215, which keeps its die within 16,800 um2 (runs/27).
+- Bank SIGNOFF PASS (28 checks) on the new layout; SIGNOFF OPEN (27 checks), open only on its two listed tool faults, with levels passing (runs/27).
+- The project's checks on the new layout: scan shift of both levels, halo,
+  supply feed points, sensor timing, reset-data, equivalence, hand-off
+  views and their check with the bad views rejected, flat timing in func
+  (runs/27); the static drop check and the drc markers on array pins
+  pass only in part: the drc markers all lie on the arrays' pins, but the
+  drop check fails on VSS at the sensor (open below).
+- Mutant 5 of the top (the decoder of one word of one bank) is caught since
+  `poison_sticky` takes every word through every bank (commit d1f28d6,
+  `--only mutants` on the top).
 
 Open, with its row in `signoff/pending` where it has one:
 
+- `flat-timing`: in scan shift at FF, flat hold misses by 1.6 ps at 20
+  inputs from `mc_rsp_data` into `u_mc_response.input_data`. The flat view
+  takes the port budgets from a bank register whose clock arrives at least
+  21.6 ps before the spine register that the flow and the sign-off take, and
+  the ECO's port margin of 20 ps no longer covers that shift. Margins of 23
+  and 28 ps broke setup at the same inputs (runs/27).
 - `wcb_top:ir` (tool fault): the sign-off's ir check draws each bank's
-  whole current at one point of each of its 26 pin strips and reads 6.67%
-  (VDD) and 6.15% (VSS) against 2.2% on the release layout. The project's
-  drop check stands in for it (`make top-ir-check`, 1.48%, 1.15% and 1.31%,
-  runs/26).
-- `wcb_top:drc:rule/M4.W.3` (tool fault): 877 markers, every one on an
-  array's supply pin inside a bank (`make top-drc-pins`, runs/26), where
-  the top's drc takes no layout for the arrays.
-- The top's release run: the release bars allow no open item, so the top
-  cannot pass them while the two tool faults stand. Its run
-  (`make release-top`) failed the ir check on the two items of that row and
-  was stopped when this work ended, before its drc and timing audit had
-  finished, so it has no verdict (runs/26).
-- Mutant survivors top 90 and bank 0 and 95 have no proof and no test that
-  catches them; their port traces in the bench equal the RTL's (runs/24).
-  Top 100 changes only order and eviction that the specification leaves
-  free (runs/24).
+  whole current at one point of each of its 26 pin strips and reads 6.63%
+  (VDD) and 6.45% (VSS) against 2.2%. The project's drop check stands in for
+  it (`make top-ir-check`, 1.43% on VDD and 1.31% on VDDA, runs/27), but on VSS
+  it reads 3.47% at the sensor (next item).
+- `wcb_top:drc:rule/M4.W.3` (tool fault): 1,098 markers on the new layout,
+  every one on an array's supply pin (`make top-drc-pins`), where the top's
+  drc takes no layout for the arrays (runs/27).
+- `top-ir-check`: VSS drop 3.47% at the thermal sensor against 2.2%. The
+  sensor's M6 VSS strap reaches no M7 VSS strap, because on the wider die
+  its VDDA risers stand on two core strap positions and their clearance
+  removes those straps. The floorplan must put the risers between the core
+  straps again, which needs a new top layout and sign-off (runs/27).
+- Mutant survivors: bank 15, 100, 108 and 109 and top 0, 95, 102 and 112
+  lie in the new target order of the deferred-write pass. Read and
+  simulated, they lengthen the wait of some write pending lines (108 and
+  109 without limit under a stream of stores to a few lines) or keep a
+  target one cycle longer; no line write is lost or repeated. A trial bench
+  run that kept five lines of one bank write pending caught bank 100, 108
+  and 109 only with a wait limit of 320 cycles, which the specification
+  does not state, so it is not in the bench. The other survivors, bank 0
+  and 95 and top 7, 24, 90 and 101, lie outside the repaired logic and have
+  no catching test (runs/27).
+- The release bars were not run on this layout. Release 1.0 (runs/26)
+  describes the layout before the repairs.
+- CI was not run on this state before it was submitted.
 
 ## Known weaknesses
 
@@ -133,22 +153,22 @@ Open, with its row in `signoff/pending` where it has one:
   current at one point of each pin strip. The project's own check divides
   each bank's power evenly over the grid's V6 landings on the bank's pins,
   which is closer to the bank's layout than one point but not the same as
-  its cells' and arrays' own spread. Both rest on each bank's 141.4 mW, of
-  which the arrays count 115.0 mW (96.5 mW from their Liberty views and the
-  specification's 18.5 mW that the sign-off adds), 6.2 times the
-  specification's array figure, so both drop figures are pessimistic on
-  that account.
+  its cells' and arrays' own spread. Both rest on each bank's own run's
+  141.3 mW, of which the arrays count about 115 mW (their Liberty views and
+  the specification's 18.5 mW that the sign-off adds), so both drop figures
+  are pessimistic on that account.
 - The flat view and the sign-off's view take the port budgets from
-  different reference registers, 6.5 to 12.4 ps apart. The port margin of
-  the ECO is set from that measured shift, and the flat run leaves +5.4 ps
-  at the port inputs. A change of the clock tree changes the shift, and the
-  margin would have to be measured again.
-- Setup at the controller inputs now carries the port margin's delay cells
-  and is the top's worst setup end (+14.9 ps by sign-off).
+  different reference registers. The shift follows the clock tree (12.4 ps
+  on the layout of runs/25, at least 21.6 ps now), and the controller
+  inputs have too little setup to carry a margin that covers it.
+- The round-robin order of the deferred-write pass and its 16-cycle
+  patience were chosen from bench measurements; the bound on a write
+  pending line's wait is measured, not proved, and grows with the number of
+  lines pending ahead of it.
 - The drc check at the top draws 221 of the die's 1,105 windows.
 - The scan shift simulations cover shift only, not capture.
-- The placed total is about 216,000 cells before repair (254,000 after
-  routing) against the planned 290,000.
+- The placed total is about 260,000 cells after routing against the
+  planned 290,000.
 
 ## Contents
 
@@ -181,7 +201,7 @@ package `rumur`.
 | `make top-finish top-gds` | top synthesis to routed, extracted layout and GDS |
 | `make bench` | the bench on RTL at both levels |
 | `make equiv` | equivalence of the final netlists to the RTL |
-| `make signoff` | every level rebuilt to GDS, the whole sign-off, then the project's own checks (scan shift, clock trees, halo, supply feed points, static drop, drc markers on the arrays' pins, sensor interface timing, flat timing) and the hand-off views with their check and bad cases; `make -j2 signoff` runs the top's flow beside the bank's sign-off (runs/26) |
+| `make signoff` | every level rebuilt to GDS, the whole sign-off, then the project's own checks (scan shift, clock trees, halo, supply feed points, reset-data, static drop, drc markers on the arrays' pins, sensor interface timing, flat timing) and the hand-off views with their check and bad cases; `make -j2 signoff` runs the top's flow beside the bank's sign-off (runs/26) |
 | `make release` | the release bars at each level (`signoff run --release`) on the layouts that `make signoff` built, into `build/release/` |
 | `make model` | the protocol models (outside CI, about five minutes) |
 | `make top-ir-check` | the project's static drop check of the routed top, from the power file of the top's sign-off run (`TOP_IR_POWER`); `make top-ir-check-case` shows it failing on the solver's own bank model |
@@ -190,6 +210,7 @@ package `rumur`.
 | `make eco-margin` | the final top's ends timed as the ECO stage times them, against the sign-off run's per-end table; `make eco-margin-cases` shows it failing |
 | `make sensor-timing` | the sensor interface's timing on the routed top; `make sensor-timing-case` shows it failing on a late code |
 | `make bench-test-mode`, `make mutant-proofs`, `make mutant-traces` | the bench's test mode phase with its reset bypass assertions, the formal proofs of the unobservable mutants, and the bench's port traces with a copy of each surviving mutant against the RTL's (runs/24), each with a bad case; `make mutant-proofs-slow` proves bank mutant 107 (outside CI, 8 to 12 minutes) |
+| `make reset-data`, `make reset-data-bad-case` | the `reg_clk` flops whose data a fall of `rst_n` reaches through clear arcs and logic alone, on the synthesized top (only the core-alive synchronizer's second stage and the flop behind it may be listed), and the old reset unit as its bad case |
 | `make bank-reset-bench`, `make bank-reset-bench-cases` | the bank's reset release bench at its own ports (two synchronizer stages in func, none in test mode), and its two bad cases |
 | `make equiv-revision` | proof of the arbiter's RTL against its frozen text (523e5f2) in both directions; `make equiv-revision-bad-case` shows it failing |
 | `make top-pin-table`, `make top-layout-picture` | the generated pin table of the integration notes, and the routed top's picture from its merged GDS |
