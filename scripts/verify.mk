@@ -322,7 +322,7 @@ mutant-traces:
 	  $(call trace_run,$(MUTANT_TRACES)/rtl,$$run,); \
 	  for seed in $(MUTANT_TRACE_SEEDS); do $(call trace_run,$(MUTANT_TRACES)/rtl,$$run,$$seed); done; \
 	done
-	@grep -h 'wcb_tb_masked_write' $(MUTANT_TRACES)/rtl/*.log | awk '{writes += $$4; stale += $$6} END {print "masked writes: " writes " checked, " stale " words without a valid nibble differ outside the mask"}'
+	@grep -h 'wcb_tb_masked_write' $(MUTANT_TRACES)/rtl/*.log | awk '{writes += $$4; stale += $$6; corrected += $$16} END {print "masked writes: " writes " checked, " stale " words without a valid nibble differ outside the mask, " corrected " unwritten words presented corrected"}'
 	@for job in $(MUTANT_TRACE_JOBS); do \
 	  IFS=: read -r name mutant <<< "$$job"; \
 	  $(call trace_files,$(MUTANT_TRACES)/$$name,$$mutant); \
