@@ -17,9 +17,9 @@ export TOP_ROUTED_REPAIR
 # the port margin, which also covers the shift of the port budgets'
 # reference when the top is timed flat (see eco.tcl).
 TOP_ECO_HOLD_MARGIN  ?= 6.0
-TOP_ECO_PORT_HOLD_MARGIN ?= 20.0
+TOP_ECO_PORT_HOLD_MARGIN ?= 30.0
 TOP_ECO_SETUP_MARGIN ?= 3.7
-TOP_ECO_SETUP_ROOM   ?= 40.0
+TOP_ECO_SETUP_ROOM   ?= 65.0
 export TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
 
 .PHONY: top-route top-finish top-gds

@@ -262,14 +262,16 @@ if {[llength $late]} {
 # banks' registers count in that mean, the register chosen lies inside a
 # bank and its clock arrives earlier than the spine register that this
 # session and the sign-off take, so every port input reads less hold flat
-# than here. On the final layout of the closure record that shift was 6.5
-# ps in func and 12.4 ps in scan shift at u_mc_response.input_data[459]
-# (sign-off +4.51 and +4.95 ps, flat -1.98 and -7.43 ps). The port margin
-# is the plain margin, the larger shift and a guard of 1.6 ps. The delay
-# cells do not move the clock tree, so the shift holds after them.
+# than here. The largest shift measured was 21.6 ps, in scan shift on the
+# layout of the mended RTL (runs/27), where a port margin of 20 ps left
+# u_mc_response.input_data[65] at -1.6 ps flat. The port margin is the plain
+# margin, that shift and a guard of 2.4 ps. The delay cells do not move the
+# clock tree, so the shift holds after them. The smallest delay cell took
+# up to 58 ps of setup at these ends once routed (u_mc_response.input_data
+# [66] on the layout after runs/27), so an end needs 65 ps of setup room.
 set hold_margin      [flow_setting TOP_ECO_HOLD_MARGIN 6.0]
-set port_hold_margin [flow_setting TOP_ECO_PORT_HOLD_MARGIN 20.0]
-set setup_room  [flow_setting TOP_ECO_SETUP_ROOM 40.0]
+set port_hold_margin [flow_setting TOP_ECO_PORT_HOLD_MARGIN 30.0]
+set setup_room  [flow_setting TOP_ECO_SETUP_ROOM 65.0]
 set ends {}
 set skipped {}
 set port_ends 0
@@ -329,6 +331,18 @@ if {[llength $ends]} {
                   -buffer_name eco_hold -net_name eco_hold]
     set buffer_name [get_full_name $buffer]
     set cell [lindex $hold_cells 0]
+    # An end whose setup the smallest cell already takes under its margin
+    # keeps no cell and is reported as left.
+    if {[end_slack $pin max slow] < $setup_margin} {
+      set instances [get_cells $buffer_name]
+      if {[llength $instances] != 1} {
+        error "eco: delay cell $buffer_name not found"
+      }
+      remove_buffers $instances
+      lappend skipped [list $pin $hold $setup]
+      lappend touched [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      continue
+    }
     foreach larger [lrange $hold_cells 1 end] {
       if {[end_slack $pin min fast] >= $margin} break
       replace_cell $buffer_name $larger

@@ -169,7 +169,26 @@ set sensor_width  [microns [$sensor_master getWidth]]
 set sensor_height [microns [$sensor_master getHeight]]
 set sensor_halo   4.0
 set feed_middle   [expr {([lindex $feed_x 0] + [lindex $feed_x 1]) / 2}]
-set sensor_x      [snap [expr {$feed_middle - $sensor_width / 2}] $site_width $core_margin]
+
+# The core M7 straps of VDD and VSS alternate every half pitch from the
+# offset, centre to centre. The sensor's VDDA pins rise on M7 (see the VDDA
+# feed plan), so the sensor stands, near the middle of its feed bumps, where
+# its first VDDA pin lies midway between two of these straps. A riser on a
+# strap's place takes that strap out, and with it the sensor's way up to VSS.
+set m7_width      0.544
+set m7_pitch      10.0
+set m7_offset     2.0
+set vdda_pin_x    {}
+foreach mpin [[$sensor_master findMTerm VDDA] getMPins] {
+  foreach box [$mpin getGeometry] {
+    lappend vdda_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set vdda_pin_x    [lsort -real $vdda_pin_x]
+set first_pin     [expr {$feed_middle - $sensor_width / 2 + [lindex $vdda_pin_x 0]}]
+set strap_origin  [expr {$core_margin + $m7_offset + $m7_pitch / 4}]
+set first_pin     [expr {$strap_origin + round(($first_pin - $strap_origin) / ($m7_pitch / 2)) * ($m7_pitch / 2)}]
+set sensor_x      [snap [expr {$first_pin - [lindex $vdda_pin_x 0]}] $site_width $core_margin]
 set sensor_south  6.0
 set sensor_y      [snap $sensor_south $row_height $core_margin]
 
@@ -408,9 +427,18 @@ foreach feed $feeds {
 }
 # The risers stand between the core M7 straps. A full micron of clearance
 # took out the VSS straps beside them over the whole die height, and with
-# them the only way up from the sensor's VSS strap.
+# them the only way up from the sensor's VSS strap. A riser whose clearance
+# reaches a strap's place stops the floorplan.
 foreach riser $risers {
-  lappend feed_blockages [block_layer M7 {*}[grown $riser $riser_gap]]
+  lassign [grown $riser $riser_gap] x0 y0 x1 y1
+  set strap [expr {round((($x0 + $x1) / 2 - $core_margin - $m7_offset) / ($m7_pitch / 2))}]
+  foreach k [list [expr {$strap - 1}] $strap [expr {$strap + 1}]] {
+    set centre [expr {$core_margin + $m7_offset + $k * $m7_pitch / 2}]
+    if {$x1 > $centre - $m7_width / 2 && $x0 < $centre + $m7_width / 2} {
+      error [format "floorplan: the VDDA riser at x %.3f to %.3f um takes the core M7 strap at %.3f um" $x0 $x1 $centre]
+    }
+  }
+  lappend feed_blockages [block_layer M7 $x0 $y0 $x1 $y1]
 }
 
 # ----------------------------------------------------------------------------
@@ -432,7 +460,7 @@ add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3   -nets {VDD VSS}
 add_pdn_stripe -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.0   -nets {VDD VSS}
+add_pdn_stripe -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset -nets {VDD VSS}
 add_pdn_stripe -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 2.0   -nets {VDD VSS} -extend_to_boundary
 add_pdn_stripe -layer M9 -width 3.8   -spacing 16.2  -pitch 40.0 -offset $m9_offset -nets {VDD VSS} -extend_to_boundary
 
