@@ -15,12 +15,14 @@ export TOP_ROUTED_REPAIR
 # get a delay cell if their setup slack at the slow corner exceeds the room
 # that the cell takes (all in ps). Ends that start at an input port take
 # the port margin, which also covers the shift of the port budgets'
-# reference when the top is timed flat (see eco.tcl).
+# reference when the top is timed flat (see eco.tcl). Last, nets are
+# repaired to keep the slew margin (percent of each slew and load limit).
 TOP_ECO_HOLD_MARGIN  ?= 6.0
 TOP_ECO_PORT_HOLD_MARGIN ?= 30.0
 TOP_ECO_SETUP_MARGIN ?= 3.7
 TOP_ECO_SETUP_ROOM   ?= 65.0
-export TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM
+TOP_ECO_SLEW_MARGIN  ?= 5
+export TOP_ECO_HOLD_MARGIN TOP_ECO_PORT_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_SETUP_ROOM TOP_ECO_SLEW_MARGIN
 
 .PHONY: top-route top-finish top-gds
 
@@ -55,7 +57,7 @@ $(TOP)/detail.odb: $(TOP)/detail.stamp
 top-finish: $(TOP)/final.odb
 
 $(TOP)/final.stamp: FORCE $(TOP)/detail.odb
-	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM))
+	$(call content_stamp,$(TOP)/detail.def $(TOP_SDC) $(TOP_MACRO_VIEWS) $(TOP_COMMON) flow/wcb_top/eco.tcl scripts/clock_tree_report.tcl tools/layout_hooks.tcl,$(TOP_VT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_ROOM) $(TOP_ECO_SLEW_MARGIN))
 
 $(TOP)/final.odb: private TOOL_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP)/final.odb: $(TOP)/final.stamp

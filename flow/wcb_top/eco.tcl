@@ -367,6 +367,100 @@ if {[llength $ends]} {
 }
 
 # ============================================================================
+# Slew
+# ============================================================================
+
+# Sign-off read 321.7 ps at rebuffer844/A against the cells' limit of 320 ps
+# at the slow corner, on a branch of scan_en that a BUFx2 drives. Timing
+# gives nets that case analysis holds constant no slew, and sign-off checks
+# them all the same, so the test controls are freed while slews are read. A
+# buffer or inverter that drives a pin within the margin (percent of the
+# limit) is sized up a step at a time, and the resized cells' nets are
+# routed again. The repair command
+# was not used here, because it also buffers long wires and nets beside the
+# banks, 2,599 cells on this layout.
+set slew_limit  [flow_setting TOP_ECO_SLEW_LIMIT 320.0]
+set slew_margin [flow_setting TOP_ECO_SLEW_MARGIN 5]
+set drive_steps {
+  BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+}
+
+proc slow_slew_drivers {limit} {
+  set controls [get_ports {test_mode scan_en}]
+  unset_case_analysis $controls
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 $controls
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+set repaired {}
+set unsized  {}
+if {$extracted} {
+  set tight [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+  set masters [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set drivers [slow_slew_drivers $tight]
+    if {![llength $drivers]} break
+    foreach name $drivers {
+      set cell [get_property [get_cells $name] ref_name]
+      if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} $cell -> size family suffix]} {
+        lappend unsized $name
+        continue
+      }
+      set step [lsearch -exact $drive_steps $size]
+      set larger [lindex $drive_steps [expr {$step + 1}]]
+      if {$step < 0 || ![string match $family* $larger]} {
+        lappend unsized $name
+        continue
+      }
+      if {![dict exists $masters $name]} {
+        dict set masters $name $cell
+      }
+      replace_cell $name $larger$suffix
+    }
+  }
+  set_max_transition $slew_limit [current_design]
+  set unsized [lsort -unique $unsized]
+
+  set nets {}
+  dict for {name was} $masters {
+    set instance [$block findInst $name]
+    lappend repaired [list $name $was [[$instance getMaster] getName]]
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  puts "eco: [llength $repaired] drivers sized up for slew, [llength $unsized] left"
+
+  if {[llength $repaired]} {
+    remove_fillers
+    set unchanged {}
+    foreach instance [$block getInsts] {
+      if {![dict exists $masters [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $instance
+      }
+    }
+    global_route -start_incremental
+    reroute_changes $unchanged $nets $build
+    set extracted [annotate_corners $rules $build]
+  }
+}
+
+# ============================================================================
 # Fill
 # ============================================================================
 
@@ -396,7 +490,7 @@ save_stage $build final
 # Extraction and final timing
 # ============================================================================
 
-if {[llength $resized] || [llength $mended]} {
+if {[llength $resized] || [llength $mended] || [llength $repaired]} {
   set extracted [annotate_corners $rules $build]
 }
 report_stage $build final
@@ -422,6 +516,13 @@ foreach end $late {
 }
 puts $channel [format "%-50s %-22s %-22s" instance cell_was cell_now]
 foreach change $resized {
+  set line [format "%-50s %-22s %-22s" {*}$change]
+  puts $channel $line
+  puts "eco: $line"
+}
+puts $channel [format "slew margin %s%% of %.1f ps at slow, %d drivers sized up, %d left" $slew_margin $slew_limit \
+                 [llength $repaired] [llength $unsized]]
+foreach change $repaired {
   set line [format "%-50s %-22s %-22s" {*}$change]
   puts $channel $line
   puts "eco: $line"
@@ -464,8 +565,10 @@ report_clock_trees $corners $build/reports/final_clock_tree.rpt
 # database, since make would otherwise take the stage as built.
 set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
-if {$setup_worst < 0 || $hold_worst < 0} {
+unset_case_analysis [get_ports {test_mode scan_en}]
+set slew_over   [sta::max_slew_violation_count]
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_over > 0} {
   file delete $build/final.odb
-  error [format "eco: setup %.2f ps, hold %.2f ps after %d delay cells and %d resized cells" \
-           $setup_worst $hold_worst [llength $mended] [llength $resized]]
+  error [format "eco: setup %.2f ps, hold %.2f ps, %d pins over their slew limit after %d delay cells and %d resized cells" \
+           $setup_worst $hold_worst $slew_over [llength $mended] [llength $resized]]
 }
