@@ -14,10 +14,11 @@ south edge, and the clock, reset, register port and scan pins the west edge.
 The block uses M1 to M7 for signals and M8 and M9 for power. Its ports and
 their behaviour are defined in *Sablefish-WCB Interface Specification*.
 
-Figures in these notes name their run. The current layout is that of
+Figures in these notes name their run. The current bank is that of
 runs/27, built from an empty build folder on the RTL after the repairs of
 poison handling, deferred line writes and the register port's reset
-crossing. Figures of earlier runs (runs/09 to runs/26) describe the layout
+crossing, and the current top is that of runs/28, laid out again on that
+bank. Figures of earlier runs (runs/09 to runs/26) describe the layout
 before those repairs and are kept only where no later run measured them
 again.
 
@@ -49,7 +50,7 @@ The GDS holds no layout for the sensor, which comes as a data sheet and an
 abstract, nor for the bank's arrays, whose kit cells have none.
 ``make handoff-check`` holds the hand-off views to one another, to the layout
 and to flat port timing within 8 ps (runs/23; on the current layout the
-worst difference is 2.34 ps, runs/27). The models' setup and hold arcs
+worst difference is 6.43 ps, runs/28). The models' setup and hold arcs
 carry the 5% derates but not the clock uncertainty, and their delay arcs
 carry no derate, so a timer that reads them must apply the boundary SDC's
 22 ps and 8 ps uncertainty and 5% derate. In scan shift the models are wrong
@@ -91,10 +92,10 @@ Ports               Clock        Input delay   Output delay  ``scan_shift``
 ``reg_*``           ``reg_clk``  2.0 ns        2.0 ns        4.0 ns
 ==================  ===========  ============  ============  ===============
 
-In the sign-off's slack check the final top meets setup by +24.1 ps at SS
-and hold by +6.0 ps at FF. The sign-off's clocks check reads a port skew of
-22.4 ps against 37.0 ps and a clock slew of 31.1 ps against 60 ps
-(runs/27).
+In the sign-off's slack check the final top meets setup by +11.1 ps at SS
+and hold by +5.8 ps at FF. The sign-off's clocks check reads a port skew of
+18.3 ps against 37.0 ps and a clock slew of 27.8 ps against 60 ps
+(runs/28).
 
 4.2 Bank ports
 --------------
@@ -150,7 +151,7 @@ flat design meets setup by +5.4 ps and hold by +6.1 ps. The reset
 path from ``rst_n`` to the far east bank keeps +27.9 ps of its one-period
 bound.
 
-The flat timing of the final layout (runs/27) gives the worst crossing of
+The flat timing of the final layout (runs/28) gives the worst crossing of
 each bank by direction in ``func`` in the following table (ps, setup at SS
 and hold at FF). A crossing that no clocked path takes is marked none.
 
@@ -158,14 +159,14 @@ and hold at FF). A crossing that no clocked path takes is marked none.
 Bank     spine to bank         bank to spine         from the other bank
          setup / hold          setup / hold          setup / hold
 =======  ====================  ====================  ====================
-u_bank0  587.8 / none          none / none           156.4 / 79.6
-u_bank1  123.9 / 55.0          91.8 / 18.2           177.4 / 41.0
-u_bank2  104.9 / 58.2          104.7 / 11.7          159.5 / 57.5
-u_bank3  48.4 / none           none / none           187.4 / 70.9
+u_bank0  504.2 / none          none / none           190.3 / 72.3
+u_bank1  113.9 / 49.2          72.7 / 12.0           161.7 / 58.2
+u_bank2  129.3 / 40.8          74.4 / 8.2            170.6 / 63.2
+u_bank3  19.2 / none           none / none           192.5 / 72.7
 =======  ====================  ====================  ====================
 
-The +48.4 ps at ``u_bank3`` is the bound on ``rst_n`` into the bank's reset
-bypass. The whole flat design meets setup by +7.9 ps and hold by +5.1 ps in
+The +19.2 ps at ``u_bank3`` is the bound on ``rst_n`` into the bank's reset
+bypass. The whole flat design meets setup by +7.9 ps and hold by +6.3 ps in
 ``func``.
 
 5. Clocks
@@ -254,9 +255,8 @@ In ``scan_shift`` the removal checks of ``rst_n`` at the banks' reset
 synchronizers are exempt, because the bypass selects ``rst_n`` and the
 synchronizers drive nothing while ``test_mode`` is 1 (runs/22). The flat
 timing in ``scan_shift`` on the current layout meets setup at SS with
-+1,187.0 ps and misses hold at FF by 1.6 ps at 20 inputs from
-``mc_rsp_data`` (section 10, runs/27). Only shift is simulated, not
-capture.
++851.7 ps and hold at FF with +8.9 ps (runs/28). Only shift is simulated,
+not capture.
 
 8. Power
 ========
@@ -290,39 +290,39 @@ final layout are listed in the following table.
 Level      Share             VDD            VSS            VDDA       Run
 =========  ================  =============  =============  =========  ===============
 bank       0.8% (5.6 mV)     0.33%          0.45%                     runs/27
-top        2.2% (15.4 mV)    1.43%          3.47%          1.31%      runs/27
-sum        3.0%              1.76%          3.92%          1.31%
+top        2.2% (15.4 mV)    1.43%          1.19%          1.30%      runs/28
+sum        3.0%              1.76%          1.64%          1.30%
 =========  ================  =============  =============  =========  ===============
 
 The bank's figures are the sign-off's ir check inside the bank, from its pins.
 The top's figures are the project's own drop check (``make top-ir-check``),
 which divides each bank's power evenly over the grid's V6 landings on the
 bank's supply pins (312 or 286 a rail). They rest on the sign-off's power
-figure of 599.79 mW (runs/27), which counts each bank at 141.34 mW from the
+figure of 601.11 mW (runs/28), which counts each bank at 141.34 mW from the
 bank's own run at TT on the workload (runs/27). Of that, 115.0 mW a bank is
 in the arrays by their typical-only Liberty views, so the drops are estimates
 as far as the arrays go. The sensor counts with 0.28 mW (0.4 mA at 0.7 V)
 from its Liberty view, which takes the data sheet's current. The sign-off's
-own ir check at the top reads 6.63% (VDD) and 6.45% (VSS), on a model that
-draws each bank's current at one point of each pin strip (section 10). The
-top's VSS figure of 3.47% lies at the thermal sensor, whose VSS strap
-reaches no core M7 VSS strap on the current layout, and exceeds the top's
-share (section 10).
+own ir check at the top reads 6.63% (VDD) and 6.46% (VSS), on a model that
+draws each bank's current at one point of each pin strip (section 10). At
+the thermal sensor the top's check reads 0.38% on VSS and 1.30% on VDDA.
 
 9. Thermal Sensor
 =================
 
 ``u_tsense`` (``thermal_sensor``, 20 x 12 um) is placed in the spine at
-(304.452, 5.940) um, orientation R0, 5.94 um above the die's south edge and
-3.24 um above the spine region's. A 4 um halo around it, the keep-out
-(300.452, 1.940) to (328.452, 21.940) um, holds no cell and no other net's
+(302.508, 5.940) um, orientation R0, 5.94 um above the die's south edge and
+3.24 um above the spine region's. Its x places the first VDDA pin midway
+between two core M7 straps, so that the VDDA risers leave the VSS straps
+over the sensor in place. A 4 um halo around it, the keep-out
+(298.508, 1.940) to (326.508, 21.940) um, holds no cell and no other net's
 wiring on M1 to M4. Routing blockages on M1 to M4 cover the halo, and 15 M3
 tracks across its north side stay open for the sensor's own signal nets. The
 controller wires pass over the sensor on M5 to M7. The routed halo check and
-the floorplan check pass on the final top (runs/27).
+the floorplan check pass on the final top (runs/28).
 
 The sensor's interface meets its data sheet on the final top in ``func``, as
-listed in the following table (ps, runs/27). ``START`` is checked against its
+listed in the following table (ps, runs/28). ``START`` is checked against its
 150 ps setup before the sensor clock's edge, and the code against its 1.6 ns
 clock to output delay at the 12 registers that capture it. The FF column
 takes the data sheet's figures in place of the FF view's estimates.
@@ -330,45 +330,36 @@ takes the data sheet's figures in place of the FF view's estimates.
 ==============================  =========  =========
 Check                           SS         FF
 ==============================  =========  =========
-``START`` setup                 +5,595.9   +5,683.7
-``START`` hold                  +83.4      +24.2
-Code capture setup, worst bit   +4,108.4   +4,148.3
-Code capture hold, worst bit    +1,545.6   +1,539.0
+``START`` setup                 +5,616.5   +5,692.1
+``START`` hold                  +74.6      +19.1
+Code capture setup, worst bit   +4,108.7   +4,151.9
+Code capture hold, worst bit    +1,546.7   +1,539.1
 ==============================  =========  =========
 
-The hold figures rest on the views' estimated hold times. VDDA reads 1.31%
-(9.2 mV) at the sensor at 0.4 mA (section 8).
+The hold figures rest on the views' estimated hold times. VDDA reads 1.30%
+(9.1 mV) at the sensor at 0.4 mA (section 8).
 
 10. Open Items
 ==============
 
-The block is not signed off. On the layout of runs/27 the bank's whole run
-ends in SIGNOFF PASS, and the top's in SIGNOFF OPEN with 27 checks passed,
-its levels check passing, and ir and drc open only on their listed tool
-faults. The project's flat timing misses hold by 1.6 ps in scan shift at the
-controller's response inputs. The release bars were not run on this layout.
-The items that keep the top open are listed in the following table with
-their row in ``signoff/pending``.
+The block is not signed off. The bank's whole run on the layout of runs/27
+ends in SIGNOFF PASS, and the top's on the layout of runs/28 in SIGNOFF
+OPEN with 27 checks passed, its levels check passing, and ir and drc open
+only on their listed tool faults. The project's own checks pass on that
+layout. The release bars were not run on it. The items that keep the top
+open are listed in the following table with their row in
+``signoff/pending``.
 
 ==============================  ===========================================================
 Pending row                     Item
 ==============================  ===========================================================
 ``wcb_top:ir``                  The sign-off's ir check draws each bank's current at one
                                 point of each of its 26 pin strips and reads 6.63% and
-                                6.45% against 2.2% (listed as a tool fault). The project's
-                                drop check reads 1.43% (VDD) and 1.31% (VDDA), and 3.47%
-                                on VSS at the sensor (runs/27).
-``wcb_top:drc:rule/M4.W.3``     1,098 markers on the M4 landings of the bank grid's vias
+                                6.46% against 2.2% (listed as a tool fault). The project's
+                                drop check reads 1.43% (VDD), 1.19% (VSS) and 1.30%
+                                (VDDA) (runs/28).
+``wcb_top:drc:rule/M4.W.3``     1,145 markers on the M4 landings of the bank grid's vias
                                 over the arrays, which have no layout in the GDS, every
                                 one on an array's supply pin (listed as a tool fault,
-                                runs/27).
-``top-ir-check``                The project's drop check reads 3.47% on VSS at the
-                                thermal sensor against 2.2%: on the wider die the
-                                sensor's VDDA risers stand on two core M7 strap
-                                positions and their clearance removes the VSS straps
-                                that the sensor's strap needs (runs/27).
-``flat-timing``                 Flat hold in scan shift at FF misses by 1.6 ps at 20
-                                inputs from ``mc_rsp_data``; the ECO's port margin of 20
-                                ps no longer covers the flat view's reference shift, and
-                                a larger margin breaks setup at those inputs (runs/27).
+                                runs/28).
 ==============================  ===========================================================

@@ -15,7 +15,8 @@ at the stages signed and checked. Placement figures use ideal clocks. The record
 17-arbiter-arrays.rst, 18-mutant-tests.rst, 19-sensor-datasheet.rst,
 20-eco-margins.rst, 21-ci-time.rst, 22-top-closure.rst,
 23-handoff-views.rst, 24-mutant-tests.rst, 25-port-hold-final-top.rst,
-26-closing-run-release.rst and 27-rtl-repairs-new-layout.rst.
+26-closing-run-release.rst, 27-rtl-repairs-new-layout.rst and
+28-sensor-supply-top-eco.rst.
 Runs 17, 18, 21 and 24 change no layout and have no row.
 
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========
@@ -78,4 +79,12 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 27e  top    hold repair before setup       routed     +23.8  0         +6.3   --        0      15,731
 27f  top    flat timing of 27e             flat       +7.9   0         -1.6   --        --     --
 27g  top    whole sign-off of 27e          signed     +24.1  0         +6.0   --        1,098  15,731
+28a  top    sensor between M7 straps       placement  +40.4  0         +5.3   --        --     14,227
+28b  top    as 28a, port margin 20         routed     +13.6  0         +6.3   --        0      15,998
+28c  top    port margin 30, room 40        routed     -7.1   -11.5 ps  +6.3   --        0      16,032
+28d  top    port margin 30, room 65        routed     +9.3   0         +6.3   --        0      16,028
+28e  top    flat timing of 28d, shift      flat       --     --        +8.8   --        --     --
+28f  top    slew sizing in the ECO         routed     +6.9   0         +6.3   --        0      16,028
+28g  top    whole sign-off of 28f          signed     +11.1  0         +5.8   --        1,145  16,028
+28h  top    flat timing of 28f             flat       +7.9   0         +6.3   --        --     --
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========

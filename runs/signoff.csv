@@ -16,16 +16,16 @@ wcb_bank,timed_endpoints,58771
 wcb_bank,wire_length_um,432488
 wcb_top,bench_load_pass_cycles,8
 wcb_top,bench_store_gbytes_per_s,86.4
-wcb_top,cell_area_um2,15731.2
+wcb_top,cell_area_um2,16027.7
 wcb_top,core_area_um2,106174
 wcb_top,die_area_um2,107052
 wcb_top,excepted_endpoints,936
 wcb_top,exceptions,13
-wcb_top,hold_slack_ns,0.005978
+wcb_top,hold_slack_ns,0.005759
 wcb_top,max_delays_ns,14.7407
 wcb_top,period_ns,0.7407
-wcb_top,power_mw,599.787
-wcb_top,setup_slack_ns,0.024106
+wcb_top,power_mw,601.11
+wcb_top,setup_slack_ns,0.01107
 wcb_top,synth_cells,54912
 wcb_top,timed_endpoints,121223
-wcb_top,wire_length_um,964469
+wcb_top,wire_length_um,967189

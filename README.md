@@ -10,7 +10,7 @@ level `wcb_top` holds the spine, the four banks (the west pair mirrored) and
 the thermal sensor.
 
 
-![Routed top level of the mended RTL, from its merged GDS by make top-layout-picture, M4 to M7: the four banks with their own wiring, the spine between them (runs/27)](doc/images/wcb_top_routed.png)
+![Routed top level, from its merged GDS by make top-layout-picture, M4 to M7: the four banks with their own wiring, the spine between them (runs/28)](doc/images/wcb_top_routed.png)
 
 The placed bank of runs/27 is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
 
@@ -19,17 +19,18 @@ were repaired after release 1.0: poison lost under a later single injected
 error, a write pending line starved by loads to other lines, and the core
 reset used as data in the register port front end (commits ee0aa42,
 56c7ef8, bba5ef1, with their bench runs in df2d04d and cd8c268). Both
-levels were laid out again from an empty build folder on the mended RTL
-and signed off whole (runs/27). The bank ends in **SIGNOFF PASS** (28 checks).
-The top ends in **SIGNOFF OPEN**: 27 checks pass, levels among them, and ir
-and drc are open only on their two listed tool faults (`signoff/pending`),
-for which the project's own checks stand in. Two of the project's checks
-fail on this layout and are listed open: flat hold in scan shift (-1.6 ps)
-and the static drop on VSS at the thermal sensor (3.47% against 2.2%). **RTL freeze: commit 523e5f2**;
-the RTL changes after it are the arbiter's packed arrays (commit 27e41d3,
-proved equal to the frozen text, runs/17) and the three repairs. Figures
-come from the run named in each row, those of runs/27 from commit 0df6bbd
-and later on the layout described there.
+levels were laid out again on the mended RTL (runs/27), and the top once
+more with the thermal sensor's supply joined to the core straps, a wider
+hold margin at the input ports and slew sizing in its ECO (runs/28). The
+bank ends in **SIGNOFF PASS** (28 checks, runs/27). The top ends in
+**SIGNOFF OPEN**: 27 checks pass, levels among them, and ir and drc are open
+only on their two listed tool faults (`signoff/pending`), for which the
+project's own checks stand in and pass (runs/28). **RTL freeze: commit
+523e5f2**; the RTL changes after it are the arbiter's packed arrays (commit
+27e41d3, proved equal to the frozen text, runs/17) and the three repairs.
+Figures come from the run named in each row: those of runs/27 from commit
+0df6bbd on the bank's layout described there, those of runs/28 from commit
+1bb8bfd.
 
 **Release 1.0: commit 6bba86a**, the layout before the repairs (runs/26):
 bank SIGNOFF PASS, top SIGNOFF OPEN on its two tool faults. Its figures are
@@ -49,32 +50,32 @@ The targets of the specification and the measured results are listed below.
 |---|---|---|---|
 | Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, runs/22 |
 | Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, runs/22 |
-| Bench runs on RTL | all pass | 16 of 16 at the top, 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release); the runs now hold the tests of the three repairs | runs/27 |
-| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24, bank 24 of 24 | runs/27 |
-| Coverage | 90% of lines and branches | top 100% / 99.7%, bank 100% / 99.5% | runs/27 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 15 of 20 (27 of 30 with the bench of commit d1f28d6, by `--only mutants`), bank 28 of 30 and 16 of 20 (27 of 30 by the design's own bench; the reset release bench catches mutant 12); survivors in the new deferred-write order and the older ones are listed under open items | runs/27 |
+| Bench runs on RTL | all pass | 16 of 16 at the top (runs/28), 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release, runs/27); the runs hold the tests of the three repairs | runs/27, runs/28 |
+| Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 (runs/28), bank 24 of 24 (runs/27) | runs/27, runs/28 |
+| Coverage | 90% of lines and branches | top 100% / 99.7% (runs/28), bank 100% / 99.5% (runs/27) | runs/27, runs/28 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 and 15 of 20 (runs/28), bank 28 of 30 and 16 of 20 (27 of 30 by the design's own bench; the reset release bench catches mutant 12; runs/27); survivors in the deferred-write order and the older ones are listed under open items | runs/27, runs/28 |
 | Four-state: no unknown control output after reset | none | none in 3,364 cycles | `make four-state`, CI |
 | Core clock 1.35 GHz at SS, bank | setup slack at least 0 | +3.2 ps by the flow, +3.9 ps by sign-off | runs/27 |
 | Hold at FF, bank | hold slack at least 0 | +9.1 ps by the flow, +8.2 ps by sign-off | runs/27 |
-| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +24.2 ps | runs/27 |
-| Core clock at SS, top, routed | setup slack at least 0 | +23.8 ps by the flow on extracted wires, +24.1 ps by sign-off | runs/27 |
-| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +6.0 ps by sign-off | runs/27 |
-| Flat timing across both levels | setup and hold met in both modes | func met: setup +7.9 ps at SS, hold +5.1 ps at FF; scan_shift setup +1,187.0 ps at SS; **scan_shift hold missed by 1.6 ps at FF** at 20 controller response inputs (listed open) | runs/27 |
-| Router faults | none | bank 0, top 0 | runs/27 |
-| Static IR drop | bank 0.8%, top 2.2% | bank 0.45%; top by the project's check 1.43% (VDD), **3.47% (VSS, at the thermal sensor, listed open)**, 1.31% (VDDA); the sign-off's check reads 6.63% (VDD) and 6.45% (VSS) on its bank model (listed as a tool fault), at 599.79 mW | runs/27 |
-| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 32.0 ps of 37.0 ps, clock slew 34.5 ps); top: all four pass (port skew 22.4 ps of 37.0 ps, clock slew 31.1 ps of 60 ps, 13 exceptions) | runs/27 |
+| Core clock at SS, top, placed | within 5% of the period (-37 ps) | +40.4 ps | runs/28 |
+| Core clock at SS, top, routed | setup slack at least 0 | +6.9 ps by the flow on extracted wires, +11.1 ps by sign-off | runs/28 |
+| Hold at FF, top | hold slack at least 0 | +6.3 ps by the flow, +5.8 ps by sign-off | runs/28 |
+| Flat timing across both levels | setup and hold met in both modes | met: func setup +7.9 ps at SS and hold +6.3 ps at FF, scan_shift setup +851.7 ps at SS and hold +8.9 ps at FF | runs/28 |
+| Router faults | none | bank 0 (runs/27), top 0 (runs/28) | runs/27, runs/28 |
+| Static IR drop | bank 0.8%, top 2.2% | bank 0.45% (runs/27); top by the project's check 1.43% (VDD), 1.19% (VSS), 1.30% (VDDA); the sign-off's check reads 6.63% (VDD) and 6.46% (VSS) on its bank model (listed as a tool fault), at 601.11 mW | runs/27, runs/28 |
+| Port budgets, clocks, exceptions | as written in the SDC | bank: clocks, exceptions, constrained and sdc pass (port skew 32.0 ps of 37.0 ps, clock slew 34.5 ps, runs/27); top: all four pass (port skew 18.3 ps of 37.0 ps, clock slew 27.8 ps of 60 ps, 13 exceptions, runs/28) | runs/27, runs/28 |
 | Die area | bank at most 16,800 um2, top at most 110,100 um2 | bank 16,782.2 um2, top 107,052 um2 | runs/27 |
 | Bank utilization | 62% | 61.9% at placement, 65.2% after routing | runs/27 |
-| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/27 |
-| Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo check passes; VDDA 1.31%, but VSS 3.47% at the sensor (listed open); START setup +5,595.9 ps (SS), +5,683.7 ps (FF, data sheet figures); worst code capture +4,108.4 ps (SS), +4,148.3 ps (FF, data sheet figures); FF view and hold figures are estimates | runs/27 |
+| Channels between partitions | at most 10 um | 7.90 to 8.21 um | top floorplan check, runs/27, runs/28 |
+| Sensor against its data sheet | 4 um halo clear, within 25 um of the south edge, VDDA within its share at 0.4 mA, START 150 ps setup and code captured 1.6 ns after the edge | 5.94 um; halo check passes; VDDA 1.30% and VSS 0.38% at the sensor; START setup +5,616.5 ps (SS), +5,692.1 ps (FF, data sheet figures); worst code capture +4,108.7 ps (SS), +4,151.9 ps (FF, data sheet figures); FF view and hold figures are estimates | runs/28 |
 | Layers | banks M1-M6, top M1-M7, power M8-M9 | as required | floorplan checks |
-| SLVT share | at most 32% of cells | bank 12.7%, top 7.0% | runs/27 |
-| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8, top 40 of 40 (bank chains 1,310, spine 3,899/3,900, register chain 48) | `make signoff` steps, runs/27 |
-| Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks and by the equivalence checker (`make equiv`: bank 191 s, top 356 s) | runs/27 |
-| Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 2.34 ps), five bad views rejected | runs/27 |
-| Size | about 290,000 placed cells | about 260,000 (four banks of 44,104 and the top's 83,636 after routing) at a merge width of 64 | runs/01, runs/27 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes), both on the layout of runs/27 from an empty build folder | runs/27 |
-| CI | about 30 minutes | not run on this state; 35 of 35 steps passed in 1,851 s on commit 6bba86a (runs/26); the check lane now also runs reset-data and its bad case | runs/26 |
+| SLVT share | at most 32% of cells | bank 12.7% (runs/27), top 4.0% (runs/28) | runs/27, runs/28 |
+| Scan | 8 chains a bank shift, every top chain shifts | bank 8 of 8 (runs/27), top 40 of 40 (bank chains 1,310, spine 3,899/3,900, register chain 48, runs/28) | `make signoff` steps, runs/27, runs/28 |
+| Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks and by the equivalence checker (`make equiv`: bank 191 s in runs/27, top 32 s in runs/28) | runs/27, runs/28 |
+| Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 6.43 ps), five bad views rejected | runs/28 |
+| Size | about 290,000 placed cells | about 260,000 (four banks of 44,104 and the top's 84,045 after routing) at a merge width of 64 | runs/01, runs/27, runs/28 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks, runs/27); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes, runs/28) | runs/27, runs/28 |
+| CI | about 30 minutes | 39 of 39 steps passed in 2,069 s on commit 9dad6b8, which has the layout scripts of runs/27; the layout changes of runs/28 came after it | runs/28 |
 
 ## Closed and open
 
@@ -96,56 +97,55 @@ Closed in this state of the repository:
   the new flop after; its bad case is the old reset unit. The sign-off
   checks the crossing, and the bench run `reset_sweep` starts a core reset
   in every `reg_clk` cycle of a register read and write (runs/27).
-- Both levels laid out again from an empty build folder on the mended RTL.
-  The route stage now mends hold once ahead of setup, because routed clock
-  wires left 1,196 ends from the banks into the spine missing hold, which
-  made the setup repair be taken back; the bank's measured growth to
-  placement is 1.215, which keeps its die within 16,800 um2 (runs/27).
-- Bank SIGNOFF PASS (28 checks) on the new layout; SIGNOFF OPEN (27 checks), open only on its two listed tool faults, with levels passing (runs/27).
-- The project's checks on the new layout: scan shift of both levels, halo,
-  supply feed points, sensor timing, reset-data, equivalence, hand-off
-  views and their check with the bad views rejected, flat timing in func
-  (runs/27); the static drop check and the drc markers on array pins
-  pass only in part: the drc markers all lie on the arrays' pins, but the
-  drop check fails on VSS at the sensor (open below).
-- Mutant 5 of the top (the decoder of one word of one bank) is caught since
-  `poison_sticky` takes every word through every bank (commit d1f28d6,
-  `--only mutants` on the top).
+- Both levels laid out again on the mended RTL (runs/27). Bank SIGNOFF PASS
+  (28 checks, runs/27).
+- The thermal sensor's VSS reaches the core M7 straps again: the sensor is
+  placed so that its VDDA risers stand midway between two core straps, and
+  the floorplan stops if a riser takes a strap's place. The project's drop
+  check reads 0.38% on VSS at the sensor (3.47% in runs/27) and passes on
+  every rail (runs/28).
+- Flat hold in scan shift is met (+8.9 ps at FF, -1.6 ps in runs/27): the
+  ECO gives hold ends from input ports a margin of 30 ps, which covers the
+  flat view's shift of the port budgets' reference, and leaves a cell off
+  where the smallest one would take setup below its margin (runs/28).
+- The ECO sizes up drivers of pins within 5% of the slew limit, with the
+  test controls freed so that nets held constant by case analysis count
+  too; the top's first sign-off on the new layout had failed one scan_en
+  pin at 321.7 ps against 320 ps (runs/28).
+- Top SIGNOFF OPEN (27 checks) on the final layout, open only on its two
+  listed tool faults, with levels passing, and every project check on that
+  layout passes: scan shift, halo, supply feed points, static drop, drc
+  markers on array pins, sensor timing, reset-data, equivalence, flat
+  timing in both modes, and the hand-off views with their bad views
+  rejected (runs/28).
+- The masked write check of `make mutant-traces` accepts an unwritten word
+  presented with its single-bit correction, which `poison_sticky` now
+  produces; CI passed 39 of 39 steps with it (runs/28).
 
 Open, with its row in `signoff/pending` where it has one:
 
-- `flat-timing`: in scan shift at FF, flat hold misses by 1.6 ps at 20
-  inputs from `mc_rsp_data` into `u_mc_response.input_data`. The flat view
-  takes the port budgets from a bank register whose clock arrives at least
-  21.6 ps before the spine register that the flow and the sign-off take, and
-  the ECO's port margin of 20 ps no longer covers that shift. Margins of 23
-  and 28 ps broke setup at the same inputs (runs/27).
 - `wcb_top:ir` (tool fault): the sign-off's ir check draws each bank's
   whole current at one point of each of its 26 pin strips and reads 6.63%
-  (VDD) and 6.45% (VSS) against 2.2%. The project's drop check stands in for
-  it (`make top-ir-check`, 1.43% on VDD and 1.31% on VDDA, runs/27), but on VSS
-  it reads 3.47% at the sensor (next item).
-- `wcb_top:drc:rule/M4.W.3` (tool fault): 1,098 markers on the new layout,
+  (VDD) and 6.46% (VSS) against 2.2%. The project's drop check stands in for
+  it (`make top-ir-check`: 1.43%, 1.19% and 1.30% on VDD, VSS and VDDA,
+  runs/28).
+- `wcb_top:drc:rule/M4.W.3` (tool fault): 1,145 markers on the final layout,
   every one on an array's supply pin (`make top-drc-pins`), where the top's
-  drc takes no layout for the arrays (runs/27).
-- `top-ir-check`: VSS drop 3.47% at the thermal sensor against 2.2%. The
-  sensor's M6 VSS strap reaches no M7 VSS strap, because on the wider die
-  its VDDA risers stand on two core strap positions and their clearance
-  removes those straps. The floorplan must put the risers between the core
-  straps again, which needs a new top layout and sign-off (runs/27).
+  drc takes no layout for the arrays (runs/28).
 - Mutant survivors: bank 15, 100, 108 and 109 and top 0, 95, 102 and 112
-  lie in the new target order of the deferred-write pass. Read and
-  simulated, they lengthen the wait of some write pending lines (108 and
-  109 without limit under a stream of stores to a few lines) or keep a
-  target one cycle longer; no line write is lost or repeated. A trial bench
-  run that kept five lines of one bank write pending caught bank 100, 108
-  and 109 only with a wait limit of 320 cycles, which the specification
-  does not state, so it is not in the bench. The other survivors, bank 0
-  and 95 and top 7, 24, 90 and 101, lie outside the repaired logic and have
-  no catching test (runs/27).
-- The release bars were not run on this layout. Release 1.0 (runs/26)
+  lie in the target order of the deferred-write pass. Read and simulated,
+  they lengthen the wait of some write pending lines (108 and 109 without
+  limit under a stream of stores to a few lines) or keep a target one cycle
+  longer; no line write is lost or repeated. A trial bench run that kept
+  five lines of one bank write pending caught bank 100, 108 and 109 only
+  with a wait limit of 320 cycles, which the specification does not state,
+  so it is not in the bench. The other survivors, bank 0 and 95 and top 7,
+  24, 90 and 101, lie outside the repaired logic and have no catching test
+  (runs/27, runs/28).
+- The release bars were not run on this layout, and `make signoff` was not
+  run as one command; its steps were run one by one. Release 1.0 (runs/26)
   describes the layout before the repairs.
-- CI was not run on this state before it was submitted.
+- CI was run on commit 9dad6b8, not on the layout scripts of runs/28.
 
 ## Known weaknesses
 
@@ -159,8 +159,10 @@ Open, with its row in `signoff/pending` where it has one:
   are pessimistic on that account.
 - The flat view and the sign-off's view take the port budgets from
   different reference registers. The shift follows the clock tree (12.4 ps
-  on the layout of runs/25, at least 21.6 ps now), and the controller
-  inputs have too little setup to carry a margin that covers it.
+  in runs/25, 21.6 ps in runs/27), and the ECO's port margin of 30 ps
+  covers only the largest shift measured so far. 97 port ends whose setup
+  could not carry a delay cell keep less than 30 ps of hold at the top
+  (the lowest 20.86 ps), and flat timing is the check that they hold.
 - The round-robin order of the deferred-write pass and its 16-cycle
   patience were chosen from bench measurements; the bound on a write
   pending line's wait is measured, not proved, and grows with the number of
