@@ -761,6 +761,15 @@ and the guard covers that step at both corners. Setup showed no such step.
 Each margin is rounded up to 0.1 ps. Bank input pins with 20 to 50 ps of hold
 read up to 7.67 ps worse, which the hold margin does not cover.
 
+Hold ends that start at an input port take 30 ps. Timed flat, the port
+budgets count from a bank register whose clock arrives earlier than the
+spine register that the flow and sign-off take, by up to 21.6 ps so far
+(runs/27), so the port margin is the hold margin, that shift and a 2.4 ps
+guard. Such an end gets a delay cell only with 65 ps of setup to spare,
+because the smallest delay cell took up to 58 ps of setup once routed
+(runs/28). The stage also sizes up the drivers of pins within 5% of the
+slew limit at SS, with nets that case analysis holds constant included.
+
 9. Power and IR Drop
 ====================
 
