@@ -8,8 +8,7 @@ scan shift at the controller's response inputs. The first whole sign-off
 of the new layout then failed the electrical check on one pin, which a
 further ECO change mended. The bank is unchanged from run 27 (commit
 0df6bbd) and its sign-off there stands. The layout and sign-off figures
-below come from commit 1bb8bfd, the top laid out from the floorplan on, and
-the CI figure from commit 9dad6b8.
+below come from commit 1bb8bfd, the top laid out from the floorplan on.
 
 1. CI
 =====
@@ -31,7 +30,9 @@ The check now accepts an unwritten word that differs in exactly the data
 bit that its held check byte names as a single error, by a syndrome written
 from section 4.6 (commit 9dad6b8). ``make mutant-traces`` counts 46,064
 writes with 4 such words, and its bad cases are still rejected. CI on a
-clean clone of commit 9dad6b8 passed 39 of 39 steps in 2,069 s.
+clean clone of commit 9dad6b8 passed 39 of 39 steps in 2,069 s, and on a
+clean clone of commit 1bb8bfd, with the layout scripts of this run, 39 of
+39 in 2,143 s.
 
 2. Sensor Supply
 ================
@@ -218,5 +219,4 @@ release``) were not run on this layout, and the whole ``make signoff`` was
 not run as one command. The flat timing session ``func_fast`` was started a
 second time by an unintended ``make flat-timing``, which empties the run
 folders, and was run again alone; its figures above come from that second
-session. CI (``.ci/run``) passed on commit 9dad6b8, before the layout
-changes of this run.
+session.

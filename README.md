@@ -75,7 +75,7 @@ The targets of the specification and the measured results are listed below.
 | Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 6.43 ps), five bad views rejected | runs/28 |
 | Size | about 290,000 placed cells | about 260,000 (four banks of 44,104 and the top's 84,045 after routing) at a merge width of 64 | runs/01, runs/27, runs/28 |
 | Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks, runs/27); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes, runs/28) | runs/27, runs/28 |
-| CI | about 30 minutes | 39 of 39 steps passed in 2,069 s on commit 9dad6b8, which has the layout scripts of runs/27; the layout changes of runs/28 came after it | runs/28 |
+| CI | about 30 minutes | 39 of 39 steps passed in 2,143 s on commit 1bb8bfd, the layout scripts of runs/28 (39 of 39 in 2,069 s on commit 9dad6b8) | runs/28 |
 
 ## Closed and open
 
@@ -145,7 +145,6 @@ Open, with its row in `signoff/pending` where it has one:
 - The release bars were not run on this layout, and `make signoff` was not
   run as one command; its steps were run one by one. Release 1.0 (runs/26)
   describes the layout before the repairs.
-- CI was run on commit 9dad6b8, not on the layout scripts of runs/28.
 
 ## Known weaknesses
 
