@@ -346,7 +346,8 @@ The block is not signed off. The bank's whole run on the layout of runs/27
 ends in SIGNOFF PASS, and the top's on the layout of runs/28 in SIGNOFF
 OPEN with 27 checks passed, its levels check passing, and ir and drc open
 only on their listed tool faults. The project's own checks pass on that
-layout. The release bars were not run on it. The items that keep the top
+layout. The bank passes the release bars (runs/28). The top's were not run,
+since they allow nothing open. The items that keep the top
 open are listed in the following table with their row in
 ``signoff/pending``.
 

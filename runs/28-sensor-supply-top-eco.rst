@@ -210,13 +210,25 @@ takes the port budgets from a bank register in every session (for example
 controller's response inputs that missed by 1.6 ps in runs/27 now keep
 their hold.
 
-7. Not Run
+7. Bank Release Bars
+====================
+
+The bank was not laid out again, since nothing of it changed. Its release
+run (``signoff run signoff/wcb_bank.toml --release``, 2,160 s, on the layout
+of runs/27) ended in SIGNOFF PASS with 29 checks, the record check among
+them, at the figures of runs/27 (setup +3.9 ps, hold +8.2 ps, 141.34 mW):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS wcb_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+8. Not Run
 ==========
 
-The bank was not laid out or signed off again, since nothing of it
-changed; its figures are those of runs/27. The release bars (``make
-release``) were not run on this layout, and the whole ``make signoff`` was
-not run as one command. The flat timing session ``func_fast`` was started a
+The top's release bars were not run, since they allow nothing open and its
+two tool rows are open. The whole ``make signoff`` was not run as one
+command. The flat timing session ``func_fast`` was started a
 second time by an unintended ``make flat-timing``, which empties the run
 folders, and was run again alone; its figures above come from that second
 session.

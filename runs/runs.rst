@@ -87,4 +87,5 @@ Run  Level  What changed                   Stage      WNS    TNS       Hold   Ov
 28f  top    slew sizing in the ECO         routed     +6.9   0         +6.3   --        0      16,028
 28g  top    whole sign-off of 28f          signed     +11.1  0         +5.8   --        1,145  16,028
 28h  top    flat timing of 28f             flat       +7.9   0         +6.3   --        --     --
+28i  bank   release bars, layout of 27b    signed     +3.9   0         +8.2   --        0      7,122
 ===  =====  =============================  =========  =====  ========  =====  ========  =====  ==========

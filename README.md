@@ -74,7 +74,7 @@ The targets of the specification and the measured results are listed below.
 | Equivalence of the final netlists to the RTL | proved | proved at both levels by the sign-off's equiv and rtl checks and by the equivalence checker (`make equiv`: bank 191 s in runs/27, top 32 s in runs/28) | runs/27, runs/28 |
 | Hand-off views | consistent with each other, the layout and flat timing | all items pass, port delays within 8 ps (worst 6.43 ps), five bad views rejected | runs/28 |
 | Size | about 290,000 placed cells | about 260,000 (four banks of 44,104 and the top's 84,045 after routing) at a merge width of 64 | runs/01, runs/27, runs/28 |
-| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks, runs/27); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes, runs/28) | runs/27, runs/28 |
+| Whole sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks, runs/27; release bars pass, 29 checks, runs/28); top SIGNOFF OPEN (27 checks passed, ir and drc open only on their listed tool faults, levels passes, runs/28) | runs/27, runs/28 |
 | CI | about 30 minutes | 39 of 39 steps passed in 2,143 s on commit 1bb8bfd, the layout scripts of runs/28 (39 of 39 in 2,069 s on commit 9dad6b8) | runs/28 |
 
 ## Closed and open
@@ -112,6 +112,8 @@ Closed in this state of the repository:
   test controls freed so that nets held constant by case analysis count
   too; the top's first sign-off on the new layout had failed one scan_en
   pin at 321.7 ps against 320 ps (runs/28).
+- The bank passes the release bars (`signoff run --release`, SIGNOFF PASS,
+  29 checks, the record check among them, runs/28).
 - Top SIGNOFF OPEN (27 checks) on the final layout, open only on its two
   listed tool faults, with levels passing, and every project check on that
   layout passes: scan shift, halo, supply feed points, static drop, drc
@@ -142,9 +144,10 @@ Open, with its row in `signoff/pending` where it has one:
   so it is not in the bench. The other survivors, bank 0 and 95 and top 7,
   24, 90 and 101, lie outside the repaired logic and have no catching test
   (runs/27, runs/28).
-- The release bars were not run on this layout, and `make signoff` was not
-  run as one command; its steps were run one by one. Release 1.0 (runs/26)
-  describes the layout before the repairs.
+- The top's release bars were not run: they allow nothing open, and its two
+  tool rows are open. `make signoff` was not run as one command; its steps
+  were run one by one. Release 1.0 (runs/26) describes the layout before the
+  repairs.
 
 ## Known weaknesses
 
