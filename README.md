@@ -34,7 +34,10 @@ Figures come from the run named in each row: those of runs/27 from commit
 
 **Release 1.0: commit 6bba86a**, the layout before the repairs (runs/26):
 bank SIGNOFF PASS, top SIGNOFF OPEN on its two tool faults. Its figures are
-kept in the run records and no longer describe the design.
+kept in the run records and no longer describe the design. Its ECO was the
+top's last flow stage (`flow/wcb_top/eco.tcl`), which the new layouts run in
+full, so no separate ECO or metal-change script of that layout is left
+outside the flow.
 
 The repository holds the RTL, constraints, flow and sign-off configuration of
 both levels, the sensor's views, the bench and its reference model, the
