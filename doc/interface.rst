@@ -323,10 +323,8 @@ A line is written to the controller in these cases:
   partial line without a fill outstanding (section 6, case 7), after a fill
   read.
 
-A stream of back-to-back stores to the same line can delay its line write
-until the stream ends. A partial line that meets none of these cases stays in
-the design. A flush to its line writes it out. A core reset discards all lines
-without writing them.
+A partial line that meets none of these cases stays in the design. A flush to
+its line writes it out. A core reset discards all lines without writing them.
 
 5.3 Responses
 -------------

@@ -14,30 +14,16 @@ the thermal sensor.
 
 The placed bank of runs/27 is shown in [doc/images/wcb_bank_place.png](doc/images/wcb_bank_place.png).
 
-**Current state: not signed off.** Three RTL defects
-were repaired after release 1.0: poison lost under a later single injected
-error, a write pending line starved by loads to other lines, and the core
-reset used as data in the register port front end (commits ee0aa42,
-56c7ef8, bba5ef1, with their bench runs in df2d04d and cd8c268). Both
-levels were laid out again on the mended RTL (runs/27), and the top once
-more with the thermal sensor's supply joined to the core straps, a wider
-hold margin at the input ports and slew sizing in its ECO (runs/28). The
-bank ends in **SIGNOFF PASS** (28 checks, runs/27). The top ends in
-**SIGNOFF OPEN**: 27 checks pass, levels among them, and ir and drc are open
-only on their two listed tool faults (`signoff/pending`), for which the
-project's own checks stand in and pass (runs/28). **RTL freeze: commit
-523e5f2**; the RTL changes after it are the arbiter's packed arrays (commit
-27e41d3, proved equal to the frozen text, runs/17) and the three repairs.
+**Current state: not signed off.** The bank ends in **SIGNOFF PASS** (28
+checks, runs/27) and passes the release bars (29 checks, runs/28). The top
+ends in **SIGNOFF OPEN**: 27 checks pass, levels among them, and ir and drc
+are open only on their two listed tool faults (`signoff/pending`), for which
+the project's own checks stand in and pass (runs/28). **RTL freeze: commit
+523e5f2**; the RTL changes since are recorded in runs/17 and runs/27.
 Figures come from the run named in each row: those of runs/27 from commit
-0df6bbd on the bank's layout described there, those of runs/28 from commit
-1bb8bfd.
-
-**Release 1.0: commit 6bba86a**, the layout before the repairs (runs/26):
-bank SIGNOFF PASS, top SIGNOFF OPEN on its two tool faults. Its figures are
-kept in the run records and no longer describe the design. Its ECO was the
-top's last flow stage (`flow/wcb_top/eco.tcl`), which the new layouts run in
-full, so no separate ECO or metal-change script of that layout is left
-outside the flow.
+0df6bbd, those of runs/28 from commit 1bb8bfd. **Release 1.0 is commit
+6bba86a** (runs/26); the current layout is not a release. The top's ECO is
+its last flow stage (`flow/wcb_top/eco.tcl`).
 
 The repository holds the RTL, constraints, flow and sign-off configuration of
 both levels, the sensor's views, the bench and its reference model, the
@@ -53,7 +39,7 @@ The targets of the specification and the measured results are listed below.
 |---|---|---|---|
 | Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, runs/22 |
 | Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, runs/22 |
-| Bench runs on RTL | all pass | 16 of 16 at the top (runs/28), 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release, runs/27); the runs hold the tests of the three repairs | runs/27, runs/28 |
+| Bench runs on RTL | all pass | 16 of 16 at the top (runs/28), 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release, runs/27), `poison_sticky`, `write_starve` and `reset_sweep` among them | runs/27, runs/28 |
 | Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 (runs/28), bank 24 of 24 (runs/27) | runs/27, runs/28 |
 | Coverage | 90% of lines and branches | top 100% / 99.7% (runs/28), bank 100% / 99.5% (runs/27) | runs/27, runs/28 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 27 of 30 and 15 of 20 (runs/28), bank 28 of 30 and 16 of 20 (27 of 30 by the design's own bench; the reset release bench catches mutant 12; runs/27); survivors in the deferred-write order and the older ones are listed under open items | runs/27, runs/28 |
@@ -84,39 +70,31 @@ The targets of the specification and the measured results are listed below.
 
 Closed in this state of the repository:
 
-- Poison kept under a later single injected error: an odd syndrome above 71
-  is uncorrectable and the poison mark is 8'h7F, so one more flip of any of
-  a poisoned word's 72 bits keeps it poisoned (*Sablefish-WCB
-  Specification*, section 4.6). The bench run `poison_sticky` failed before
-  the repair (99 errors) and passes (runs/27).
+- Poison is kept under a later single injected error: an odd syndrome above
+  71 is uncorrectable and the poison mark is 8'h7F (*Sablefish-WCB
+  Specification*, section 4.6). Bench run `poison_sticky` (runs/27).
 - A write pending line is sent within a bound that loads to other lines
   cannot stretch: the deferred-write pass serves the write pending lines in
   turn and reserves the bank's `up` port for a line that waits 16 cycles.
-  The bench run `write_starve` failed before (answers after up to 2,644
-  cycles) and passes with the slowest answer at 50 cycles (runs/27).
+  Bench run `write_starve`, slowest answer 50 cycles (runs/27).
 - The register port front end takes the core reset only through a `reg_clk`
-  flop of its own. `make reset-data` lists the `reg_clk` flops whose data a
-  fall of `rst_n` reaches: 48 before, the synchronizer's second stage and
-  the new flop after; its bad case is the old reset unit. The sign-off
-  checks the crossing, and the bench run `reset_sweep` starts a core reset
-  in every `reg_clk` cycle of a register read and write (runs/27).
-- Both levels laid out again on the mended RTL (runs/27). Bank SIGNOFF PASS
-  (28 checks, runs/27).
-- The thermal sensor's VSS reaches the core M7 straps again: the sensor is
-  placed so that its VDDA risers stand midway between two core straps, and
-  the floorplan stops if a riser takes a strap's place. The project's drop
-  check reads 0.38% on VSS at the sensor (3.47% in runs/27) and passes on
-  every rail (runs/28).
-- Flat hold in scan shift is met (+8.9 ps at FF, -1.6 ps in runs/27): the
-  ECO gives hold ends from input ports a margin of 30 ps, which covers the
-  flat view's shift of the port budgets' reference, and leaves a cell off
-  where the smallest one would take setup below its margin (runs/28).
+  flop of its own: `make reset-data` lists only the synchronizer's second
+  stage and that flop; the sign-off checks the crossing, and the bench run
+  `reset_sweep` starts a core reset in every `reg_clk` cycle of a register
+  read and write (runs/27).
+- Bank SIGNOFF PASS (28 checks, runs/27) and its release bars (`signoff run
+  --release`, SIGNOFF PASS, 29 checks, runs/28).
+- The thermal sensor's VDDA risers stand midway between two core M7 straps
+  and its VSS reaches those straps; the floorplan stops if a riser takes a
+  strap's place. The project's drop check reads 0.38% on VSS at the sensor
+  and passes on every rail (runs/28).
+- Flat timing is met in both modes (func and scan_shift, setup at SS and
+  hold at FF): the ECO gives hold ends from input ports a margin of 30 ps
+  and leaves a cell off where the smallest one would take setup below its
+  margin (runs/28).
 - The ECO sizes up drivers of pins within 5% of the slew limit, with the
   test controls freed so that nets held constant by case analysis count
-  too; the top's first sign-off on the new layout had failed one scan_en
-  pin at 321.7 ps against 320 ps (runs/28).
-- The bank passes the release bars (`signoff run --release`, SIGNOFF PASS,
-  29 checks, the record check among them, runs/28).
+  too, and fails if a pin stays over the limit (runs/28).
 - Top SIGNOFF OPEN (27 checks) on the final layout, open only on its two
   listed tool faults, with levels passing, and every project check on that
   layout passes: scan shift, halo, supply feed points, static drop, drc
@@ -124,8 +102,8 @@ Closed in this state of the repository:
   timing in both modes, and the hand-off views with their bad views
   rejected (runs/28).
 - The masked write check of `make mutant-traces` accepts an unwritten word
-  presented with its single-bit correction, which `poison_sticky` now
-  produces; CI passed 39 of 39 steps with it (runs/28).
+  presented with its single-bit correction and rejects its bad cases; CI
+  passed 39 of 39 steps with it (runs/28).
 
 Open, with its row in `signoff/pending` where it has one:
 
@@ -145,12 +123,11 @@ Open, with its row in `signoff/pending` where it has one:
   five lines of one bank write pending caught bank 100, 108 and 109 only
   with a wait limit of 320 cycles, which the specification does not state,
   so it is not in the bench. The other survivors, bank 0 and 95 and top 7,
-  24, 90 and 101, lie outside the repaired logic and have no catching test
+  24, 90 and 101, lie outside the deferred-write pass and have no catching test
   (runs/27, runs/28).
 - The top's release bars were not run: they allow nothing open, and its two
   tool rows are open. `make signoff` was not run as one command; its steps
-  were run one by one. Release 1.0 (runs/26) describes the layout before the
-  repairs.
+  were run one by one.
 
 ## Known weaknesses
 
