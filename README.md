@@ -37,8 +37,8 @@ The targets of the specification and the measured results are listed below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload`, runs/22 |
-| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency`, runs/22 |
+| Store throughput, sustained workload | at least 86.4 GB/s | 86.4 GB/s | bench `workload` in the recorded sign-off of the top (runs/28) and of the bank (runs/27) |
+| Load pass-through, farthest bank, no contention | at most 8 cycles | 8 cycles (inner banks 6) | bench `latency` in the recorded sign-off of the top (runs/28) and of the bank (runs/27) |
 | Bench runs on RTL | all pass | 16 of 16 at the top (runs/28), 15 of 15 at the bank (and the bank's reset release bench, 2 of 2, outside the release, runs/27), `poison_sticky`, `write_starve` and `reset_sweep` among them | runs/27, runs/28 |
 | Gate-level bench (synthesized and final netlists, random and all-ones starts) | all pass | top 24 of 24 (runs/28), bank 24 of 24 (runs/27) | runs/27, runs/28 |
 | Coverage | 90% of lines and branches | top 100% / 99.7% (runs/28), bank 100% / 99.5% (runs/27) | runs/27, runs/28 |
